@@ -1,0 +1,215 @@
+==========================
+Baikal-CCL design review
+==========================
+
+Before design work started, the plan was reviewed by readers who had no part
+in it and got only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets and reported only faults
+they could show with a failing case (O for ordinary operation, L for limits,
+errors and mode changes, B for budgets). A second round of cases against the
+revised plan followed (S1 to S6). The specification carries every fix below.
+
+Bench runs named in the last column are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A one-pixel scratch descending to the left starts every run left of
+       its upper neighbour, so each line takes a new label. The strip runs
+       out of labels and the scratch is split.
+     - serious
+     - Labels reach the row buffer eight columns late. A new-label run that
+       meets an upper label within that window adopts it and returns its
+       own label.
+     - scratches, with labels used checked
+   * - O2
+     - Nothing cleared the previous row at a frame start. Line 0 of a frame
+       took a label of the previous frame and added into its folded record.
+     - serious
+     - On a frame's first line the previous row and the held border labels
+       read as background.
+     - frame_cut
+   * - O3
+     - A last frame shorter than 1,024 lines was never folded, and
+       back-to-back frames were folded late with the next frame's settings.
+     - serious
+     - ``FRAME_LINES`` register, taken at the frame's first beat. The
+       settings travel with their frame.
+     - frame_cut
+   * - O4
+     - A merge link holding the table port from its read to its write
+       delayed a run update to seven cycles after the run's last pixel.
+     - serious
+     - The link refuses only other crossbar requests. Run updates keep their
+       slots, since they never write the parent bytes.
+     - five-cycle assertion in the table controller, comb
+   * - O5
+     - Reading two columns ahead gave up-right one cycle late, and the 9-bit
+       read address wrapped at column 509, joining regions at opposite ends
+       of a strip.
+     - minor
+     - Read three columns ahead. Up-left at column 0 and up-right at column
+       511 read as background.
+     - boundary
+   * - O6
+     - With no line blanking, a border merge and a strip merge reached one
+       queue in the same cycle.
+     - minor
+     - One-entry holding register for the border merge.
+     - boundary
+   * - L1
+     - With ``m_axis_tready`` registered at its pin, a beat was sent twice
+       when ready rose after a long stall, or dropped when it fell.
+     - serious
+     - Output register slice, with ready on its load enable and pop only.
+     - random, with random and long back-pressure checked beat by beat
+   * - L2
+     - Settings written during frame N reached beats of frame N + 1 already
+       in the FIFO, or frame N was folded with the minimum area of N + 1.
+     - serious
+     - Thresholds are loaded with the frame's first beat, and the minimum
+       area travels with the frame to its fold. The settings stay frozen
+       while a frame's first beat waits in the FIFO.
+     - frame_cut, with writes mid-frame and at frame starts
+   * - L3
+     - A bare toggle crossing gave a result that depended on the parity of
+       writes when one domain was reset alone. A held bus with asynchronous
+       reset could be captured half old and half default.
+     - serious
+     - Four-phase request and acknowledge, started again by the receiver
+       after its reset. Held buses load their defaults synchronously. Each
+       reset lasts at least 100 ns.
+     - resets
+   * - L4
+     - The fold could start while the last line's border merge waited for
+       its records or an engine was still linking, so a region came out in
+       two parts or a folded record was corrupted.
+     - serious
+     - The fold starts only when the last border merges are queued, every
+       queue is empty and every engine is idle.
+     - boundary, with a region joined only on the frame's last line
+   * - L5
+     - A short line left the previous line's labels in the row buffer
+       beyond its end, and a stale label sent a find into folded fields or
+       into a loop.
+     - serious
+     - The sequencer counts beats and lines, fills short lines with
+       background, drops extra beats, ends a frame at ``FRAME_LINES`` or an
+       early TUSER, and counts each event.
+     - malformed, with the summary counts checked
+   * - B1
+     - With one merge in flight per engine, 17 merges needed 136 to 170
+       cycles against 123 free in the blanking, so lines took more than 640
+       cycles.
+     - serious
+     - Up to four merges in flight per engine, so the ports set the rate at
+       about four port cycles per merge. Merges also use free cycles during
+       the line, and the queue depth is held to 30 or less.
+     - workload and comb, printing ``line_cycles`` and queue high-water
+       marks
+   * - B2
+     - With the read data captured at the pin edge, one update every two
+       cycles only fits with the write at n + 3, a one-pixel lookahead and a
+       short path from PE to macro. Otherwise updates land six cycles late.
+     - serious
+     - Read, capture, add and write schedule with a floating write slot and
+       forwarding. Run end known one pixel ahead. Each PE placed beside its
+       macros.
+     - runs, with the five-cycle assertion, and the placed timing of the
+       update path
+   * - B3
+     - The plan called the 0.85 ns address figure a setup. It is the hold,
+       and about 1,170 address, data and mask pins need hold fixing.
+     - serious
+     - Figures corrected. Early clock branch for the macros and delay cells
+       at the pin edge, with 2,000 cells budgeted.
+     - first routed run, hold at slow and fast with the count of hold cells
+   * - B4
+     - The outline was sized for 29,000 cells. 31,000 cells at 56% need
+       about 2.94 mm2, and the reset and scan enable trees add about 2,000
+       buffers.
+     - serious
+     - The outline is sized from the first synthesis count, with tree
+       buffers and hold cells in the estimate.
+     - first synthesis and placement run record
+   * - B5
+     - One region over all strips puts 3,800 or more serial accesses on one
+       table at the fold, beyond a budget of 4,096 cycles.
+     - minor
+     - Finds overlap, adds for one root are accumulated at its table, and
+       the budget is 6,144 cycles, with the measured figure in the
+       specification.
+     - whole, printing the end-of-frame cycles
+   * - B6
+     - A 3% drop measured from the TopMetal2 feed points leaves nothing for
+       the chip's own straps.
+     - minor
+     - None. The requirements give 3% to the block, and the chip's straps
+       come out of the chip's share. The specification states the assumed
+       strap pitch and the feed points.
+     - signoff ir, with those feed points as sources
+   * - B7
+     - The plan named fast_1p32V_m40C for the SRAMs, whose fast models exist
+       only at fast_1p32V_m55C.
+     - minor
+     - The pairing of the -55 C SRAM view with the -40 C cell view is named,
+       and figures from it are marked.
+     - port note
+   * - S1
+     - In the first fold pass an engine's path-halving write, delayed by
+       arbitration, re-points a label that another engine has just
+       flattened. The second pass adds that record into a label that is no
+       longer a root, and the region is reported without it.
+     - serious
+     - No path halving in the first pass. Each label's own find writes its
+       parent once, with the root it found.
+     - whole and random. The rule removes the write, so no timing case is
+       left to hit.
+   * - S2
+     - After a core reset alone, ``s_axis_tready`` rose before the
+       configuration copy arrived. A waiting TUSER beat was taken and the
+       whole frame was labelled with reset values.
+     - serious
+     - ``s_axis_tready`` stays low after a core reset until the first
+       configuration copy has arrived.
+     - resets, with a camera waiting at the core reset
+   * - S3
+     - With no gap between lines, a run ending at column 511 and a
+       one-pixel run at column 0 end in consecutive cycles, and the update
+       port can no longer meet the five-cycle bound.
+     - serious
+     - At least one idle PE cycle between column 511 and column 0 of the
+       next line.
+     - runs, with back-to-back lines and the five-cycle assertion
+   * - S4
+     - With a strip's labels used up, a run that would meet a labelled
+       region one column later was left unlabeled, and every line below
+       lost that part of the region.
+     - serious
+     - A run without a label adopts the first upper label it meets, at any
+       column, with all its pixels.
+     - exhaustion
+   * - S5
+     - Beats between frames without TUSER could either start a frame or be
+       dropped, and a last line without TLAST could swallow the next
+       frame's TUSER. RTL, model and software could count frames
+       differently.
+     - serious
+     - After a reset and after each frame, beats are discarded and counted
+       until a TUSER beat. TUSER always ends dropping and starts line 0,
+       column 0.
+     - malformed
+   * - S6
+     - The fold kept the root's ymin. A region that starts in strip 1 and
+       later reaches strip 0 has its root in strip 0 and was reported with
+       the later ymin.
+     - serious
+     - The fold writes the smaller ymin into the root.
+     - boundary and random

@@ -1,0 +1,660 @@
+==============================
+Baikal-CCL block specification
+==============================
+
+Baikal-CCL labels the connected regions of a line-scan image while the
+pixels stream in, and reports each region's area, first moments and bounding
+box when the frame ends. A 2,048-pixel line arrives as 512 beats of four
+pixels, one per camera tap. Each tap feeds its own labelling unit (PE),
+which owns a 512-column strip, and the four PEs work in lockstep on the same
+column. A merge unit joins regions across the strips, and at the end of the
+frame it folds every provisional label into its region and sends the
+results.
+
+This is the IHP SG13G2 port, closed at 115 MHz. The same RTL is synthesized
+for sky130 as a reference. Everything seen at the ports and registers is
+specified in Baikal-CCL ports and registers.
+
+Data flow
+=========
+
+==============================  ===========================  =====  ============================================
+Unit                            Module                       Count  Job
+==============================  ===========================  =====  ============================================
+tap front end                   ``ccl_tap``                  4      threshold compare, 8-entry FIFO of two bits
+                                                                    (foreground, seed) and the markers
+line and frame sequencer        ``ccl_sequencer``            1      pin registers, ``s_axis_tready``, beat and
+                                                                    line counts, one PE cycle per column
+labelling PE                    ``ccl_pe``                   4      neighbour window, label choice, run
+                                                                    accumulator, allocator, merge queue
+table controller                ``ccl_table``                4      read-modify-write of a record in two
+                                                                    macros, crossbar port
+merge unit                      ``ccl_merge``, ``ccl_xbar``  1      four merge engines, 4x4 crossbar, the
+                                                                    end-of-frame passes
+output formatter                ``ccl_format``               1      records and summary into the output slice
+register file and crossings     ``ccl_regs``, ``ccl_cdc``    1      APB slave on ``apb_clk``, two crossings
+==============================  ===========================  =====  ============================================
+
+The sequencer turns the four FIFO heads into PE cycles, so a stall of one PE
+stalls all four and the FIFOs absorb the beats in flight. It counts columns
+and lines itself, which keeps a malformed line from leaving stale labels in
+the row buffer.
+
+Each PE chooses a label for every foreground pixel in one cycle, because the
+next pixel's left neighbour depends on it, and accumulates the run. At the
+end of a run it sends one update to its table controller, placed beside it.
+Merge requests go into the PE's merge queue, and the merge engines drain the
+queues through the crossbar in the port cycles that updates leave free. When
+the frame ends, the merge unit flattens every label to its root, adds every
+record into its root and sends each qualifying root to the formatter. The
+stream is held while it does so.
+
+A line takes 512 cycles and the camera normally idles for 128 after it, so a
+line arrives every 640 cycles, 179,700 lines per second at 115 MHz. The
+merges of a line drain mostly in that blanking.
+
+Labelling
+=========
+
+The row buffer holds the previous line's labels, one byte per strip. The PE
+reads it three columns ahead, because a read reaches its pin-edge flop two
+cycles after the address and the window needs up-right one column ahead.
+On a frame's first line the previous line reads as background. Up-left at
+column 0 and up-right at column 511 also read as background, since the
+merge unit joins the strips.
+
+A run takes the first labelled neighbour among up-left, up and up-right at
+its first pixel, else a new label. Every other upper label that the run
+meets raises a merge with its first upper label, the anchor.
+
+Labels go back into the row buffer eight columns late (the entry for column
+c is written in the PE cycle of column c + 8). The delay lets a run that
+started with a new label and meets an upper label within eight columns take
+that label. Its pending entries are rewritten, and the new label goes back
+to the allocator, which only ever takes back its newest label. Without this,
+a one-pixel scratch descending to the left would take a new label on every
+line and use up the strip's 255 labels in 255 lines. A new-label run that
+meets its first upper label later keeps its label and writes it with the
+parent already set to the anchor. So every queued merge names labels whose
+records were written on an earlier line. The complete rules, including what
+happens when no label is free, are in Baikal-CCL ports and registers,
+section Labelling.
+
+Worked example
+--------------
+
+Three lines of strip 0, columns 0 to 11, with foreground as ``#`` and the
+label that each column ends with below it:
+
+.. code-block:: text
+
+   column           0 1 2 3 4 5 6 7 8 9 10 11
+   line 0 pixels    . # # . . . . . . # #  .
+   line 0 labels    0 1 1 0 0 0 0 0 0 2 2  0
+   line 1 pixels    . # # . . . . # # # #  #
+   line 1 labels    0 1 1 0 0 0 0 2 2 2 2  2
+   line 2 pixels    . # # # # # # # # # .  .
+   line 2 labels    0 1 1 1 1 1 1 1 1 1 0  0
+
+On line 0 both runs see background above and take new labels 1 and 2. On
+line 1 the run at columns 1 and 2 takes label 1 from above. The run from
+column 7 sees nothing above its first pixel and takes new label 3. At column
+8 its up-right neighbour is label 2, one column after the start, so the run
+adopts 2. Columns 7 and 8 are rewritten to 2 before they reach the row
+buffer, and label 3 goes back. On line 2 the run from column 1 takes label 1.
+At column 6 its up-right neighbour starts the run of label 2, so the PE
+queues the merge (1, 2).
+
+Before the fold, record 1 holds area 13 and record 2 area 7. The merge links
+2 under 1, and the fold adds record 2 into record 1. The region is reported
+with area 20, x from 1 to 11, y from 0 to 2, sum of x 115 and sum of y 25,
+and the summary counts two labels used. Had the run on line 1 met label 2
+eight or more columns after its start, it would have kept label 3 with
+parent 2, and three labels would be used.
+
+Strip borders
+-------------
+
+At each line end every PE holds the labels of its first and last columns on
+this line and the previous one. Each of the three borders raises at most one
+merge per line. The merge waits in a one-entry holding register until both
+records have been written (eight cycles after the line end) and the queue's
+write port is free, so it never collides with a merge from the PE. The last
+line of a frame gets its border merges like any other.
+
+Records
+=======
+
+A global label id is the strip (2 bits) and the PE's label (8 bits). A
+label's 128-bit record fills one 64-bit word in each of the PE's macros,
+word A in ``u_word_a`` and word B in ``u_word_b``. Parent, ymin and the
+flags fill bytes 0 to 2 of word B, which run updates never write, so a merge
+link can write them alone. The other fields fill word A and bytes 3 to 7 of
+word B.
+
+The widths hold the largest frame, 2,048 x 1,024. A provisional record uses
+strip x (0 to 511) and a root's folded record frame x (0 to 2,047). The sums
+are largest when every pixel is foreground.
+
+===========  ============================================  ==========  ==============================================  ==========
+Field        Largest provisional value                     Bits        Largest folded value                            Bits
+===========  ============================================  ==========  ==============================================  ==========
+parent       global id 1,023                               10          not kept
+ymin, ymax   1,023                                         10 + 10     1,023                                           10 + 10
+area         512 x 1,024 = 2^19                            20          2,048 x 1,024 = 2^21                            22
+sum of x     1,024 x (0 + ... + 511) = 133,955,584 < 2^27  27          1,024 x (0 + ... + 2,047) = 2,146,435,072       31
+                                                                       < 2^31
+sum of y     512 x (0 + ... + 1,023) = 268,173,312 < 2^28  28          2,048 x (0 + ... + 1,023) = 1,072,693,248       30
+                                                                       < 2^30
+xmin, xmax   511                                           9 + 9       2,047                                           11 + 11
+seed, flag                                                 1 + 0                                                       1 + 1
+total                                                      124 of 128                                                  127 of 128
+===========  ============================================  ==========  ==============================================  ==========
+
+The folded sum of x has the least margin, 1,048,576 below 2^31. A run is at
+most 512 pixels, so an update carries a 10-bit area, a sum of x below 2^17
+and a sum of y below 2^19.
+
+A record is a root when its parent is 0 or its folded flag is set. A parent
+always has a smaller global id than its child, so a region's root is its
+smallest label.
+
+Table updates
+=============
+
+The PE knows that a pixel ends its run one pixel ahead, from the next
+column's foreground bit. In the cycle after the run's last pixel it raises
+``upd_valid`` for one cycle with the label, area, sums, box, seed flag and
+line. A new label is written whole, without a read. Any other update is a
+read-modify-write:
+
+1. read both words in cycle r, the ``upd_valid`` cycle,
+2. capture them in the pin-edge flops in r + 1,
+3. add, compare and combine the fields in r + 2,
+4. write back in r + 3, or in r + 4 when a read holds r + 3.
+
+The requirements bound the time from a run's last pixel to its write at five
+cycles, which is r + 4. Within a line, runs end at most every two cycles
+because a run needs a background pixel after it, so ``upd_valid`` pulses are
+at least two cycles apart.
+
+Two cycles apart, reads fall in every other cycle and each write at r + 3
+falls between them. Three cycles apart, one update's write at r + 3 meets
+the next update's read. One of them has to move. Only the write can, using
+the one spare cycle of the bound, because a late read pushes its write out
+and the delay adds up along the line:
+
+=======  ==========  ====  ======================  ========================
+Update   Last pixel  Read  Write (write moves)     Write (read moves)
+=======  ==========  ====  ======================  ========================
+A        0           1     5, as B reads in 4      4
+B        3           4     7                       8, read at 5
+C        5           6     9                       9
+D        7           8     11                      13, read at 10, too late
+=======  ==========  ====  ======================  ========================
+
+So every read goes in its ``upd_valid`` cycle, and every write goes at r + 3
+unless a read holds that cycle, and then at r + 4. This always fits. Reads
+never meet each other. Of an update's two write slots at most one holds a
+read, and no other write wants them, because the slots of an update two or
+more cycles older end by r + 2.
+
+An update can read a label while an older update to the same label is still
+in flight. It then takes the newest result for that label from the add or
+write register, never the stale read. An update two cycles older writes
+after this read, one three cycles older writes in the cycle after it, and
+one four cycles older has already written. The first two cannot both exist,
+so one forwarding source is enough. An assertion in ``ccl_table`` checks the
+five-cycle bound on every update.
+
+The idle PE cycle between lines keeps the pulses two cycles apart across a
+line end. Without it, a run ending at column 511 followed by one-pixel runs
+at columns 0, 2 and 4 of the next line would put reads in cycles r, r + 1,
+r + 3 and r + 5. The first write moves to r + 4, and the second update finds
+both of its slots taken and is written six cycles after its run. The idle
+cycle costs one cycle in 513 on back-to-back lines and nothing when the
+camera leaves blanking.
+
+Crossbar requests use the port cycles that updates leave free. Updates never
+write the parent bytes and merge links write nothing else, so an update and
+a link on one record can overlap in any order.
+
+Merges
+======
+
+The merge unit has one engine per PE queue. An engine finds the roots of
+both labels with path halving and links the root with the larger global id
+under the one with the smaller id. The link is a conditional write at the
+target's table, which reads the target and writes the new parent only if the
+target is still a root. Between that read and write the table refuses other
+crossbar requests, but run updates keep their slots. A link that finds its
+target no longer a root restarts that merge's find from the target. Each
+engine keeps up to four merges in flight, so the table ports, not the round
+trip, set the drain rate.
+
+A merge whose labels are roots or children of roots costs about four port
+cycles: a read to find each root, and a read and a write for the link. Each
+further level on either path adds a read and a halving write. In the worst
+case the updates take every port cycle of the line, and about 123 of the 128
+blanking cycles remain after the last update. A full queue of depth D drains
+in about 4D port cycles, which fits for D up to 30 (120 cycles) and not at 32
+(128 cycles). When a queue is about to overflow, the sequencer holds the PE
+cycles of all four PEs until it has room.
+
+``MERGE_QUEUE_DEPTH`` is how many merges a strip can raise in a line before
+the stream stalls. The requirements accept 8 to 32, and the drain rate limits
+it to 30. Each entry costs about 180 cells over the four PEs.
+
+==============================  ==========================================
+``MERGE_QUEUE_DEPTH``           Value
+==============================  ==========================================
+planned                         16, which drains in about 64 cycles
+final                           set from the first synthesis, see the run
+                                record
+==============================  ==========================================
+
+The final value is the one in range that comes nearest 31,000 cells. The
+comb and workload runs of the testbench print the queue high-water marks
+and ``line_cycles``.
+
+End of frame
+============
+
+The fold starts when the sequencer has ended the frame, every PE has
+written the updates of its last line and queued that line's border merge,
+every queue is empty and every engine is idle. It makes three passes over
+every allocated label of every strip.
+
+1. Each non-root label finds its root without writing on the way, then
+   writes its parent once, with that root. Path halving is off here, because
+   a late halving write could re-point a label that another engine has just
+   flattened. Each root is rewritten in the folded format, with 512k added
+   to its x fields and 512k times its area added to its sum of x, for strip
+   k.
+2. Each non-root record is converted the same way and added into its root.
+   Area and sums add, xmin and ymin take the minimum, xmax and ymax the
+   maximum, and seed the OR. Adds bound for one root are accumulated at the
+   root's table. ymin needs the minimum because a region can start in a
+   strip whose labels have larger ids than the strip it reaches later.
+3. Each root, in increasing global id, goes to the formatter if it holds a
+   seed pixel and its area is at least the frame's ``MIN_AREA``. Otherwise
+   it counts as dropped.
+
+The formatter then sends the summary and the sequencer returns to DISCARD.
+
+The worst case is one region that uses all 1,020 labels, with its root in
+strip 0. Finds overlap across labels, so the port of the root's table sets
+the time, with ``m_axis_tready`` held high:
+
+=====  ===================================================  ==================
+Pass   Work at the root's table                             Cycles (estimate)
+=====  ===================================================  ==================
+1      1,019 root reads ending other labels' finds, 255     1,530
+       own reads, 254 parent writes, one folded rewrite
+2      1,019 records of two 64-bit crossbar beats each      2,040
+3      255 reads on every table in parallel, one record     260
+all    with the summary                                     3,830
+=====  ===================================================  ==================
+
+The planned budget is 6,144 cycles (53.4 us), under ten line times. The
+measured figure is to be measured by the bench run whole. It is the frame
+blanking a camera must leave after a frame's last line so that the next
+frame's first beat does not wait.
+
+Output
+======
+
+The formatter sends two 64-bit beats per record into a register slice.
+``m_axis_tvalid`` and ``m_axis_tdata`` come from flops, and
+``m_axis_tready`` drives only the slice's load enable and pop, so a beat is
+sent exactly once whatever the ready does. A stalled sink stalls pass 3.
+The formats are in Baikal-CCL ports and registers, section Output records.
+
+Special cases
+=============
+
+Label exhaustion
+   The allocator gives nothing once its counter reaches 256. A run that
+   starts without a label adopts the first upper label it meets, at any
+   column, with all its pixels, and returns nothing. Its entries already
+   written stay background. A run that meets no label is lost and counted.
+
+Malformed input
+   The sequencer fills short lines with background without taking beats,
+   drops the beats after column 511 until TLAST, and ends a frame at
+   ``FRAME_LINES`` or at an early TUSER. A TUSER beat is never consumed by
+   the frame it ends. It waits at the FIFO head and starts the next frame.
+   Between frames, beats are dropped and counted until a TUSER beat.
+
+Settings
+   The taps compare pixels as they are pushed, so they load the thresholds
+   when a TUSER beat is pushed, while ``MIN_AREA`` and ``FRAME_LINES`` are
+   taken when the frame starts at the FIFO head. The sequencer freezes its
+   copy of the settings from the moment a TUSER beat enters the pin register
+   until every TUSER beat has left the FIFO, so both use the same copy.
+   ``MIN_AREA`` then travels with its frame to the fold.
+
+Core reset
+   ``s_axis_tready`` stays low after a core reset until the first
+   configuration copy has arrived. Otherwise a camera waiting with a TUSER
+   beat would have its frame labelled with reset values.
+
+Memories
+========
+
+===========================================  ===============================  ======================================
+Instance                                     IHP macro                        Holds
+===========================================  ===============================  ======================================
+``u_pe[k].u_table.u_word_a``, ``u_word_b``   RM_IHPSG13_1P_256x64_c2_bm_bist  one record word per label of strip k
+``u_row_buffer``                             RM_IHPSG13_2P_512x32_c2_bm_bist  previous line's labels, byte k for
+                                                                              strip k, written on port A, read on B
+===========================================  ===============================  ======================================
+
+The kit choice lives only in ``ccl_sram_sp256x64``, ``ccl_sram_2p512x32``
+and ``ccl_clock_gate``, one version each for IHP and sky130. Their interface
+has byte write enables, because the sky130 macros mask by byte. BIST ports
+are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1, since the chip
+tests these memories through the functional path.
+
+SRAM timing
+-----------
+
+These figures come from the kit's Liberty views at 0.107 ns transition on
+the clock and on the pin and 5 fF of load. Setup and hold are the worse of
+rise and fall. The fast SRAM views exist only at -55 C, so the fast corner
+pairs them with the cells' fast_1p32V_m40C view, and figures resting on that
+pairing are marked in the port note.
+
+==============================  =========  =========  =========  =========
+ns                              1P slow    1P fast    2P slow    2P fast
+==============================  =========  =========  =========  =========
+read access, clock to output    5.20       1.90       6.61       2.41
+address setup                   -0.60      -0.18      -0.60      -0.18
+address hold                    0.85       0.34       0.85       0.34
+data and bit mask setup         -0.77      -0.22      -0.80      -0.23
+data and bit mask hold          0.99       0.37       0.98       0.36
+MEN, WEN, REN setup             0.45       0.21       0.45       0.21
+MEN, WEN, REN hold              0.41       0.19       0.41       0.19
+==============================  =========  =========  =========  =========
+
+1P is RM_IHPSG13_1P_256x64_c2_bm_bist and 2P is
+RM_IHPSG13_2P_512x32_c2_bm_bist. Slow is slow_1p08V_125C and fast is
+fast_1p32V_m55C. Hold grows with a slower clock edge and a sharper pin edge,
+up to 1.38 ns on the address at slow, so the macro clock pins need sharp
+edges.
+
+Read paths are the tight ones. At slow, with 5% derate on the access, 0.26
+ns uncertainty and the scan flop's setup of 0.32 ns, the 2P macro leaves
+8.695 - 0.26 - 6.94 - 0.32 = 1.18 ns, and the 1P macro 2.65 ns, for clock
+skew and the wire to the capturing flop. So every macro output goes straight
+into a flop placed at the macro's pin edge.
+
+Input hold is the other concern. A flop at the pin edge gives at least 0.27
+ns from clock to output at slow and 0.12 ns at fast. Before any help, the
+data and mask pins lack about 0.99 + 0.05 - 0.27 = 0.77 ns at slow and 0.30
+ns at fast, and the address pins 0.63 ns and 0.27 ns, so the slow corner
+governs. This concerns 1,170 pins: 136 address, data and mask pins on each
+1P macro and 82 on the 2P macro. The clock tree feeds the macro clock pins
+from an earlier branch than the flops that drive them. The input paths can
+afford that advance, because their flops sit at the pin edge and their setup
+is negative or small, and the read paths gain it. Delay cells at the pin
+edge take the rest, with 2,000 cells in the budget. The advance and the
+number of delay cells come from the first routed run.
+
+Clocks
+======
+
+=========  =========  ==================  =====
+Clock      Port       func                shift
+=========  =========  ==================  =====
+clk        clk        8.695 ns (115 MHz)  40 ns
+apb_clk    apb_clk    20 ns (50 MHz)      40 ns
+=========  =========  ==================  =====
+
+The two clocks are asynchronous. Uncertainty is 0.26 ns for setup and 0.05
+ns for hold in both modes, with 5% OCV derate on cells and nets. Setup and
+hold are met at slow_1p08V_125C and fast_1p32V_m40C, and power is read at
+the typical corner. Clock gates are instantiated through
+``ccl_clock_gate``, with the test enable on ``scan_en``, for each PE's
+pipeline, each table controller, the merge unit, the formatter and the
+register file's write path.
+
+Port budgets
+------------
+
+============  =====  ======  ============================================
+Ports         Edge   func    Left inside at slow
+============  =====  ======  ============================================
+``s_axis_*``  west   3.9 ns  4.2 ns from the pin to its register
+``m_axis_*``  east   3.5 ns  4.6 ns from ``m_axis_tready`` to the slice
+``apb_p*``    north  10 ns   9.4 ns of the 20 ns period
+``scan_*``    south  2.0 ns  6.1 ns from the pin to the first flop
+============  =====  ======  ============================================
+
+In mode shift every port has 10 ns. Every output comes from a flop next to
+its pin and every input goes into one, except ``m_axis_tready``, which
+reaches the slice's load enable through a few gates. That path puts the
+slice at the east edge.
+
+Clock crossings
+---------------
+
+The only crossings are the configuration bus (49 bits of thresholds,
+minimum area and frame lines) into ``clk``, the status bus (the read-only
+fields) into ``apb_clk``, and the two resets. Each bus is copied by a
+four-phase handshake, which the receiver starts and repeats continuously.
+
+1. The receiver raises its request when its synchronized acknowledge is low.
+2. The sender sees the request, holds its bus register and raises the
+   acknowledge.
+3. The receiver sees the acknowledge, captures the bus and drops the
+   request.
+4. The sender sees the request low and drops the acknowledge.
+
+The sender loads its bus register from its live values only while its
+synchronized request and its acknowledge are both low, so the bus is stable
+whenever it can be captured. Requests and acknowledges pass two-flop
+``ccl_sync`` stages. A round passes each synchronizer twice and takes at
+most eight ``apb_clk`` and eight ``clk`` cycles, about 230 ns. A write that
+just misses a load waits up to one round for the next, and the copy then
+needs about 115 ns to be captured. The total stays under 350 ns, which gives
+the 0.5 us bound in Baikal-CCL ports and registers. The constraints give the
+held buses and the handshake lines a maximum delay of one period of the
+receiving clock, because the handshake keeps them stable for two receiving
+cycles before capture.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` the ``apb_clk``
+domain. Each is asserted asynchronously and released through
+``ccl_reset_sync`` (two flops), which ``test_mode`` bypasses so that scan
+drives the resets from the pins. Flops of wide data pipelines that a valid
+bit qualifies have no reset.
+
+The held bus registers of the crossings have no asynchronous reset. They
+keep their value through a reset and load their defaults in the first cycle
+after the release. With an asynchronous reset a held bus could change while
+the other domain captures it, giving a copy that is half old and half
+default.
+
+Inside its own domain a reset needs no clock, because every control flop is
+cleared asynchronously. The crossings set the minimum length. A core reset
+clears the core's request at once. The register file sees the request low
+after up to three ``apb_clk`` cycles and drops its acknowledge one cycle
+later. If the core left reset before that, its acknowledge synchronizer,
+which restarts at 0, would let it raise a new request that the register
+file answers with the copy it already held instead of a fresh one. So a
+core reset needs four ``apb_clk`` cycles, 80 ns. During that time the core
+keeps its status bus stable, which covers a capture that the register file
+is still finishing. An APB reset is the mirror case and needs four ``clk``
+cycles, 35 ns.
+
+We take 100 ns for both resets, with both clocks running. That is five
+``apb_clk`` and 11.5 ``clk`` cycles, one ``apb_clk`` cycle more than the
+longer need.
+
+A core reset alone loses the frame in flight, keeps the stream stopped until
+the core has fetched the current configuration again, and restarts the frame
+count. An APB reset alone returns the registers to their defaults, which the
+core takes with its next copy and uses from the next frame, while the frame
+in progress keeps its settings. The details are in Baikal-CCL ports and
+registers, section Resets.
+
+Modes and scan
+==============
+
+========  =============  ============  ====================
+Mode      ``test_mode``  ``scan_en``   Clocks
+========  =============  ============  ====================
+func      0              0             115 MHz and 50 MHz
+shift     1              1             both 25 MHz
+========  =============  ============  ====================
+
+Scan is full. Every flop is replaced by a scan flop and stitched in
+placement order into eight chains, from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``apb_clk`` flops. No chain mixes clocks, and none ends on the first stage
+of a synchronizer. With about 7,300 flops (estimate), a ``clk`` chain holds
+about 1,000.
+
+Sizes
+=====
+
+The requirements ask for about 31,000 standard-cell instances and nine SRAM
+macros, flat. The estimate by unit:
+
+===========================================  ===========================  ==========  ================================
+Unit                                         Module                       Cells each  Total
+===========================================  ===========================  ==========  ================================
+tap front end, 4                             ``ccl_tap``                  200         800
+labelling PE with a 16-entry merge queue, 4  ``ccl_pe``                   2,300       9,200
+table controller, 4                          ``ccl_table``                2,500       10,000
+merge unit and crossbar                      ``ccl_merge``, ``ccl_xbar``  5,500       5,500
+output formatter                             ``ccl_format``               1,500       1,500
+register file and crossings                  ``ccl_regs``, ``ccl_cdc``    1,500       1,500
+line and frame sequencer                     ``ccl_sequencer``            500         500
+after synthesis                              ``ccl_top``                              about 29,000
+hold cells, reset and scan enable trees                                               about 4,000 more after placement
+===========================================  ===========================  ==========  ================================
+
+The measured count is in the run record of the first synthesis.
+
+Outline
+=======
+
+The outline is a 3:2 rectangle, wider than tall, sized so that cells and
+macros fill 56% of the core at the first placement:
+
+.. code-block:: text
+
+   A_core = (A_cells + A_macros) / 0.56
+   width  = sqrt(1.5 x A_core)
+   height = width / 1.5
+
+A_macros is 8 x 784.48 x 118.78 um2 for the tables plus 685.49 x 219.77
+um2 for the row buffer, 0.896 mm2. A_cells is the standard-cell area after
+scan insertion, to be measured at the first synthesis. With the planned
+0.75 mm2 the core is 2.94 mm2, about 2,100 x 1,400 um. A 10 um margin around
+the core keeps the die ratio between 1.48 and 1.52.
+
+Floorplan
+=========
+
+.. code-block:: text
+
+                          north: APB pins
+   +-----------------------------------------+-----------------+
+   | T0a  N   pins down   T0b  N   pins down |  register file, |
+   | channel A: PE0 above, PE1 below         |  crossings      |
+   | T1a  FS  pins up     T1b  FS  pins up   |                 |
+   |                                         |  merge unit,    |
+   | taps, sequencer, row buffer (N)         |  crossbar       |
+   |                                         |                 |
+   | T2a  N   pins down   T2b  N   pins down |  formatter,     |
+   | channel C: PE2 above, PE3 below         |  output slice   |
+   | T3a  FS  pins up     T3b  FS  pins up   |                 |
+   +-----------------------------------------+-----------------+
+                south: clk, rst_n, test_mode, scan pins
+
+   west edge: pixel pins by the taps      east edge: record pins by the slice
+
+Row Tk holds the two table macros of PE k, ``u_word_a`` to the west and
+``u_word_b`` to the east. A macro has all its signal pins on one long edge,
+the south edge in orientation N. Rows T0 and T3 sit on the north and south
+core edges with their pins facing inward, T1 faces up and T2 faces down. So
+each channel is lined with pins on both sides, and T1 and T2 turn their
+backs to the middle band. Each PE is placed in its channel next to its own
+macros, which keeps the update path short.
+
+The macro rows start at the west edge, with 30 um between the two macros of
+a row and a 20 um halo around every macro. The column east of the rows,
+about 500 um wide, holds the merge unit and crossbar, which meet channels A
+and C directly. Each table controller's crossbar port sits at the east end
+of its channel, next to the parent bytes in word B. The crossbar carries
+64-bit words, so a record takes two beats. The wiring between the macro pin
+edges and the crossbar is the known congestion risk, and by the estimate the
+east column is only about 30% full.
+
+The middle band, about 300 um high, holds the taps and the sequencer next to
+the west pins, and the row buffer east of them. The row buffer's labels and
+the taps' bits reach the channels through one register stage, over rows T1
+and T2 or past their west ends, and the FIFOs absorb the extra cycle of
+stall latency. By the estimate each channel is about 270 um high inside the
+halos and holds about 9,600 cells at about 50% density.
+
+=====  ========================================================  ====
+Edge   Ports                                                     Pins
+=====  ========================================================  ====
+west   ``s_axis_*``, next to the camera receiver                 36
+east   ``m_axis_*``, next to the DMA block                       68
+north  ``apb_p*``, ``apb_clk``, ``apb_rst_n``                    83
+south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, scan      20
+=====  ========================================================  ====
+
+The floorplan, macro and pin scripts find the macros and ports by query.
+
+Power grid
+==========
+
+=========  ==========  =====================================================
+Layer      Direction   Use
+=========  ==========  =====================================================
+Metal1     horizontal  rails along the standard-cell rows
+Metal4     vertical    the macros' own supply pins, 11.24 um pitch on the 1P
+                       and 17.68 um on the 2P macro
+Metal5     horizontal  stripes over each macro, tied to its Metal4 pins
+TopMetal1  vertical    stripes over the whole core, the block's supply pins
+TopMetal2              none, it belongs to chip power
+=========  ==========  =====================================================
+
+The TopMetal1 stripes reach the Metal1 rails through via stacks in the cell
+areas, and reach the macros through the Metal5 stripes, which pass over the
+macros because their obstructions stop at Metal4. The macros' VDDARRAY! pins
+join VDD. With no TopMetal2 shape in the block, the kit's spacing rule for
+wide TopMetal2 lines stays with the chip.
+
+The chip feeds the block where its TopMetal2 straps cross the TopMetal1
+stripes. We assume horizontal straps with one VDD and one VSS strap in every
+100 um of height, which puts a feed point on every TopMetal1 stripe each 100
+um. Static drop must stay within 3% of the supply on each rail, measured
+from those feed points. The drop in the chip's own straps comes on top and
+is the chip's share. The stripe pitch and width are set in the power-grid
+script, and the figure comes from signoff ir.
+
+sky130 reference
+================
+
+The sky130 build is the same RTL with the sky130 wrappers. Each 64-bit
+table word is two sky130_sram_1kbyte_1rw1r_32x256_8 macros on port 0, and
+the row buffer is one sky130_sram_2kbyte_1rw1r_32x512_8, written on port 0
+and read on port 1. It is synthesized with its own constraints at 12.5 ns
+(80 MHz) at ss_100C_1v60 and must pass the top-level testbench. Its figures
+are estimates, because those SRAMs have typical-only models.
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. At the freeze the outline is fixed and joins the
+locked limits, and coverage joins the checks run on every landing. Until
+then the outline follows the latest synthesis count.
