@@ -1,0 +1,1394 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of the Baikal-CCL labeling engine
+module ccl_tb;
+
+  // Register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_GROW = 12'h004;
+  localparam logic [11:0] ADDRESS_SEED = 12'h008;
+  localparam logic [11:0] ADDRESS_MIN_AREA = 12'h00C;
+  localparam logic [11:0] ADDRESS_FRAME_LINES = 12'h010;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h020;
+  localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h024;
+  localparam logic [11:0] ADDRESS_LAST_REGIONS = 12'h028;
+  localparam logic [11:0] ADDRESS_LAST_ERRORS = 12'h02C;
+  localparam logic [11:0] ADDRESS_QUEUE_HIGH_WATER = 12'h030;
+  localparam logic [11:0] ADDRESS_STALL_CYCLES = 12'h034;
+  localparam logic [31:0] ID_VALUE = 32'h0CC1_0001;
+
+  // Timing and budgets
+  localparam real RESET_NS = 100.0;
+  localparam real APB_PERIOD_NS = 20.0;
+  localparam real APB_PHASE_NS = 3.7;
+  localparam real CROSSING_SETTLE_NS = 2000.0;
+  localparam int LINE_BEATS = 512;
+  localparam int LINE_BUDGET = 640;
+  localparam int FOLD_BUDGET = 6144;
+  localparam int RESET_READY_HOLD = 6;
+
+  typedef struct packed {
+    logic [7:0] grow;
+    logic [7:0] seed;
+    logic [21:0] min_area;
+    logic [10:0] frame_lines;
+  } settings_t;
+
+  localparam settings_t DEFAULTS = '{grow: 8'h80, seed: 8'hC0, min_area: 22'd1, frame_lines: 11'd1024};
+  localparam settings_t SETTINGS_ONE = '{grow: 8'h60, seed: 8'hA0, min_area: 22'd4, frame_lines: 11'd1};
+  localparam settings_t SETTINGS_TWO = '{grow: 8'h88, seed: 8'hC8, min_area: 22'd2, frame_lines: 11'd2};
+
+  // Ports
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+
+  logic [31:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tready;
+
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic m_axis_tready = 1'b1;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [7:0] scan_out;
+
+  ccl_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tready(m_axis_tready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // Clocks
+  real clk_period_ns = 8.695;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(APB_PHASE_NS);
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  longint cycle = 0;
+  longint apb_cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
+
+  // Random numbers
+  // Each stimulus process owns its own generator so that one run repeats exactly from its seed.
+  int unsigned source_random = 32'h2545_F491;
+  int unsigned sink_random = 32'h9E37_79B9;
+  int unsigned test_random = 32'h85EB_CA6B;
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int unsigned test_below(int unsigned limit);
+    return next_random(test_random) % limit;
+  endfunction
+
+  // Failure
+  bit finished = 1'b0;
+  bit checks_enabled = 1'b0;
+
+  task automatic fail(input string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("[%0.1f ns] ERROR: %s", $realtime, message);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // Record fields
+  function automatic string region_text(logic [127:0] record);
+    return $sformatf("area %0d x %0d..%0d y %0d..%0d sum_x %0d sum_y %0d seed %0d",
+                     record[21:0], record[32:22], record[43:33], record[53:44], record[63:54],
+                     record[94:64], record[124:95], record[125]);
+  endfunction
+
+  function automatic string summary_text(logic [127:0] record);
+    return $sformatf({"frame %0d lines %0d reported %0d dropped %0d labels %0d early_end %0d ",
+                      "unlabeled %0d short %0d long %0d discarded %0d upper %h/%h"},
+                     record[15:0], record[26:16], record[37:27], record[48:38], record[59:49],
+                     record[60], record[79:64], record[90:80], record[101:91], record[117:102],
+                     record[63:61], record[127:118]);
+  endfunction
+
+  // Pixel source
+
+  typedef struct packed {
+    logic gap;
+    logic user;
+    logic last;
+    logic [31:0] data;
+  } stream_item_t;
+
+  stream_item_t stream[$];
+  logic source_valid = 1'b0;
+  logic source_user = 1'b0;
+  logic source_last = 1'b0;
+  logic [31:0] source_data = '0;
+  int source_idle = 0;
+  int unsigned gap_percent = 0;
+
+  longint beats_in = 0;
+  longint lines_in = 0;
+  longint frames_in = 0;
+  longint last_in_cycle = 0;
+  bit line_start_next = 1'b1;
+  longint line_start_cycle = -1;
+  longint line_cycle_total = 0;
+  longint line_pairs = 0;
+  bit gap_seen = 1'b0;
+  longint packed_cycle_total = 0;
+  longint packed_pairs = 0;
+
+  task automatic note_input_beat();
+    if (source_user || line_start_next) begin
+      if (!source_user && line_start_cycle >= 0) begin
+        line_cycle_total = line_cycle_total + (cycle - line_start_cycle);
+        line_pairs = line_pairs + 1;
+        if (!gap_seen) begin
+          packed_cycle_total = packed_cycle_total + (cycle - line_start_cycle);
+          packed_pairs = packed_pairs + 1;
+        end
+      end
+      line_start_cycle = cycle;
+      gap_seen = 1'b0;
+    end
+    line_start_next = source_last;
+    beats_in = beats_in + 1;
+    if (source_last) lines_in = lines_in + 1;
+    if (source_user) frames_in = frames_in + 1;
+    last_in_cycle = cycle;
+  endtask
+
+  always @(posedge clk or negedge rst_n) begin : source
+    bit offering;
+    int idle;
+    if (!rst_n) begin
+      source_valid <= 1'b0;
+      source_idle <= 0;
+    end else begin
+      offering = source_valid;
+      idle = source_idle;
+      if (source_valid && s_axis_tready) begin
+        note_input_beat();
+        offering = 1'b0;
+      end
+      if (!offering) begin
+        if (idle == 0) begin
+          while (stream.size() > 0 && stream[0].gap) begin
+            idle = idle + int'(stream[0].data);
+            gap_seen = 1'b1;
+            void'(stream.pop_front());
+          end
+          if (idle == 0 && stream.size() > 0 && gap_percent > 0
+              && next_random(source_random) % 100 < gap_percent) begin
+            idle = 1 + int'(next_random(source_random) % 4);
+          end
+        end
+        if (idle > 0) begin
+          idle = idle - 1;
+        end else if (stream.size() > 0) begin
+          source_user <= stream[0].user;
+          source_last <= stream[0].last;
+          source_data <= stream[0].data;
+          void'(stream.pop_front());
+          offering = 1'b1;
+        end
+      end
+      source_valid <= offering;
+      source_idle <= idle;
+    end
+  end
+
+  // Inputs change on the falling edge so that no clock-gate delta race can move a sample.
+  always @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axis_tvalid <= 1'b0;
+    end else begin
+      s_axis_tvalid <= source_valid;
+      s_axis_tuser <= source_user;
+      s_axis_tlast <= source_last;
+      s_axis_tdata <= source_data;
+    end
+  end
+
+  // Record sink and scoreboard
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_NEVER} ready_mode_t;
+
+  typedef struct {
+    logic [127:0] summary;
+    int first;
+    int count;
+  } frame_expect_t;
+
+  ready_mode_t ready_mode = READY_ALWAYS;
+  logic sink_ready = 1'b1;
+  int sink_stall = 0;
+
+  logic [127:0] staged_regions[$];
+  logic [127:0] expected_regions[$];
+  frame_expect_t expected_frames[$];
+  int unsigned region_pending[logic [127:0]];
+  logic [127:0] received_summaries[$];
+  int frames_pushed = 0;
+  int frames_received = 0;
+  longint beats_out = 0;
+  longint fold_cycles_max = 0;
+
+  bit record_open = 1'b0;
+  logic [63:0] record_first = '0;
+  logic record_user = 1'b0;
+
+  bit held = 1'b0;
+  logic [63:0] held_data = '0;
+  logic held_last = 1'b0;
+  logic held_user = 1'b0;
+  int core_release_cycles = 0;
+
+  task automatic open_head_frame();
+    region_pending.delete();
+    if (expected_frames.size() > 0) begin
+      for (int index = 0; index < expected_frames[0].count; index++) begin
+        logic [127:0] record;
+        record = expected_regions[expected_frames[0].first + index];
+        if (region_pending.exists(record)) region_pending[record] = region_pending[record] + 1;
+        else region_pending[record] = 1;
+      end
+    end
+  endtask
+
+  task automatic push_expected_frame(input logic [127:0] summary);
+    frame_expect_t frame;
+    frame.first = expected_regions.size();
+    frame.count = staged_regions.size();
+    foreach (staged_regions[index]) expected_regions.push_back(staged_regions[index]);
+    staged_regions.delete();
+    frame.summary = summary;
+    frame.summary[15:0] = 16'(frames_pushed);
+    frames_pushed = frames_pushed + 1;
+    expected_frames.push_back(frame);
+    if (expected_frames.size() == 1) open_head_frame();
+  endtask
+
+  task automatic flush_scoreboard();
+    expected_frames.delete();
+    region_pending.delete();
+    received_summaries.delete();
+    staged_regions.delete();
+    frames_pushed = 0;
+    frames_received = 0;
+    record_open = 1'b0;
+    held = 1'b0;
+  endtask
+
+  task automatic check_record(input logic [127:0] record, input logic user);
+    if (expected_frames.size() == 0) begin
+      fail($sformatf("record with no frame outstanding (tuser %0d): %s", user,
+                     user ? summary_text(record) : region_text(record)));
+    end else if (!user) begin
+      if (region_pending.exists(record) && region_pending[record] > 0) begin
+        region_pending[record] = region_pending[record] - 1;
+      end else begin
+        fail($sformatf("frame %0d: unexpected or repeated region record: %s", frames_received,
+                       region_text(record)));
+      end
+    end else begin
+      foreach (region_pending[key]) begin
+        if (region_pending[key] > 0) begin
+          fail($sformatf("frame %0d: summary arrived with region record missing: %s", frames_received,
+                         region_text(key)));
+        end
+      end
+      if (record != expected_frames[0].summary) begin
+        $display("expected summary: %s", summary_text(expected_frames[0].summary));
+        $display("received summary: %s", summary_text(record));
+        fail($sformatf("frame %0d: summary record differs", frames_received));
+      end
+      if (cycle - last_in_cycle > fold_cycles_max) fold_cycles_max = cycle - last_in_cycle;
+      received_summaries.push_back(record);
+      frames_received = frames_received + 1;
+      void'(expected_frames.pop_front());
+      open_head_frame();
+    end
+  endtask
+
+  task automatic take_output_beat();
+    beats_out = beats_out + 1;
+    if (!record_open) begin
+      if (m_axis_tlast) fail($sformatf("m_axis_tlast on the first beat of a record (%h)", m_axis_tdata));
+      record_first = m_axis_tdata;
+      record_user = m_axis_tuser;
+      record_open = 1'b1;
+    end else begin
+      if (!m_axis_tlast) fail($sformatf("m_axis_tlast missing on the second beat of a record (%h)", m_axis_tdata));
+      if (m_axis_tuser != record_user) fail("m_axis_tuser differs between the two beats of a record");
+      record_open = 1'b0;
+      check_record({m_axis_tdata, record_first}, record_user);
+    end
+  endtask
+
+  function automatic logic choose_ready();
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_NEVER: return 1'b0;
+      READY_RANDOM: return next_random(sink_random) % 100 < 60;
+      default: begin
+        if (sink_stall > 0) begin
+          sink_stall = sink_stall - 1;
+          return 1'b0;
+        end
+        if (next_random(sink_random) % 1500 == 0) begin
+          sink_stall = 200 + int'(next_random(sink_random) % 2800);
+          return 1'b0;
+        end
+        return next_random(sink_random) % 100 < 70;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (checks_enabled && m_axis_tvalid) fail("m_axis_tvalid is high while rst_n is asserted");
+      if (checks_enabled && s_axis_tready) fail("s_axis_tready is high while rst_n is asserted");
+      held = 1'b0;
+      record_open = 1'b0;
+      core_release_cycles = 0;
+    end else begin
+      if (checks_enabled && core_release_cycles < RESET_READY_HOLD && s_axis_tready) begin
+        fail($sformatf("s_axis_tready rose %0d cycles after rst_n was released, before a configuration copy can arrive",
+                       core_release_cycles));
+      end
+      if (core_release_cycles < RESET_READY_HOLD) core_release_cycles = core_release_cycles + 1;
+      if (held) begin
+        if (!m_axis_tvalid) fail("m_axis_tvalid fell before its beat was accepted");
+        else if (m_axis_tdata != held_data || m_axis_tlast != held_last || m_axis_tuser != held_user) begin
+          fail($sformatf("m_axis beat changed while stalled: %h/%0d/%0d became %h/%0d/%0d", held_data, held_last,
+                         held_user, m_axis_tdata, m_axis_tlast, m_axis_tuser));
+        end
+      end
+      held = m_axis_tvalid && !sink_ready;
+      held_data = m_axis_tdata;
+      held_last = m_axis_tlast;
+      held_user = m_axis_tuser;
+      if (m_axis_tvalid && sink_ready) take_output_beat();
+    end
+    sink_ready = choose_ready();
+  end
+
+  always @(negedge clk) m_axis_tready <= sink_ready;
+
+  // APB master
+
+  typedef enum int {APB_IDLE, APB_SETUP, APB_ACCESS} apb_phase_t;
+
+  typedef struct packed {
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  apb_phase_t apb_phase = APB_IDLE;
+  apb_request_t apb_current = '0;
+  int apb_posted = 0;
+  int apb_done = 0;
+  int apb_waits = 0;
+  longint apb_start_cycle = 0;
+  longint apb_release_cycle = -1000;
+  bit apb_in_reset = 1'b0;
+  logic [31:0] apb_result_data[int];
+  bit apb_result_error[int];
+  bit apb_result_aborted[int];
+
+  logic apb_sel_next = 1'b0;
+  logic apb_enable_next = 1'b0;
+
+  task automatic apb_complete(input logic [31:0] data, input bit error, input bit aborted);
+    apb_result_data[apb_done] = data;
+    apb_result_error[apb_done] = error;
+    apb_result_aborted[apb_done] = aborted;
+    apb_done = apb_done + 1;
+  endtask
+
+  task automatic apb_start();
+    apb_current = apb_requests.pop_front();
+    apb_phase = APB_SETUP;
+    apb_sel_next = 1'b1;
+    apb_enable_next = 1'b0;
+    apb_start_cycle = apb_cycle;
+  endtask
+
+  always @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      if (apb_phase != APB_IDLE) apb_complete(32'h0, 1'b0, 1'b1);
+      apb_phase = APB_IDLE;
+      apb_sel_next = 1'b0;
+      apb_enable_next = 1'b0;
+      apb_in_reset = 1'b1;
+    end else begin
+      if (apb_in_reset) begin
+        apb_in_reset = 1'b0;
+        apb_release_cycle = apb_cycle;
+      end
+      case (apb_phase)
+        APB_IDLE: begin
+          if (apb_requests.size() > 0) apb_start();
+        end
+        APB_SETUP: begin
+          apb_enable_next = 1'b1;
+          apb_phase = APB_ACCESS;
+          apb_waits = 0;
+        end
+        default: begin
+          if (apb_pready) begin
+            // One wait state is the rule, and up to two more while the register file leaves reset.
+            if (apb_waits != 1 && (apb_start_cycle - apb_release_cycle > 1 || apb_waits > 3)) begin
+              fail($sformatf("APB %s of %h took %0d wait states, one is specified",
+                             apb_current.write ? "write" : "read", apb_current.address, apb_waits));
+            end
+            if (apb_pslverr && apb_prdata != 32'h0) begin
+              fail($sformatf("apb_prdata is %h with apb_pslverr, it must be 0", apb_prdata));
+            end
+            apb_complete(apb_prdata, apb_pslverr, 1'b0);
+            apb_phase = APB_IDLE;
+            apb_sel_next = 1'b0;
+            apb_enable_next = 1'b0;
+            if (apb_requests.size() > 0) apb_start();
+          end else begin
+            apb_waits = apb_waits + 1;
+            if (apb_waits > 16) begin
+              fail($sformatf("no apb_pready within 16 cycles for address %h", apb_current.address));
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n && checks_enabled && apb_pready) fail("apb_pready is high while apb_rst_n is asserted");
+  end
+
+  always @(negedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end else begin
+      apb_psel <= apb_sel_next;
+      apb_penable <= apb_enable_next;
+      apb_pwrite <= apb_current.write;
+      apb_paddr <= apb_current.address;
+      apb_pwdata <= apb_current.data;
+    end
+  end
+
+  function automatic int apb_post(input logic write, input logic [11:0] address, input logic [31:0] data);
+    apb_request_t request;
+    int id;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    apb_requests.push_back(request);
+    id = apb_posted;
+    apb_posted = apb_posted + 1;
+    return id;
+  endfunction
+
+  task automatic apb_wait(input int id, output logic [31:0] data, output bit error, output bit aborted);
+    while (apb_done <= id) @(posedge apb_clk);
+    data = apb_result_data[id];
+    error = apb_result_error[id];
+    aborted = apb_result_aborted[id];
+    apb_result_data.delete(id);
+    apb_result_error.delete(id);
+    apb_result_aborted.delete(id);
+  endtask
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    bit aborted;
+    apb_wait(apb_post(write, address, data), read_data, error, aborted);
+    if (aborted) fail($sformatf("APB access to %h was cut by a reset the test did not plan", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    apb_access(1'b1, address, data, read_data, error);
+    if (error) fail($sformatf("APB write of %h to %h answered with apb_pslverr", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error) fail($sformatf("APB read of %h answered with apb_pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic apb_expect_error(input logic write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    apb_access(write, address, data, read_data, error);
+    if (!error) begin
+      fail($sformatf("illegal APB %s of %h at %h gave no apb_pslverr", write ? "write" : "read", data, address));
+    end
+  endtask
+
+  task automatic program_settings(input settings_t settings);
+    apb_write(ADDRESS_GROW, 32'(settings.grow));
+    apb_write(ADDRESS_SEED, 32'(settings.seed));
+    apb_write(ADDRESS_MIN_AREA, 32'(settings.min_area));
+    apb_write(ADDRESS_FRAME_LINES, 32'(settings.frame_lines));
+  endtask
+
+  // Watchdog
+
+  longint watchdog_cycles = 200000;
+  longint max_cycles = 3000000;
+  longint progress_marker = 0;
+  longint idle_cycles = 0;
+
+  always @(posedge clk) begin
+    if (beats_in + beats_out + longint'(apb_done) != progress_marker) begin
+      progress_marker = beats_in + beats_out + longint'(apb_done);
+      idle_cycles = 0;
+    end else begin
+      idle_cycles = idle_cycles + 1;
+    end
+    if (idle_cycles > watchdog_cycles) begin
+      fail($sformatf("watchdog: no beat in or out and no APB access for %0d cycles (%0d beats queued, %0d frames outstanding)",
+                     idle_cycles, stream.size(), expected_frames.size()));
+    end
+    if (cycle > max_cycles) fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+  end
+
+  // Resets
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    stream.delete();
+    flush_scoreboard();
+    line_start_cycle = -1;
+    line_start_next = 1'b1;
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_assert();
+    apb_rst_n = 1'b0;
+  endtask
+
+  task automatic apb_reset_release();
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Status registers
+
+  bit poller_enabled = 1'b0;
+
+  function automatic logic [63:0] status_fields(input int frame);
+    logic [127:0] summary;
+    if (frame < 0) return 64'h0;
+    summary = received_summaries[frame];
+    return {5'b0, summary[101:91], 5'b0, summary[90:80], 5'b0, summary[59:49], 5'b0, summary[37:27]};
+  endfunction
+
+  // Compares the status copy with the summaries received. Two reads can come from different copies,
+  // so the frame count is read on both sides of the others and a snapshot across a frame end is skipped.
+  task automatic check_status_snapshot(input bit exact);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] regions;
+    logic [31:0] errors;
+    int count;
+    apb_read(ADDRESS_FRAME_COUNT, count_before);
+    apb_read(ADDRESS_LAST_REGIONS, regions);
+    apb_read(ADDRESS_LAST_ERRORS, errors);
+    apb_read(ADDRESS_FRAME_COUNT, count_after);
+    if (count_before[31:16] != 0 || count_after[31:16] != 0) fail("FRAME_COUNT has bits set above bit 15");
+    if (exact && count_before != 32'(16'(frames_received))) begin
+      fail($sformatf("FRAME_COUNT reads %0d after %0d frames", count_before, frames_received));
+    end
+    if (count_before != count_after) return;
+    count = int'(count_before);
+    if (count > frames_received) begin
+      fail($sformatf("FRAME_COUNT reads %0d, only %0d summaries were sent", count, frames_received));
+    end
+    if ({errors, regions} != status_fields(count - 1)) begin
+      if (count > 0) $display("frame %0d: %s", count - 1, summary_text(received_summaries[count - 1]));
+      fail($sformatf("LAST_REGIONS %h and LAST_ERRORS %h do not match frame %0d", regions, errors, count - 1));
+    end
+  endtask
+
+  task automatic status_poller();
+    while (poller_enabled) begin
+      #(3000.0 + real'(test_below(5000)));
+      if (poller_enabled) check_status_snapshot(1'b0);
+    end
+  endtask
+
+  task automatic check_status_at_end();
+    logic [31:0] status;
+    #(CROSSING_SETTLE_NS);
+    apb_read(ADDRESS_STATUS, status);
+    if (status != 32'h1) fail($sformatf("STATUS reads %h at the end of the run, expected 1 (configured, idle)", status));
+    check_status_snapshot(1'b1);
+  endtask
+
+  // Case files
+
+  typedef struct packed {
+    logic [31:0] line;
+    logic [11:0] address;
+    logic [31:0] data;
+  } write_t;
+
+  write_t case_writes[$];
+  write_t middle_writes[$];
+  stream_item_t case_stream[$];
+  logic [127:0] case_regions[$];
+  logic [127:0] case_summaries[$];
+  int case_region_counts[$];
+
+  function automatic bit skip_text(string text);
+    return text.len() == 0 || text.getc(0) == "#" || text.getc(0) == "\n" || text.getc(0) == "\r";
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    string text;
+    string word;
+    int file;
+    int line_number;
+    int count;
+    int regions;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    logic [63:0] data;
+    logic [63:0] beat_first;
+    logic user_first;
+    bit open;
+    stream_item_t item;
+    write_t write;
+
+    case_writes.delete();
+    middle_writes.delete();
+    case_stream.delete();
+    case_regions.delete();
+    case_summaries.delete();
+    case_region_counts.delete();
+
+    path = {"tests/cases/", name, ".cfg"};
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("cannot open %s", path));
+    line_number = 0;
+    while ($fgets(text, file) > 0) begin
+      line_number = line_number + 1;
+      if (skip_text(text)) continue;
+      if (text.substr(0, 2) == "MID") begin
+        count = $sscanf(text, "%s %d %h %h", word, first, second, third);
+        if (count != 4) fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
+        write.line = first;
+        write.address = second[11:0];
+        write.data = third;
+        middle_writes.push_back(write);
+      end else begin
+        count = $sscanf(text, "%h %h", second, third);
+        if (count != 2) fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
+        write.line = 0;
+        write.address = second[11:0];
+        write.data = third;
+        case_writes.push_back(write);
+      end
+    end
+    $fclose(file);
+
+    path = {"tests/cases/", name, ".in"};
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("cannot open %s", path));
+    line_number = 0;
+    while ($fgets(text, file) > 0) begin
+      line_number = line_number + 1;
+      if (skip_text(text)) continue;
+      if (text.getc(0) == "G") begin
+        count = $sscanf(text, "%s %d", word, first);
+        if (count != 2 || word != "GAP") fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
+        item = '0;
+        item.gap = 1'b1;
+        item.data = first;
+        case_stream.push_back(item);
+      end else begin
+        count = $sscanf(text, "%h %h %h", first, second, third);
+        if (count != 3) fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
+        item.gap = 1'b0;
+        item.user = first[0];
+        item.last = second[0];
+        item.data = third;
+        case_stream.push_back(item);
+      end
+    end
+    $fclose(file);
+
+    path = {"tests/cases/", name, ".out"};
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("cannot open %s", path));
+    line_number = 0;
+    open = 1'b0;
+    regions = 0;
+    beat_first = '0;
+    user_first = 1'b0;
+    while ($fgets(text, file) > 0) begin
+      line_number = line_number + 1;
+      if (skip_text(text)) continue;
+      count = $sscanf(text, "%h %h %h", first, second, data);
+      if (count != 3) fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
+      if (!open) begin
+        if (second[0]) fail($sformatf("%s:%0d: first beat of a record has TLAST", path, line_number));
+        beat_first = data;
+        user_first = first[0];
+        open = 1'b1;
+      end else begin
+        if (!second[0] || first[0] != user_first) begin
+          fail($sformatf("%s:%0d: second beat of a record lacks TLAST or changes TUSER", path, line_number));
+        end
+        open = 1'b0;
+        if (user_first) begin
+          case_summaries.push_back({data, beat_first});
+          case_region_counts.push_back(regions);
+          regions = 0;
+        end else begin
+          case_regions.push_back({data, beat_first});
+          regions = regions + 1;
+        end
+      end
+    end
+    $fclose(file);
+    if (open || regions != 0) fail($sformatf("%s ends inside a frame", path));
+    $display("case %s: %0d writes, %0d mid-stream writes, %0d stream items, %0d frames expected", name,
+             case_writes.size(), middle_writes.size(), case_stream.size(), case_summaries.size());
+  endtask
+
+  task automatic middle_writer(input longint base_lines);
+    foreach (middle_writes[index]) begin
+      while (lines_in - base_lines < longint'(middle_writes[index].line)) @(posedge clk);
+      apb_write(middle_writes[index].address, middle_writes[index].data);
+    end
+  endtask
+
+  task automatic wait_stream_done();
+    while (stream.size() > 0 || source_valid || expected_frames.size() > 0) @(posedge clk);
+  endtask
+
+  // Plays a case from the reference model and checks every frame it describes.
+  task automatic play_case(input string name);
+    int next_region;
+    load_case(name);
+    program_settings(DEFAULTS);
+    foreach (case_writes[index]) apb_write(case_writes[index].address, case_writes[index].data);
+    #(CROSSING_SETTLE_NS);
+
+    next_region = 0;
+    foreach (case_summaries[frame]) begin
+      if (case_summaries[frame][15:0] != 16'(frame)) begin
+        fail($sformatf("case %s numbers its frame %0d as %0d", name, frame, case_summaries[frame][15:0]));
+      end
+      for (int index = 0; index < case_region_counts[frame]; index++) begin
+        staged_regions.push_back(case_regions[next_region]);
+        next_region = next_region + 1;
+      end
+      push_expected_frame(case_summaries[frame]);
+    end
+
+    fork
+      middle_writer(lines_in);
+    join_none
+    foreach (case_stream[index]) stream.push_back(case_stream[index]);
+    wait_stream_done();
+    while (apb_requests.size() > 0 || apb_phase != APB_IDLE) @(posedge apb_clk);
+  endtask
+
+  // Rectangle frames
+  // Frames of separate rectangles, whose records follow from the settings alone. Five probe values
+  // give a different outcome under the defaults and under each of the two test settings.
+
+  typedef struct packed {
+    logic [10:0] x_first;
+    logic [10:0] x_last;
+    logic [9:0] y_first;
+    logic [9:0] y_last;
+    logic [7:0] value;
+  } box_t;
+
+  box_t boxes[$];
+
+  function automatic box_t make_box(int low, int high, int boundary, int lines, int value);
+    box_t box;
+    int x_first;
+    int x_last;
+    int y_first;
+    if (boundary > 0) begin
+      x_first = boundary - 2 - int'(next_random(test_random) % (boundary - 1 - low));
+      x_last = boundary + 1 + int'(next_random(test_random) % (high - boundary));
+    end else begin
+      x_first = low + int'(next_random(test_random) % (high - low - 8));
+      x_last = x_first + 3 + int'(next_random(test_random) % (high - x_first - 3));
+    end
+    y_first = int'(next_random(test_random) % lines);
+    box.x_first = 11'(x_first);
+    box.x_last = 11'(x_last);
+    box.y_first = 10'(y_first);
+    box.y_last = 10'(y_first + int'(next_random(test_random) % (lines - y_first)));
+    box.value = 8'(value);
+    return box;
+  endfunction
+
+  task automatic random_boxes(input int lines);
+    int values[8];
+    int extra[6];
+    extra = '{'h00, 'h50, 'h90, 'hB0, 'hF0, 'hFF};
+    values = '{'h70, 'h00, 'h84, 'h00, 'hA4, 'h00, 'hC4, 'hCC};
+    values[1] = extra[test_below(6)];
+    values[3] = extra[test_below(6)];
+    values[5] = extra[test_below(6)];
+    boxes.delete();
+    boxes.push_back(make_box(2, 240, 0, lines, values[0]));
+    boxes.push_back(make_box(260, 470, 0, lines, values[1]));
+    boxes.push_back(make_box(490, 560, 512, lines, values[2]));
+    boxes.push_back(make_box(600, 1000, 0, lines, values[3]));
+    boxes.push_back(make_box(1010, 1040, 1024, lines, values[4]));
+    boxes.push_back(make_box(1100, 1500, 0, lines, values[5]));
+    boxes.push_back(make_box(1520, 1560, 1536, lines, values[6]));
+    boxes.push_back(make_box(1600, 2045, 0, lines, values[7]));
+  endtask
+
+  function automatic logic [7:0] box_pixel(int x, int y);
+    foreach (boxes[index]) begin
+      if (x >= int'(boxes[index].x_first) && x <= int'(boxes[index].x_last)
+          && y >= int'(boxes[index].y_first) && y <= int'(boxes[index].y_last)) begin
+        return boxes[index].value;
+      end
+    end
+    return 8'h00;
+  endfunction
+
+  // Queues one frame of the current boxes and its expected records; a frame shorter than the
+  // FRAME_LINES in force is ended by the TUSER of whatever follows it.
+  task automatic queue_box_frame(input int lines, input int gap, input settings_t settings, input int discarded = 0);
+    stream_item_t item;
+    logic [127:0] record;
+    logic [127:0] summary;
+    int reported;
+    int dropped;
+    int labels;
+    longint width;
+    longint height;
+    longint area;
+    for (int y = 0; y < lines; y++) begin
+      for (int column = 0; column < LINE_BEATS; column++) begin
+        item = '0;
+        item.user = y == 0 && column == 0;
+        item.last = column == LINE_BEATS - 1;
+        for (int tap = 0; tap < 4; tap++) item.data[8 * tap +: 8] = box_pixel(LINE_BEATS * tap + column, y);
+        stream.push_back(item);
+      end
+      if (gap > 0) begin
+        item = '0;
+        item.gap = 1'b1;
+        item.data = 32'(gap);
+        stream.push_back(item);
+      end
+    end
+
+    reported = 0;
+    dropped = 0;
+    labels = 0;
+    foreach (boxes[index]) begin
+      if (boxes[index].value < settings.grow || int'(boxes[index].y_first) >= lines) continue;
+      width = longint'(boxes[index].x_last) - longint'(boxes[index].x_first) + 1;
+      height = longint'(boxes[index].y_last) - longint'(boxes[index].y_first) + 1;
+      area = width * height;
+      labels = labels + int'(boxes[index].x_last) / LINE_BEATS - int'(boxes[index].x_first) / LINE_BEATS + 1;
+      if (boxes[index].value >= settings.seed && area >= longint'(settings.min_area)) begin
+        record = '0;
+        record[21:0] = 22'(area);
+        record[32:22] = boxes[index].x_first;
+        record[43:33] = boxes[index].x_last;
+        record[53:44] = boxes[index].y_first;
+        record[63:54] = boxes[index].y_last;
+        record[94:64] = 31'(height * (longint'(boxes[index].x_first) + longint'(boxes[index].x_last)) * width / 2);
+        record[124:95] = 30'(width * (longint'(boxes[index].y_first) + longint'(boxes[index].y_last)) * height / 2);
+        record[125] = 1'b1;
+        staged_regions.push_back(record);
+        reported = reported + 1;
+      end else begin
+        dropped = dropped + 1;
+      end
+    end
+    summary = '0;
+    summary[26:16] = 11'(lines);
+    summary[37:27] = 11'(reported);
+    summary[48:38] = 11'(dropped);
+    summary[59:49] = 11'(labels);
+    summary[60] = lines < int'(settings.frame_lines);
+    summary[117:102] = 16'(discarded);
+    push_expected_frame(summary);
+  endtask
+
+  task automatic queue_random_box_frame(input settings_t settings, input int discarded = 0);
+    random_boxes(int'(settings.frame_lines));
+    queue_box_frame(int'(settings.frame_lines), test_below(3) == 0 ? 0 : 128, settings, discarded);
+  endtask
+
+  // Beats without TUSER, which the core drops and counts for the next frame.
+  function automatic int queue_stray_beats();
+    stream_item_t item;
+    int count;
+    count = int'(test_below(4));
+    for (int index = 0; index < count; index++) begin
+      item = '0;
+      item.last = test_below(2) == 0;
+      item.data = next_random(test_random);
+      stream.push_back(item);
+    end
+    return count;
+  endfunction
+
+  // Register test
+
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    case (address)
+      ADDRESS_GROW: return 32'h0000_00FF;
+      ADDRESS_SEED: return 32'h0000_00FF;
+      ADDRESS_MIN_AREA: return 32'h003F_FFFF;
+      default: return 32'h0000_07FF;
+    endcase
+  endfunction
+
+  task automatic check_illegal_accesses(input settings_t settings);
+    logic [11:0] unmapped[10];
+    logic [11:0] read_only[7];
+    logic [11:0] unaligned[10];
+    logic [31:0] old_value;
+    logic [31:0] data;
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    read_only = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_FRAME_COUNT, ADDRESS_LAST_REGIONS, ADDRESS_LAST_ERRORS,
+                  ADDRESS_QUEUE_HIGH_WATER, ADDRESS_STALL_CYCLES};
+    unaligned = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h007, 12'h00D, 12'h011, 12'h022, 12'h037};
+
+    foreach (unmapped[index]) begin
+      apb_expect_error(1'b0, unmapped[index], 32'h0);
+      apb_expect_error(1'b1, unmapped[index], 32'hFFFF_FFFF);
+    end
+
+    foreach (read_only[index]) begin
+      apb_read(read_only[index], old_value);
+      apb_expect_error(1'b1, read_only[index], ~old_value);
+      if (read_only[index] == ADDRESS_ID) apb_expect(ADDRESS_ID, ID_VALUE);
+    end
+
+    apb_expect_error(1'b1, ADDRESS_FRAME_LINES, 32'd0);
+    apb_expect_error(1'b1, ADDRESS_FRAME_LINES, 32'd1025);
+    apb_expect_error(1'b1, ADDRESS_FRAME_LINES, 32'h0000_07FF);
+    apb_expect_error(1'b1, ADDRESS_FRAME_LINES, 32'hFFFF_FFFF);
+    apb_expect_error(1'b1, ADDRESS_FRAME_LINES, 32'h0000_0800);
+
+    foreach (unaligned[index]) begin
+      apb_expect_error(1'b0, unaligned[index], 32'h0);
+      apb_expect_error(1'b1, unaligned[index], 32'h0000_0003);
+    end
+
+    apb_expect(ADDRESS_GROW, 32'(settings.grow));
+    apb_expect(ADDRESS_SEED, 32'(settings.seed));
+    apb_expect(ADDRESS_MIN_AREA, 32'(settings.min_area));
+    apb_expect(ADDRESS_FRAME_LINES, 32'(settings.frame_lines));
+    apb_read(ADDRESS_STATUS, data);
+    if (data[31:2] != 0 || !data[0]) fail($sformatf("STATUS reads %h while configured", data));
+  endtask
+
+  task automatic run_register_test();
+    logic [11:0] writable[4];
+    logic [31:0] patterns[$];
+    logic [31:0] data;
+    logic [31:0] status;
+    writable = '{ADDRESS_GROW, ADDRESS_SEED, ADDRESS_MIN_AREA, ADDRESS_FRAME_LINES};
+
+    // Reset values
+    apb_expect(ADDRESS_ID, ID_VALUE);
+    apb_expect(ADDRESS_GROW, 32'h80);
+    apb_expect(ADDRESS_SEED, 32'hC0);
+    apb_expect(ADDRESS_MIN_AREA, 32'h1);
+    apb_expect(ADDRESS_FRAME_LINES, 32'd1024);
+    apb_read(ADDRESS_STATUS, status);
+    if (status != 32'h0 && status != 32'h1) fail($sformatf("STATUS reads %h after reset", status));
+    apb_expect(ADDRESS_FRAME_COUNT, 32'h0);
+    apb_expect(ADDRESS_LAST_REGIONS, 32'h0);
+    apb_expect(ADDRESS_LAST_ERRORS, 32'h0);
+    apb_expect(ADDRESS_QUEUE_HIGH_WATER, 32'h0);
+    apb_expect(ADDRESS_STALL_CYCLES, 32'h0);
+    #(CROSSING_SETTLE_NS);
+    apb_expect(ADDRESS_STATUS, 32'h1);
+
+    // Read and write
+    foreach (writable[register]) begin
+      patterns.delete();
+      if (writable[register] == ADDRESS_FRAME_LINES) begin
+        for (int bit_index = 0; bit_index <= 10; bit_index++) patterns.push_back(32'h1 << bit_index);
+        patterns.push_back(32'h155);
+        patterns.push_back(32'h2AA);
+        patterns.push_back(32'h3FF);
+        patterns.push_back(32'hFFFF_F801);
+        patterns.push_back(32'h0000_0C00);
+      end else begin
+        for (int bit_index = 0; bit_index < 32; bit_index++) patterns.push_back(32'h1 << bit_index);
+        patterns.push_back(32'hFFFF_FFFF);
+        patterns.push_back(32'hA5A5_A5A5);
+        patterns.push_back(32'h5A5A_5A5A);
+        patterns.push_back(32'h0);
+      end
+      foreach (patterns[index]) begin
+        apb_write(writable[register], patterns[index]);
+        apb_read(writable[register], data);
+        if (data != (patterns[index] & register_mask(writable[register]))) begin
+          fail($sformatf("register %h reads %h after writing %h", writable[register], data, patterns[index]));
+        end
+      end
+    end
+
+    // Illegal accesses, idle
+    program_settings(SETTINGS_TWO);
+    check_illegal_accesses(SETTINGS_TWO);
+
+    // Illegal accesses under traffic with back-pressure
+    #(CROSSING_SETTLE_NS);
+    ready_mode = READY_STALLS;
+    for (int frame = 0; frame < 8; frame++) queue_random_box_frame(SETTINGS_TWO);
+    poller_enabled = 1'b1;
+    fork
+      status_poller();
+    join_none
+    while (expected_frames.size() > 0) check_illegal_accesses(SETTINGS_TWO);
+    wait_stream_done();
+    poller_enabled = 1'b0;
+  endtask
+
+  // Reset test
+
+  settings_t programmed = DEFAULTS;
+
+  task automatic program_and_note(input settings_t settings);
+    program_settings(settings);
+    programmed = settings;
+  endtask
+
+  function automatic settings_t other_settings(input settings_t settings);
+    return settings == SETTINGS_ONE ? SETTINGS_TWO : SETTINGS_ONE;
+  endfunction
+
+  // Some checked frames with back-pressure, so that every reset starts from a different state.
+  task automatic random_traffic();
+    int frames;
+    ready_mode = test_below(2) == 0 ? READY_RANDOM : READY_STALLS;
+    frames = int'(test_below(3));
+    for (int frame = 0; frame < frames; frame++) queue_random_box_frame(programmed);
+    wait_stream_done();
+  endtask
+
+  // Starts a frame that the next reset will cut and waits until it is under way.
+  task automatic start_doomed_frame();
+    longint frames_before;
+    frames_before = frames_in;
+    queue_random_box_frame(programmed);
+    while (frames_in <= frames_before) @(posedge clk);
+    wait_clk(int'(test_below(400)));
+  endtask
+
+  // Core reset alone, during a frame and during the copy of freshly written settings. The first
+  // frame after it starts in the first cycle and must be labelled with those settings.
+  task automatic reset_core_alone(input real offset_ns, input bit output_stalled);
+    longint summaries_before;
+    logic [31:0] count;
+    if (output_stalled) begin
+      ready_mode = READY_NEVER;
+      random_boxes(int'(programmed.frame_lines));
+      queue_box_frame(int'(programmed.frame_lines), 0, programmed);
+      while (!m_axis_tvalid) @(posedge clk);
+      wait_clk(int'(test_below(50)));
+    end else begin
+      start_doomed_frame();
+    end
+    program_and_note(other_settings(programmed));
+    #(offset_ns);
+    core_reset_assert();
+    ready_mode = READY_ALWAYS;
+    queue_random_box_frame(programmed, queue_stray_beats());
+    #(RESET_NS);
+    core_reset_release();
+    #(CROSSING_SETTLE_NS);
+    apb_read(ADDRESS_FRAME_COUNT, count);
+    if (count != 0 && frames_received == 0) fail($sformatf("FRAME_COUNT reads %0d after a core reset", count));
+    wait_stream_done();
+  endtask
+
+  // Register file reset alone, cutting a write or a status read. The frame under way keeps its
+  // settings, the next one runs with the defaults, and the one after that with new settings.
+  task automatic reset_apb_alone(input real offset_ns, input bit cut_read);
+    int id;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint frames_before;
+    int lines;
+    settings_t restored;
+    frames_before = frames_in;
+    queue_random_box_frame(programmed);
+    lines = 1 + int'(test_below(2));
+    random_boxes(lines);
+    queue_box_frame(lines, 0, DEFAULTS);
+    while (frames_in <= frames_before) @(posedge clk);
+    #(offset_ns);
+    id = cut_read ? apb_post(1'b0, ADDRESS_FRAME_COUNT, 32'h0) : apb_post(1'b1, ADDRESS_GROW, 32'h33);
+    while (apb_phase == APB_IDLE) @(negedge apb_clk);
+    #(real'(test_below(35)) + 0.3);
+    apb_reset_assert();
+    id = cut_read ? apb_post(1'b0, ADDRESS_FRAME_COUNT, 32'h0) : apb_post(1'b0, ADDRESS_GROW, 32'h0);
+    #(RESET_NS);
+    apb_reset_release();
+    apb_wait(id, data, error, aborted);
+    if (error || aborted) fail("first APB access after the register file reset failed");
+    if (!cut_read && data != 32'h80) fail($sformatf("GROW_THRESHOLD reads %h after its reset", data));
+    if (cut_read && data != 0 && data != 32'(16'(frames_received))) begin
+      fail($sformatf("FRAME_COUNT reads %0d after the register file reset, %0d frames were sent", data,
+                     frames_received));
+    end
+    programmed = DEFAULTS;
+    while (frames_in <= frames_before + 1) @(posedge clk);
+    restored = test_below(2) == 0 ? SETTINGS_ONE : SETTINGS_TWO;
+    program_and_note(restored);
+    queue_random_box_frame(programmed);
+    wait_stream_done();
+  endtask
+
+  // Both resets, with their edges up to 40 ns apart. Everything starts again from the defaults.
+  task automatic reset_both(input real offset_ns);
+    int id;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    real skew;
+    int lines;
+    longint frames_before;
+    start_doomed_frame();
+    program_and_note(other_settings(programmed));
+    #(offset_ns);
+    skew = real'(test_below(81)) - 40.0;
+    if (skew < 0.0) begin
+      apb_reset_assert();
+      #(-skew);
+      core_reset_assert();
+    end else begin
+      core_reset_assert();
+      #(skew);
+      apb_reset_assert();
+    end
+    ready_mode = READY_ALWAYS;
+    programmed = DEFAULTS;
+    lines = 1 + int'(test_below(2));
+    random_boxes(lines);
+    queue_box_frame(lines, 0, DEFAULTS, queue_stray_beats());
+    frames_before = frames_in;
+    id = apb_post(1'b0, ADDRESS_GROW, 32'h0);
+    if (skew < 0.0) begin
+      #(RESET_NS + skew);
+      apb_reset_release();
+      #(-skew);
+      core_reset_release();
+    end else begin
+      #(RESET_NS - skew);
+      core_reset_release();
+      #(skew);
+      apb_reset_release();
+    end
+    apb_wait(id, data, error, aborted);
+    if (error || aborted || data != 32'h80) fail($sformatf("GROW_THRESHOLD reads %h after both resets", data));
+    while (frames_in <= frames_before) @(posedge clk);
+    program_and_note(test_below(2) == 0 ? SETTINGS_ONE : SETTINGS_TWO);
+    queue_random_box_frame(programmed);
+    wait_stream_done();
+  endtask
+
+  int reset_steps = 96;
+
+  task automatic run_reset_test();
+    real offset_ns;
+    program_and_note(SETTINGS_ONE);
+    #(CROSSING_SETTLE_NS);
+    for (int step = 0; step < reset_steps; step++) begin
+      random_traffic();
+      offset_ns = real'((step / 4) * 83 % 2000) / 10.0 + real'(test_below(800)) / 100.0;
+      case (step % 4)
+        0: reset_core_alone(offset_ns, (step / 4) % 2 == 1);
+        1: reset_apb_alone(offset_ns, 1'b0);
+        2: reset_apb_alone(offset_ns, 1'b1);
+        default: reset_both(offset_ns);
+      endcase
+    end
+    ready_mode = READY_STALLS;
+    random_traffic();
+  endtask
+
+  // Main sequence
+
+  string test_name = "workload";
+  string case_name = "";
+  int unsigned seed = 1;
+
+  initial begin : main
+    real line_cycles;
+    logic [31:0] high_water;
+    logic [31:0] stall_cycles;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", gap_percent));
+    void'($value$plusargs("reset_steps=%d", reset_steps));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    source_random = source_random ^ (seed * 32'h0101_0101);
+    sink_random = sink_random ^ (seed * 32'h0001_0003);
+    test_random = test_random ^ (seed * 32'h0100_0193);
+    if (case_name == "" && test_name != "apb" && test_name != "resets") case_name = test_name;
+    $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period_ns);
+
+    if (test_name == "workload" || test_name == "comb" || test_name == "whole") begin
+      ready_mode = READY_ALWAYS;
+    end else begin
+      ready_mode = READY_STALLS;
+    end
+    if (test_name == "random" && !$test$plusargs("gaps=")) gap_percent = 10;
+    if (test_name == "malformed" && !$test$plusargs("gaps=")) gap_percent = 5;
+    if ($test$plusargs("ready=always")) ready_mode = READY_ALWAYS;
+    if ($test$plusargs("ready=random")) ready_mode = READY_RANDOM;
+    if ($test$plusargs("ready=stalls")) ready_mode = READY_STALLS;
+
+    // Reset
+    #1.0;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(2.0 * RESET_NS);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    checks_enabled = 1'b1;
+
+    if (test_name == "apb") begin
+      run_register_test();
+    end else if (test_name == "resets") begin
+      run_reset_test();
+    end
+    if (case_name != "") begin
+      if (test_name != "workload" && test_name != "comb" && test_name != "whole") begin
+        poller_enabled = 1'b1;
+        fork
+          status_poller();
+        join_none
+      end
+      play_case(case_name);
+      poller_enabled = 1'b0;
+    end
+
+    // Drain and final checks
+    wait_clk(3000);
+    if (record_open) fail("m_axis stopped in the middle of a record");
+    if (expected_frames.size() > 0) fail($sformatf("%0d frames never completed", expected_frames.size()));
+    check_status_at_end();
+
+    // Figures
+    line_cycles = line_pairs > 0 ? real'(line_cycle_total) / real'(line_pairs) : 0.0;
+    if (test_name == "workload") begin
+      $display("FIGURE line_cycles %0.2f", line_cycles);
+      if (line_pairs == 0) fail("no pair of lines to measure line_cycles on");
+      if (line_cycles > real'(LINE_BUDGET)) fail($sformatf("line_cycles %0.2f exceeds %0d", line_cycles, LINE_BUDGET));
+    end
+    if (test_name == "comb") begin
+      apb_read(ADDRESS_QUEUE_HIGH_WATER, high_water);
+      apb_read(ADDRESS_STALL_CYCLES, stall_cycles);
+      for (int pe = 0; pe < 4; pe++) $display("FIGURE queue_high_water_pe%0d %0d", pe, high_water[8 * pe +: 6]);
+      $display("FIGURE stall_cycles %0d", stall_cycles);
+      $display("FIGURE comb_line_cycles %0.2f", packed_pairs > 0 ? real'(packed_cycle_total) / real'(packed_pairs) : 0.0);
+    end
+    if (test_name == "whole") begin
+      $display("FIGURE fold_cycles %0d", fold_cycles_max);
+      if (fold_cycles_max > longint'(FOLD_BUDGET)) fail($sformatf("fold took %0d cycles, the budget is %0d", fold_cycles_max, FOLD_BUDGET));
+    end
+    $display("frames %0d, beats in %0d, beats out %0d, APB accesses %0d", frames_received, beats_in, beats_out, apb_done);
+    $display("FIGURE cycles %0d", cycle);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
