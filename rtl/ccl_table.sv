@@ -47,7 +47,7 @@ module ccl_table
   logic           update_stage1_valid;
   logic           update_stage2_valid;
   logic           update_stage1_forward;
-  logic           update_stage2_forward;
+  logic           use_buffer;
   logic           update_new;
   logic [7:0]     update_label;
   logic [9:0]     update_parent;
@@ -247,18 +247,20 @@ module ccl_table
   // Update stages
   // The previous update is unwritten at this read only when it is in the add
   // stage or waits in the buffer. Its result is still in the buffer when this
-  // update adds.
+  // update adds. The buffer cannot change between this update's capture and
+  // add cycles, so the label match is registered a cycle early to keep it off
+  // the adder path.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_stage1_valid <= 1'b0;
       update_stage2_valid <= 1'b0;
       update_stage1_forward <= 1'b0;
-      update_stage2_forward <= 1'b0;
+      use_buffer <= 1'b0;
     end else begin
       update_stage1_valid <= upd_valid;
       update_stage2_valid <= update_stage1_valid;
       update_stage1_forward <= update_stage2_valid | buffer_valid;
-      update_stage2_forward <= update_stage1_forward;
+      use_buffer <= update_stage1_forward & (buffer_label == update_label);
     end
   end
 
@@ -267,9 +269,7 @@ module ccl_table
   provisional_b_t old_b;
   provisional_a_t sum_a;
   provisional_b_t sum_b;
-  logic           use_buffer;
 
-  assign use_buffer = update_stage2_forward & (buffer_label == update_label);
   assign old_a = use_buffer ? buffer_a : provisional_a_t'(read_a);
   assign old_b = use_buffer ? buffer_b : provisional_b_t'(read_b);
 

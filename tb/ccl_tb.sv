@@ -22,6 +22,7 @@ module ccl_tb;
   localparam real APB_PERIOD_NS = 20.0;
   localparam real APB_PHASE_NS = 3.7;
   localparam real CROSSING_SETTLE_NS = 2000.0;
+  localparam real COPY_AFTER_RESET_NS = 200.0;
   localparam int LINE_BEATS = 512;
   localparam int LINE_BUDGET = 640;
   localparam int FOLD_BUDGET = 6144;
@@ -933,7 +934,7 @@ module ccl_tb;
     return 8'h00;
   endfunction
 
-  // Queues one frame of the current boxes and its expected records; a frame shorter than the
+  // Queues one frame of the current boxes and its expected records. A frame shorter than the
   // FRAME_LINES in force is ended by the TUSER of whatever follows it.
   task automatic queue_box_frame(input int lines, input int gap, input settings_t settings, input int discarded = 0);
     stream_item_t item;
@@ -1167,8 +1168,9 @@ module ccl_tb;
   // Core reset alone, during a frame and during the copy of freshly written settings. The first
   // frame after it starts in the first cycle and must be labelled with those settings.
   task automatic reset_core_alone(input real offset_ns, input bit output_stalled);
-    longint summaries_before;
     logic [31:0] count;
+    longint beats_before;
+    realtime released;
     if (output_stalled) begin
       ready_mode = READY_NEVER;
       random_boxes(int'(programmed.frame_lines));
@@ -1183,8 +1185,15 @@ module ccl_tb;
     core_reset_assert();
     ready_mode = READY_ALWAYS;
     queue_random_box_frame(programmed, queue_stray_beats());
+    beats_before = beats_in;
     #(RESET_NS);
     core_reset_release();
+    released = $realtime;
+    while (beats_in == beats_before) @(posedge clk);
+    if ($realtime - released > COPY_AFTER_RESET_NS) begin
+      fail($sformatf("first beat after a core reset accepted %0.1f ns after release, the limit is %0.0f ns",
+                     $realtime - released, COPY_AFTER_RESET_NS));
+    end
     #(CROSSING_SETTLE_NS);
     apb_read(ADDRESS_FRAME_COUNT, count);
     if (count != 0 && frames_received == 0) fail($sformatf("FRAME_COUNT reads %0d after a core reset", count));
