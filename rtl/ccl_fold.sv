@@ -10,13 +10,14 @@ module ccl_fold (
   input  logic [3:0]  queue_valid,
   input  logic [3:0]  engine_idle,
   input  logic [3:0]  engine_done,
-  input  logic        region_reported,
-  input  logic        region_dropped,
+  input  logic [3:0]  region_reported,
+  input  logic [3:0]  region_dropped,
 
   output logic        frame_pending,
   output logic        fold_active,
   output logic        fold_start,
   output logic [1:0]  fold_pass,
+  output logic [3:0]  pass_done,
   output logic        records_done,
   output logic [10:0] regions_reported,
   output logic [10:0] regions_dropped
@@ -24,7 +25,6 @@ module ccl_fold (
 
   logic       ready_to_fold;
   logic [3:0] done_mask;
-  logic [3:0] expected_mask;
   logic       pass_complete;
 
   // The last boundary merge of the frame can still be waiting in a PE or
@@ -37,8 +37,12 @@ module ccl_fold (
                        & ~(|queue_valid)
                        & (&engine_idle);
 
-  assign expected_mask = (fold_pass == 2'd3) ? 4'b0001 : 4'b1111;
-  assign pass_complete = fold_active & ~fold_start & ((done_mask | engine_done) == expected_mask);
+  assign pass_complete = fold_active & ~fold_start & ((done_mask | engine_done) == 4'b1111);
+  assign pass_done = done_mask;
+
+  function automatic logic [10:0] count_ones(input logic [3:0] bits);
+    return 11'(bits[0]) + 11'(bits[1]) + 11'(bits[2]) + 11'(bits[3]);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,8 +87,8 @@ module ccl_fold (
         regions_reported <= 11'd0;
         regions_dropped <= 11'd0;
       end else begin
-        regions_reported <= regions_reported + {10'd0, region_reported};
-        regions_dropped <= regions_dropped + {10'd0, region_dropped};
+        regions_reported <= regions_reported + count_ones(region_reported);
+        regions_dropped <= regions_dropped + count_ones(region_dropped);
       end
     end
   end

@@ -2,7 +2,10 @@
 
 module ccl_merge
   import ccl_pkg::*;
-(
+#(
+  parameter int FOLD_SLOTS = 2,
+  parameter int MERGE_SLOTS = 1
+) (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
@@ -49,13 +52,21 @@ module ccl_merge
 
   logic [3:0]                   engine_idle;
   logic [3:0]                   engine_done;
-  logic [3:0]                   engine_req_valid;
-  logic [3:0][2:0]              engine_req_op;
-  logic [3:0][9:0]              engine_req_label;
-  logic [3:0][63:0]             engine_req_data;
-  logic [3:0]                   engine_req_ready;
-  logic [3:0]                   engine_rsp_valid;
-  logic [3:0][XB_RSP_WIDTH-1:0] engine_rsp_payload;
+  logic [3:0]                   read_valid;
+  logic [3:0][2:0]              read_op;
+  logic [3:0][9:0]              read_label;
+  logic [3:0][1:0]              read_tag;
+  logic [3:0][9:0]              read_data;
+  logic [3:0]                   read_ready;
+  logic [3:0]                   write_valid;
+  logic [3:0][2:0]              write_op;
+  logic [3:0][9:0]              write_label;
+  logic [3:0][63:0]             write_data;
+  logic [3:0]                   write_ready;
+  logic [3:0]                   own_valid;
+  logic [3:0][XB_RSP_WIDTH-1:0] own_payload;
+  logic [3:0]                   other_valid;
+  logic [3:0][XB_RSP_WIDTH-1:0] other_payload;
   logic [3:0]                   engine_rec_valid;
   logic [3:0]                   engine_reported;
   logic [3:0]                   engine_dropped;
@@ -64,6 +75,11 @@ module ccl_merge
   logic                         fold_active;
   logic                         fold_start;
   logic [1:0]                   fold_pass;
+  logic [3:0]                   pass_done;
+  logic [3:0]                   report_turn;
+  logic [3:0]                   report_load_b;
+  logic [3:0]                   report_load_a;
+  logic [3:0][63:0]             report_data;
 
   // Clock gate
   // Every state change starts from a queue entry or a frame end, and lasts
@@ -95,34 +111,31 @@ module ccl_merge
     .queue_valid      (mq_valid),
     .engine_idle      (engine_idle),
     .engine_done      (engine_done),
-    .region_reported  (engine_reported[0]),
-    .region_dropped   (engine_dropped[0]),
+    .region_reported  (engine_reported),
+    .region_dropped   (engine_dropped),
     .frame_pending    (frame_pending),
     .fold_active      (fold_active),
     .fold_start       (fold_start),
     .fold_pass        (fold_pass),
+    .pass_done        (pass_done),
     .records_done     (records_done),
     .regions_reported (regions_reported),
     .regions_dropped  (regions_dropped)
   );
 
   // Engines
-  // Only engine 0 runs the report pass, so the record port is its own.
+  // In the report pass an engine waits for the engines of lower strips, so
+  // regions leave in ascending order of their root.
+  assign report_turn[0] = 1'b1;
+  assign report_turn[1] = pass_done[0];
+  assign report_turn[2] = &pass_done[1:0];
+  assign report_turn[3] = &pass_done[2:0];
+
   for (genvar e = 0; e < 4; e++) begin : g_engine
-    xb_response_t response;
-    logic [21:0]  area;
-    logic [10:0]  xmin;
-    logic [10:0]  xmax;
-    logic [9:0]   ymin;
-    logic [9:0]   ymax;
-    logic [30:0]  sumx;
-    logic [29:0]  sumy;
-    logic         seed;
-
-    assign response = xb_response_t'(engine_rsp_payload[e]);
-
     ccl_merge_engine #(
-      .ENGINE (e)
+      .ENGINE      (e),
+      .FOLD_SLOTS  (FOLD_SLOTS),
+      .MERGE_SLOTS (MERGE_SLOTS)
     ) u_engine (
       .clk             (gated_clk),
       .rst_n           (rst_n),
@@ -137,57 +150,90 @@ module ccl_merge
       .min_area        (frame_min_area),
       .fold_done       (engine_done[e]),
       .engine_idle     (engine_idle[e]),
-      .req_valid       (engine_req_valid[e]),
-      .req_op          (engine_req_op[e]),
-      .req_label       (engine_req_label[e]),
-      .req_data        (engine_req_data[e]),
-      .req_ready       (engine_req_ready[e]),
-      .rsp_valid       (engine_rsp_valid[e]),
-      .rsp_ok          (response.ok),
-      .rsp_root        (response.root),
-      .rsp_parent      (response.parent),
-      .rsp_data        (response.data),
+      .read_valid      (read_valid[e]),
+      .read_op         (read_op[e]),
+      .read_label      (read_label[e]),
+      .read_tag        (read_tag[e]),
+      .read_data       (read_data[e]),
+      .read_ready      (read_ready[e]),
+      .write_valid     (write_valid[e]),
+      .write_op        (write_op[e]),
+      .write_label     (write_label[e]),
+      .write_data      (write_data[e]),
+      .write_ready     (write_ready[e]),
+      .own_valid       (own_valid[e]),
+      .own_response    (xb_response_t'(own_payload[e])),
+      .other_valid     (other_valid[e]),
+      .other_response  (xb_response_t'(other_payload[e])),
+      .report_turn     (report_turn[e]),
+      .report_load_b   (report_load_b[e]),
+      .report_load_a   (report_load_a[e]),
+      .report_data     (report_data[e]),
       .rec_valid       (engine_rec_valid[e]),
-      .rec_ready       (rec_ready & (e == 0)),
-      .rec_area        (area),
-      .rec_xmin        (xmin),
-      .rec_xmax        (xmax),
-      .rec_ymin        (ymin),
-      .rec_ymax        (ymax),
-      .rec_sumx        (sumx),
-      .rec_sumy        (sumy),
-      .rec_seed        (seed),
+      .rec_ready       (rec_ready),
       .region_reported (engine_reported[e]),
       .region_dropped  (engine_dropped[e])
     );
   end
 
-  assign rec_valid = engine_rec_valid[0];
-  assign rec_area = g_engine[0].area;
-  assign rec_xmin = g_engine[0].xmin;
-  assign rec_xmax = g_engine[0].xmax;
-  assign rec_ymin = g_engine[0].ymin;
-  assign rec_ymax = g_engine[0].ymax;
-  assign rec_sumx = g_engine[0].sumx;
-  assign rec_sumy = g_engine[0].sumy;
-  assign rec_seed = g_engine[0].seed;
+  // Record registers
+  // Only the engine whose turn it is loads them.
+  logic [63:0] load_data;
+  folded_a_t   load_a;
+  folded_b_t   load_b;
+
+  always_comb begin
+    load_data = '0;
+    for (int e = 0; e < 4; e++) begin
+      if (report_load_a[e] | report_load_b[e]) begin
+        load_data = load_data | report_data[e];
+      end
+    end
+  end
+
+  assign load_a = folded_a_t'(load_data);
+  assign load_b = folded_b_t'(load_data);
+  assign rec_valid = |engine_rec_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (|report_load_b) begin
+      rec_ymin <= load_b.ymin;
+      rec_ymax <= load_b.ymax;
+      rec_xmax <= {load_b.xmax_high, load_b.xmax_low};
+      rec_sumy <= load_b.sumy;
+      rec_seed <= load_b.seed;
+    end
+    if (|report_load_a) begin
+      rec_area <= load_a.area;
+      rec_xmin <= load_a.xmin;
+      rec_sumx <= load_a.sumx;
+    end
+  end
 
   // Crossbar
   ccl_xbar u_xbar (
-    .clk                (gated_clk),
-    .rst_n              (rst_n),
-    .engine_req_valid   (engine_req_valid),
-    .engine_req_op      (engine_req_op),
-    .engine_req_label   (engine_req_label),
-    .engine_req_data    (engine_req_data),
-    .engine_req_ready   (engine_req_ready),
-    .engine_rsp_valid   (engine_rsp_valid),
-    .engine_rsp_payload (engine_rsp_payload),
-    .table_req_valid    (xb_req_valid),
-    .table_req_payload  (xb_req_payload),
-    .table_req_ready    (xb_req_ready),
-    .table_rsp_valid    (xb_rsp_valid),
-    .table_rsp_payload  (xb_rsp_payload)
+    .clk               (gated_clk),
+    .rst_n             (rst_n),
+    .read_valid        (read_valid),
+    .read_op           (read_op),
+    .read_label        (read_label),
+    .read_tag          (read_tag),
+    .read_data         (read_data),
+    .read_ready        (read_ready),
+    .write_valid       (write_valid),
+    .write_op          (write_op),
+    .write_label       (write_label),
+    .write_data        (write_data),
+    .write_ready       (write_ready),
+    .own_valid         (own_valid),
+    .own_payload       (own_payload),
+    .other_valid       (other_valid),
+    .other_payload     (other_payload),
+    .table_req_valid   (xb_req_valid),
+    .table_req_payload (xb_req_payload),
+    .table_req_ready   (xb_req_ready),
+    .table_rsp_valid   (xb_rsp_valid),
+    .table_rsp_payload (xb_rsp_payload)
   );
 
 endmodule

@@ -1,15 +1,19 @@
-// One merge engine. During a frame it takes merges from its PE's queue, finds
-// both roots with path halving and links the root with the larger global id
-// under the other with a conditional write at the table, starting the merge
-// again when the target has stopped being a root. At the end of a frame it
-// scans labels for the fold passes it is given. It waits for the answer to
-// each read, but writes are posted and the engine moves on at the grant,
-// which is safe because a table serves its requests in order.
+// One merge engine. During a frame its slots take merges from the PE's queue,
+// find both roots with path halving and link the root with the larger global
+// id under the other by a conditional write at the table, starting the find
+// again when the target has stopped being a root. At the end of a frame the
+// slots flatten labels (pass 1), and a scan streams reads for the additions
+// (pass 2) and the report (pass 3). Reads and links go out on the read lane
+// and are answered, writes go out on the write lane and are posted. In pass 3
+// every engine scans its own strip, but an engine sends its records only
+// after the engines of the lower strips have finished.
 
 module ccl_merge_engine
   import ccl_pkg::*;
 #(
-  parameter int ENGINE = 0
+  parameter int ENGINE = 0,
+  parameter int FOLD_SLOTS = 4,
+  parameter int MERGE_SLOTS = 1
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -27,107 +31,563 @@ module ccl_merge_engine
   output logic            fold_done,
   output logic            engine_idle,
 
-  output logic            req_valid,
-  output logic [2:0]      req_op,
-  output logic [9:0]      req_label,
-  output logic [63:0]     req_data,
-  input  logic            req_ready,
-  input  logic            rsp_valid,
-  input  logic            rsp_ok,
-  input  logic            rsp_root,
-  input  logic [9:0]      rsp_parent,
-  input  logic [63:0]     rsp_data,
+  output logic            read_valid,
+  output logic [2:0]      read_op,
+  output logic [9:0]      read_label,
+  output logic [1:0]      read_tag,
+  output logic [9:0]      read_data,
+  input  logic            read_ready,
 
+  output logic            write_valid,
+  output logic [2:0]      write_op,
+  output logic [9:0]      write_label,
+  output logic [63:0]     write_data,
+  input  logic            write_ready,
+
+  input  logic            own_valid,
+  input  xb_response_t    own_response,
+  input  logic            other_valid,
+  input  xb_response_t    other_response,
+
+  input  logic            report_turn,
+  output logic            report_load_b,
+  output logic            report_load_a,
+  output logic [63:0]     report_data,
   output logic            rec_valid,
   input  logic            rec_ready,
-  output logic [21:0]     rec_area,
-  output logic [10:0]     rec_xmin,
-  output logic [10:0]     rec_xmax,
-  output logic [9:0]      rec_ymin,
-  output logic [9:0]      rec_ymax,
-  output logic [30:0]     rec_sumx,
-  output logic [29:0]     rec_sumy,
-  output logic            rec_seed,
   output logic            region_reported,
   output logic            region_dropped
 );
 
-  typedef enum logic [3:0] {
-    IDLE,
-    FIND_NODE,
-    FIND_PARENT,
-    HALVE,
-    LINK,
-    SCAN,
-    FLATTEN_READ,
-    FLATTEN_WALK,
-    FLATTEN_WRITE,
-    ADD_READ_A,
-    ADD_WRITE_A,
-    ADD_READ_B,
-    ADD_WRITE_B,
-    REPORT_READ_B,
-    REPORT_READ_A,
-    REPORT_SEND
-  } state_t;
+  localparam int SLOTS = 4;
+  localparam logic [1:0] OWN = 2'(ENGINE);
 
-  state_t      state;
-  logic [9:0]  anchor;
-  logic [9:0]  other;
-  logic        second_side;
-  logic [9:0]  node;
-  logic [13:0] node_upper;
-  logic [9:0]  node_parent;
-  logic [9:0]  first_root;
-  logic [9:0]  target;
-  logic [1:0]  pass;
+  typedef enum logic [1:0] {
+    JOB_MERGE,
+    JOB_FLATTEN,
+    JOB_ADD,
+    JOB_REPORT
+  } job_t;
+
+  typedef enum logic [2:0] {
+    SLOT_IDLE,
+    SLOT_READ,
+    SLOT_WAIT,
+    SLOT_WRITE,
+    SLOT_LINK,
+    SLOT_LINK_WAIT
+  } slot_state_t;
+
+  job_t        job;
+
+  // Slots
+  slot_state_t slot_state  [SLOTS];
+  logic [9:0]  slot_node   [SLOTS];
+  logic [9:0]  slot_cur    [SLOTS];
+  logic [13:0] slot_upper  [SLOTS];
+  logic [9:0]  slot_first  [SLOTS];
+  logic [9:0]  slot_other  [SLOTS];
+  logic        slot_second [SLOTS];
+  logic        slot_step   [SLOTS];
+
+  // Scan
   logic [1:0]  scan_strip;
   logic [1:0]  scan_last;
   logic [8:0]  scan_label;
-
-  logic granted;
-  logic posted;
-  logic advance;
-
-  assign engine_idle = (state == IDLE);
-  assign granted = req_valid & req_ready;
-  assign posted = (state == HALVE) | (state == FLATTEN_WRITE) | (state == ADD_WRITE_A) | (state == ADD_WRITE_B);
-  assign advance = posted ? granted : rsp_valid;
-  assign mq_pop = (state == IDLE) & mq_valid & ~fold_active & ~fold_start;
-
-  // Root found by a find step
-  logic       found;
-  logic [9:0] found_root;
-  logic [9:0] low_root;
-  logic [9:0] high_root;
-
-  assign found = rsp_valid & rsp_root & ((state == FIND_NODE) | (state == FIND_PARENT));
-  assign found_root = (state == FIND_NODE) ? node : req_label;
-  assign low_root = (found_root < first_root) ? found_root : first_root;
-  assign high_root = (found_root < first_root) ? first_root : found_root;
-
-  // Scan position
+  logic        scan_word;
+  logic        scan_done;
   logic        scan_end;
   logic [9:0]  scan_id;
-  logic        take_part;
+  logic        scan_ready;
 
   assign scan_end = (scan_label > labels_used[scan_strip]);
   assign scan_id = {scan_strip, scan_label[7:0]};
-  assign take_part = (fold_pass != 2'd3) | (ENGINE == 0);
+  assign scan_ready = ~scan_done & ~scan_end;
 
-  // Report test
-  folded_a_t response_a;
-  folded_b_t response_b;
+  // Stream of scan reads in passes 2 and 3
+  logic [2:0]  stream_count;
+  logic [1:0]  stream_table;
+  logic [2:0]  discard_count;
+  logic [9:0]  response_id;
 
-  assign response_a = folded_a_t'(rsp_data);
-  assign response_b = folded_b_t'(rsp_data);
+  // Reads waiting on tables other than the own one
+  logic [2:0]  other_count;
+  logic [1:0]  other_table;
+
+  // Addition held behind the write lane
+  logic        hold_valid;
+  logic [2:0]  hold_op;
+  logic [9:0]  hold_label;
+  logic [63:0] hold_data;
+
+  // Report
+  logic        report_busy;
+  logic        report_request;
+  logic        report_waiting;
+  logic        report_parked;
+  logic [9:0]  report_id;
+
+  logic read_free;
+  logic write_free;
+
+  assign read_free = ~read_valid | read_ready;
+  assign write_free = ~write_valid | write_ready;
+
+  // Stream responses
+  // Scan reads move to another table only when none is outstanding, so at
+  // most one channel answers the stream in a cycle.
+  logic         stream_active;
+  logic         stream_valid;
+  xb_response_t stream_response;
+  logic         stream_discard;
+  logic         stream_take;
+  folded_a_t    response_a;
+  folded_b_t    response_b;
+
+  assign stream_active = (job == JOB_ADD) | (job == JOB_REPORT);
+  assign stream_valid = stream_active & (own_valid | other_valid);
+  assign stream_response = own_valid ? own_response : other_response;
+  assign stream_discard = stream_valid & (discard_count != 3'd0);
+  assign stream_take = stream_valid & (discard_count == 3'd0);
+  assign response_a = folded_a_t'(stream_response.data);
+  assign response_b = folded_b_t'(stream_response.data);
+
+  // Pass 2: every non-root word becomes an addition into its root
+  logic       add_response;
+  logic [2:0] add_op;
+  logic       add_to_write;
+  logic       add_to_hold;
+  logic       hold_to_write;
+  logic [2:0] add_used;
+
+  assign add_response = (job == JOB_ADD) & stream_take & ~stream_response.root;
+  assign add_op = stream_response.tag[0] ? XB_ADD_B : XB_ADD_A;
+  assign hold_to_write = hold_valid & write_free;
+  assign add_to_write = add_response & write_free & ~hold_valid;
+  assign add_to_hold = add_response & ~add_to_write;
+  assign add_used = stream_count + {2'd0, hold_valid} + {2'd0, write_valid};
+
+  // Pass 3: a reportable root stops the scan while its word A is read
+  logic report_b;
+  logic report_a;
+  logic report_found;
+  logic report_rewind;
+  logic report_dropped_b;
+
+  assign report_a = (job == JOB_REPORT) & stream_take & report_waiting;
+  assign report_b = (job == JOB_REPORT) & stream_take & ~report_waiting;
+  assign report_found = report_b & stream_response.root & response_b.seed & ~report_busy & report_turn;
+  assign report_rewind = report_b & stream_response.root & response_b.seed & (report_busy | ~report_turn);
+  assign report_dropped_b = report_b & stream_response.root & ~response_b.seed;
+
+  // Slot responses
+  logic [SLOTS-1:0] slot_answered;
+  xb_response_t     slot_response [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_response
+    logic own_hit;
+    logic other_hit;
+
+    assign own_hit = own_valid & (own_response.tag == 2'(s));
+    assign other_hit = other_valid & (other_response.tag == 2'(s));
+    assign slot_answered[s] = ~stream_active & (own_hit | other_hit)
+                            & ((slot_state[s] == SLOT_WAIT) | (slot_state[s] == SLOT_LINK_WAIT));
+    assign slot_response[s] = own_hit ? own_response : other_response;
+  end
+
+  // Read lane choice
+  // A read to a table other than the own one waits while reads are
+  // outstanding at a third table, so that the shared channel never gets two
+  // answers in one cycle.
+  logic [SLOTS-1:0] slot_wants_read;
+  logic [SLOTS-1:0] slot_read_load;
+  logic [1:0]       slot_turn;
+  logic [1:0]       read_slot;
+  logic             read_slot_found;
+  logic             stream_read_load;
+  logic             stream_allowed;
+  logic             next_read_valid;
+  logic [2:0]       next_read_op;
+  logic [9:0]       next_read_label;
+  logic [1:0]       next_read_tag;
+  logic [9:0]       next_read_data;
+
+  function automatic logic table_allowed(input logic [1:0] target, input logic [2:0] count, input logic [1:0] table_id);
+    return (target == OWN) | (count == 3'd0) | (table_id == target);
+  endfunction
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_read
+    logic [9:0] target;
+
+    assign target = slot_cur[s];
+    assign slot_wants_read[s] = (s < FOLD_SLOTS)
+                              & ((slot_state[s] == SLOT_READ) | (slot_state[s] == SLOT_LINK))
+                              & table_allowed(target[9:8], other_count, other_table);
+  end
+
+  always_comb begin
+    read_slot = slot_turn;
+    read_slot_found = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!read_slot_found && slot_wants_read[2'(slot_turn + 2'(i))]) begin
+        read_slot = 2'(slot_turn + 2'(i));
+        read_slot_found = 1'b1;
+      end
+    end
+  end
+
+  // Pass 2 reads only as many words as the write lane and the held
+  // addition can take. Pass 3 stops scanning while a record waits for the
+  // formatter, and at a reportable root before its turn.
+  always_comb begin
+    if (job == JOB_ADD) begin
+      stream_allowed = (add_used < 3'd2);
+    end else begin
+      stream_allowed = ~rec_valid & ~(report_parked & ~report_turn) & (stream_count < 3'd6);
+    end
+  end
+
+  always_comb begin
+    next_read_valid = 1'b0;
+    next_read_op = XB_READ_PARENT;
+    next_read_label = slot_cur[read_slot];
+    next_read_tag = read_slot;
+    next_read_data = slot_first[read_slot];
+    stream_read_load = 1'b0;
+    slot_read_load = '0;
+
+    if (report_request) begin
+      next_read_valid = 1'b1;
+      next_read_op = XB_READ_FOLDED_A;
+      next_read_label = report_id;
+      next_read_tag = 2'd1;
+    end else if (read_slot_found) begin
+      next_read_valid = 1'b1;
+      slot_read_load[read_slot] = 1'b1;
+      if (slot_state[read_slot] == SLOT_LINK) begin
+        next_read_op = XB_LINK;
+      end
+    end else if (stream_active & scan_ready & stream_allowed & ~report_found & ~report_rewind
+                 & ((stream_count == 3'd0) | (stream_table == scan_strip))) begin
+      next_read_valid = 1'b1;
+      stream_read_load = 1'b1;
+      next_read_label = scan_id;
+      next_read_tag = {1'b0, scan_word};
+      if ((job == JOB_REPORT) | scan_word) begin
+        next_read_op = XB_READ_FOLDED_B;
+      end else begin
+        next_read_op = XB_READ_FOLDED_A;
+      end
+    end
+
+    if (!read_free) begin
+      next_read_valid = 1'b0;
+      stream_read_load = 1'b0;
+      slot_read_load = '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      req_valid <= 1'b0;
-      rec_valid <= 1'b0;
+      read_valid <= 1'b0;
+      slot_turn <= 2'd0;
+    end else begin
+      if (read_free) begin
+        read_valid <= next_read_valid;
+      end
+      if (|slot_read_load) begin
+        slot_turn <= read_slot + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_free) begin
+      read_op <= next_read_op;
+      read_label <= next_read_label;
+      read_tag <= next_read_tag;
+      read_data <= next_read_data;
+    end
+  end
+
+  // Write lane choice
+  logic [SLOTS-1:0] slot_write_load;
+  logic [1:0]       write_slot;
+  logic             write_slot_found;
+
+  always_comb begin
+    write_slot = 2'd0;
+    write_slot_found = 1'b0;
+    for (int i = FOLD_SLOTS - 1; i >= 0; i--) begin
+      if (slot_state[i] == SLOT_WRITE) begin
+        write_slot = 2'(i);
+        write_slot_found = 1'b1;
+      end
+    end
+    slot_write_load = '0;
+    if (write_free & ~hold_valid & ~add_response & write_slot_found) begin
+      slot_write_load[write_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      if (write_free) begin
+        write_valid <= hold_valid | add_response | write_slot_found;
+      end
+      hold_valid <= add_to_hold | (hold_valid & ~hold_to_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_to_write) begin
+      write_op <= hold_op;
+      write_label <= hold_label;
+      write_data <= hold_data;
+    end else if (add_to_write) begin
+      write_op <= add_op;
+      write_label <= stream_response.parent;
+      write_data <= stream_response.data;
+    end else if (|slot_write_load) begin
+      write_op <= ((job == JOB_FLATTEN) & ~slot_step[write_slot]) ? XB_FOLD_ROOT : XB_WRITE_PARENT;
+      write_label <= slot_node[write_slot];
+      write_data <= {40'd0, slot_upper[write_slot], slot_cur[write_slot]};
+    end
+    if (add_to_hold) begin
+      hold_op <= add_op;
+      hold_label <= stream_response.parent;
+      hold_data <= stream_response.data;
+    end
+  end
+
+  // Slot start
+  // Merges use the first MERGE_SLOTS slots, pass 1 uses all of them.
+  logic [SLOTS-1:0] slot_start;
+  logic             merge_slot_free;
+  logic [1:0]       free_slot;
+  logic             flatten_take;
+
+  always_comb begin
+    free_slot = 2'd0;
+    merge_slot_free = 1'b0;
+    for (int i = FOLD_SLOTS - 1; i >= 0; i--) begin
+      if (slot_state[i] == SLOT_IDLE) begin
+        free_slot = 2'(i);
+        merge_slot_free = (i < MERGE_SLOTS);
+      end
+    end
+  end
+
+  assign mq_pop = (job == JOB_MERGE) & mq_valid & merge_slot_free & ~fold_active & ~fold_start;
+  assign flatten_take = (job == JOB_FLATTEN) & scan_ready & (slot_state[free_slot] == SLOT_IDLE);
+
+  always_comb begin
+    slot_start = '0;
+    if (mq_pop | flatten_take) begin
+      slot_start[free_slot] = 1'b1;
+    end
+  end
+
+  // Slot state
+  for (genvar s = 0; s < FOLD_SLOTS; s++) begin : g_slot
+    xb_response_t response;
+    logic         found;
+    logic [9:0]   found_root;
+    logic [9:0]   low_root;
+    logic [9:0]   high_root;
+    logic [13:0]  response_upper;
+
+    assign response = slot_response[s];
+    assign response_upper = response.data[23:10];
+    assign found = response.root;
+    assign found_root = slot_step[s] ? slot_cur[s] : slot_node[s];
+    assign low_root = (found_root < slot_first[s]) ? found_root : slot_first[s];
+    assign high_root = (found_root < slot_first[s]) ? slot_first[s] : found_root;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_state[s] <= SLOT_IDLE;
+      end else begin
+        case (slot_state[s])
+          SLOT_IDLE: begin
+            if (slot_start[s]) begin
+              slot_state[s] <= SLOT_READ;
+            end
+          end
+
+          SLOT_READ: begin
+            if (slot_read_load[s]) begin
+              slot_state[s] <= SLOT_WAIT;
+            end
+          end
+
+          SLOT_LINK: begin
+            if (slot_read_load[s]) begin
+              slot_state[s] <= SLOT_LINK_WAIT;
+            end
+          end
+
+          SLOT_WRITE: begin
+            if (slot_write_load[s]) begin
+              slot_state[s] <= (job == JOB_FLATTEN) ? SLOT_IDLE : SLOT_READ;
+            end
+          end
+
+          SLOT_WAIT: begin
+            if (slot_answered[s]) begin
+              if (job == JOB_FLATTEN) begin
+                if (!found) begin
+                  slot_state[s] <= SLOT_READ;
+                end else if (!slot_step[s]) begin
+                  slot_state[s] <= SLOT_WRITE;
+                end else if (slot_cur[s] == slot_first[s]) begin
+                  slot_state[s] <= SLOT_IDLE;
+                end else begin
+                  slot_state[s] <= SLOT_WRITE;
+                end
+              end else if (!found) begin
+                slot_state[s] <= slot_step[s] ? SLOT_WRITE : SLOT_READ;
+              end else if (!slot_second[s]) begin
+                slot_state[s] <= SLOT_READ;
+              end else if (found_root == slot_first[s]) begin
+                slot_state[s] <= SLOT_IDLE;
+              end else begin
+                slot_state[s] <= SLOT_LINK;
+              end
+            end
+          end
+
+          SLOT_LINK_WAIT: begin
+            if (slot_answered[s]) begin
+              slot_state[s] <= response.ok ? SLOT_IDLE : SLOT_READ;
+            end
+          end
+
+          default: begin
+            slot_state[s] <= SLOT_IDLE;
+          end
+        endcase
+      end
+    end
+
+    // Slot registers
+    // A merge find reads a node, then its parent. When the parent is not a
+    // root either, the node is pointed at its grandparent (path halving) and
+    // the find goes on from there. Pass 1 follows parents without writing
+    // and then points the label at its root once.
+    always_ff @(posedge clk) begin
+      if (slot_start[s]) begin
+        slot_step[s] <= 1'b0;
+        slot_second[s] <= 1'b0;
+        if (job == JOB_FLATTEN) begin
+          slot_node[s] <= scan_id;
+          slot_cur[s] <= scan_id;
+        end else begin
+          slot_node[s] <= mq_anchor;
+          slot_cur[s] <= mq_anchor;
+        end
+      end else if (slot_write_load[s]) begin
+        slot_node[s] <= slot_cur[s];
+        slot_step[s] <= 1'b0;
+      end else if (slot_answered[s]) begin
+        if (slot_state[s] == SLOT_LINK_WAIT) begin
+          slot_second[s] <= 1'b0;
+          slot_step[s] <= 1'b0;
+          slot_node[s] <= slot_first[s];
+          slot_cur[s] <= slot_first[s];
+        end else if (job == JOB_FLATTEN) begin
+          if (!slot_step[s]) begin
+            slot_upper[s] <= response_upper;
+            slot_first[s] <= response.parent;
+          end
+          if (!found) begin
+            slot_step[s] <= 1'b1;
+            slot_cur[s] <= response.parent;
+          end
+        end else if (!found) begin
+          slot_step[s] <= ~slot_step[s];
+          slot_cur[s] <= response.parent;
+          if (!slot_step[s]) begin
+            slot_upper[s] <= response_upper;
+          end
+        end else if (!slot_second[s]) begin
+          slot_first[s] <= found_root;
+          slot_second[s] <= 1'b1;
+          slot_step[s] <= 1'b0;
+          slot_node[s] <= slot_other[s];
+          slot_cur[s] <= slot_other[s];
+        end else begin
+          slot_first[s] <= low_root;
+          slot_cur[s] <= high_root;
+        end
+      end
+    end
+
+    // The other label of a merge, and after a failed link the higher root
+    if (s < MERGE_SLOTS) begin : g_other
+      always_ff @(posedge clk) begin
+        if (slot_start[s] & (job == JOB_MERGE)) begin
+          slot_other[s] <= mq_other;
+        end else if (slot_answered[s] & found & slot_second[s] & (slot_state[s] == SLOT_WAIT)) begin
+          slot_other[s] <= high_root;
+        end
+      end
+    end else begin : g_no_other
+      assign slot_other[s] = 10'd0;
+    end
+  end
+
+  for (genvar s = FOLD_SLOTS; s < SLOTS; s++) begin : g_no_slot
+    assign slot_state[s] = SLOT_IDLE;
+  end
+
+  // Job, scan and stream control
+  logic all_slots_idle;
+  logic job_finished;
+
+  always_comb begin
+    all_slots_idle = 1'b1;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_state[i] != SLOT_IDLE) begin
+        all_slots_idle = 1'b0;
+      end
+    end
+  end
+
+
+  always_comb begin
+    case (job)
+      JOB_FLATTEN: job_finished = scan_done & all_slots_idle & ~write_valid & ~read_valid;
+      JOB_ADD: job_finished = scan_done & (stream_count == 3'd0) & ~hold_valid & ~write_valid;
+      JOB_REPORT: job_finished = scan_done & (stream_count == 3'd0) & ~report_busy;
+      default: job_finished = 1'b0;
+    endcase
+  end
+
+  assign engine_idle = (job == JOB_MERGE) & all_slots_idle & ~read_valid & ~write_valid & (other_count == 3'd0);
+
+  logic [2:0] stream_count_next;
+
+  assign stream_count_next = stream_count + {2'd0, stream_read_load | (next_read_valid & report_request & read_free)}
+                           - {2'd0, stream_valid};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job <= JOB_MERGE;
       fold_done <= 1'b0;
+      scan_done <= 1'b1;
+      stream_count <= 3'd0;
+      discard_count <= 3'd0;
+      other_count <= 3'd0;
+      other_table <= 2'd0;
+      report_busy <= 1'b0;
+      report_request <= 1'b0;
+      report_waiting <= 1'b0;
+      report_parked <= 1'b0;
+      rec_valid <= 1'b0;
       region_reported <= 1'b0;
       region_dropped <= 1'b0;
     end else begin
@@ -135,325 +595,128 @@ module ccl_merge_engine
       region_reported <= 1'b0;
       region_dropped <= 1'b0;
 
-      if (req_valid & req_ready) begin
-        req_valid <= 1'b0;
+      // Jobs
+      if ((job == JOB_MERGE) & fold_start) begin
+        job <= job_t'(fold_pass);
+        scan_done <= 1'b0;
+      end else if (job_finished) begin
+        job <= JOB_MERGE;
+        fold_done <= 1'b1;
       end
 
-      case (state)
-        IDLE: begin
-          if (fold_start & take_part) begin
-            state <= SCAN;
-          end else if (mq_pop) begin
-            state <= FIND_NODE;
-            req_valid <= 1'b1;
-          end
-        end
+      // Outstanding counts
+      stream_count <= stream_active ? stream_count_next : 3'd0;
+      other_count <= other_count
+                   + {2'd0, next_read_valid & read_free & (next_read_label[9:8] != OWN)}
+                   - {2'd0, other_valid};
+      if (next_read_valid & read_free & (next_read_label[9:8] != OWN)) begin
+        other_table <= next_read_label[9:8];
+      end
 
-        // Merge finds
-        FIND_NODE: begin
-          if (found) begin
-            if (!second_side) begin
-              req_valid <= 1'b1;
-            end else if (found_root == first_root) begin
-              state <= IDLE;
-            end else begin
-              state <= LINK;
-              req_valid <= 1'b1;
-            end
-          end else if (rsp_valid) begin
-            state <= FIND_PARENT;
-            req_valid <= 1'b1;
-          end
-        end
+      if (stream_discard) begin
+        discard_count <= discard_count - 3'd1;
+      end else if (report_found | report_rewind) begin
+        discard_count <= stream_count - 3'd1;
+      end
 
-        FIND_PARENT: begin
-          if (found) begin
-            if (!second_side) begin
-              state <= FIND_NODE;
-              req_valid <= 1'b1;
-            end else if (found_root == first_root) begin
-              state <= IDLE;
-            end else begin
-              state <= LINK;
-              req_valid <= 1'b1;
-            end
-          end else if (rsp_valid) begin
-            state <= HALVE;
-            req_valid <= 1'b1;
-          end
-        end
+      // Scan end
+      if (report_found | report_rewind) begin
+        scan_done <= 1'b0;
+      end else if (~scan_done & scan_end & (scan_strip == scan_last)) begin
+        scan_done <= 1'b1;
+      end
 
-        HALVE: begin
-          if (granted) begin
-            state <= FIND_NODE;
-            req_valid <= 1'b1;
-          end
+      // Report
+      if (report_found) begin
+        report_busy <= 1'b1;
+        report_request <= 1'b1;
+        report_parked <= 1'b0;
+      end
+      if (report_rewind) begin
+        report_parked <= 1'b1;
+      end
+      if (report_request & read_free) begin
+        report_request <= 1'b0;
+        report_waiting <= 1'b1;
+      end
+      if (report_dropped_b) begin
+        region_dropped <= 1'b1;
+      end
+      if (report_a) begin
+        report_waiting <= 1'b0;
+        if (response_a.area >= min_area) begin
+          rec_valid <= 1'b1;
+        end else begin
+          report_busy <= 1'b0;
+          region_dropped <= 1'b1;
         end
-
-        LINK: begin
-          if (rsp_valid) begin
-            if (rsp_ok) begin
-              state <= IDLE;
-            end else begin
-              state <= FIND_NODE;
-              req_valid <= 1'b1;
-            end
-          end
-        end
-
-        // Fold label scan
-        SCAN: begin
-          if (scan_end) begin
-            if (scan_strip == scan_last) begin
-              state <= IDLE;
-              fold_done <= 1'b1;
-            end
-          end else begin
-            req_valid <= 1'b1;
-            case (pass)
-              2'd1: state <= FLATTEN_READ;
-              2'd2: state <= ADD_READ_A;
-              default: state <= REPORT_READ_B;
-            endcase
-          end
-        end
-
-        // Pass 1: flatten without halving
-        FLATTEN_READ: begin
-          if (rsp_valid) begin
-            state <= rsp_root ? FLATTEN_WRITE : FLATTEN_WALK;
-            req_valid <= 1'b1;
-          end
-        end
-
-        FLATTEN_WALK: begin
-          if (rsp_valid) begin
-            if (!rsp_root) begin
-              req_valid <= 1'b1;
-            end else if (req_label == node_parent) begin
-              state <= SCAN;
-            end else begin
-              state <= FLATTEN_WRITE;
-              req_valid <= 1'b1;
-            end
-          end
-        end
-
-        FLATTEN_WRITE: begin
-          if (granted) begin
-            state <= SCAN;
-          end
-        end
-
-        // Pass 2: add every non-root into its root
-        ADD_READ_A: begin
-          if (rsp_valid) begin
-            if (rsp_root) begin
-              state <= SCAN;
-            end else begin
-              state <= ADD_WRITE_A;
-              req_valid <= 1'b1;
-            end
-          end
-        end
-
-        ADD_WRITE_A: begin
-          if (granted) begin
-            state <= ADD_READ_B;
-            req_valid <= 1'b1;
-          end
-        end
-
-        ADD_READ_B: begin
-          if (rsp_valid) begin
-            state <= ADD_WRITE_B;
-            req_valid <= 1'b1;
-          end
-        end
-
-        ADD_WRITE_B: begin
-          if (granted) begin
-            state <= SCAN;
-          end
-        end
-
-        // Pass 3: report roots in ascending global id
-        REPORT_READ_B: begin
-          if (rsp_valid) begin
-            if (!rsp_root) begin
-              state <= SCAN;
-            end else if (!response_b.seed) begin
-              state <= SCAN;
-              region_dropped <= 1'b1;
-            end else begin
-              state <= REPORT_READ_A;
-              req_valid <= 1'b1;
-            end
-          end
-        end
-
-        REPORT_READ_A: begin
-          if (rsp_valid) begin
-            if (response_a.area >= min_area) begin
-              state <= REPORT_SEND;
-              rec_valid <= 1'b1;
-            end else begin
-              state <= SCAN;
-              region_dropped <= 1'b1;
-            end
-          end
-        end
-
-        REPORT_SEND: begin
-          if (rec_ready) begin
-            state <= SCAN;
-            rec_valid <= 1'b0;
-            region_reported <= 1'b1;
-          end
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      end
+      if (rec_valid & rec_ready) begin
+        rec_valid <= 1'b0;
+        report_busy <= 1'b0;
+        region_reported <= 1'b1;
+      end
     end
   end
 
-  // Request and working registers
-  // They change only in IDLE and SCAN or when a response arrives, so a
-  // request waiting for its grant stays intact.
+  // Scan position
   always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
-        pass <= fold_pass;
-        scan_strip <= (fold_pass == 2'd3) ? 2'd0 : 2'(ENGINE);
-        scan_last <= (fold_pass == 2'd3) ? 2'd3 : 2'(ENGINE);
-        scan_label <= 9'd1;
-        anchor <= mq_anchor;
-        other <= mq_other;
-        second_side <= 1'b0;
-        node <= mq_anchor;
-        req_op <= XB_READ_PARENT;
-        req_label <= mq_anchor;
-      end
+    if ((job == JOB_MERGE) & fold_start) begin
+      scan_strip <= OWN;
+      scan_last <= OWN;
+      scan_label <= 9'd1;
+      scan_word <= 1'b0;
+    end else if (report_found) begin
+      scan_strip <= response_id[9:8];
+      scan_label <= {1'b0, response_id[7:0]} + 9'd1;
+    end else if (report_rewind) begin
+      scan_strip <= response_id[9:8];
+      scan_label <= {1'b0, response_id[7:0]};
+    end else if (flatten_take | (stream_read_load & ((job == JOB_REPORT) | scan_word))) begin
+      scan_label <= scan_label + 9'd1;
+      scan_word <= 1'b0;
+    end else if (stream_read_load) begin
+      scan_word <= 1'b1;
+    end else if (~scan_done & scan_end & (scan_strip != scan_last)) begin
+      scan_strip <= scan_strip + 2'd1;
+      scan_label <= 9'd1;
+    end
 
-      SCAN: begin
-        if (scan_end) begin
-          scan_strip <= scan_strip + 2'd1;
-          scan_label <= 9'd1;
-        end else begin
-          scan_label <= scan_label + 9'd1;
-          node <= scan_id;
-          req_label <= scan_id;
-          case (pass)
-            2'd1: req_op <= XB_READ_PARENT;
-            2'd2: req_op <= XB_READ_FOLDED_A;
-            default: req_op <= XB_READ_FOLDED_B;
-          endcase
-        end
-      end
+    if (stream_read_load) begin
+      stream_table <= scan_strip;
+    end
 
-      default: begin
-        if (advance) begin
-          case (state)
-            FIND_NODE, FIND_PARENT: begin
-              if (found) begin
-                if (!second_side) begin
-                  first_root <= found_root;
-                  second_side <= 1'b1;
-                  node <= other;
-                  req_op <= XB_READ_PARENT;
-                  req_label <= other;
-                end else begin
-                  anchor <= low_root;
-                  other <= high_root;
-                  req_op <= XB_LINK;
-                  req_label <= high_root;
-                  req_data <= {54'd0, low_root};
-                end
-              end else if (state == FIND_NODE) begin
-                node_upper <= rsp_data[23:10];
-                req_op <= XB_READ_PARENT;
-                req_label <= rsp_parent;
-              end else begin
-                node <= rsp_parent;
-                req_op <= XB_WRITE_PARENT;
-                req_label <= node;
-                req_data <= {40'd0, node_upper, rsp_parent};
-              end
-            end
+    // The label of the oldest outstanding scan read
+    if (report_found) begin
+      response_id <= response_id + 10'd1;
+    end else if (report_rewind) begin
+      response_id <= response_id;
+    end else if (stream_read_load & (stream_count == 3'd0)) begin
+      response_id <= scan_id;
+    end else if (report_b) begin
+      response_id <= response_id + 10'd1;
+    end
+  end
 
-            HALVE: begin
-              req_op <= XB_READ_PARENT;
-              req_label <= node;
-            end
+  // Record under report
+  assign report_load_b = report_found;
+  assign report_load_a = report_a;
+  assign report_data = stream_response.data;
 
-            LINK: begin
-              second_side <= 1'b0;
-              node <= anchor;
-              req_op <= XB_READ_PARENT;
-              req_label <= anchor;
-            end
+  always_ff @(posedge clk) begin
+    if (report_found) begin
+      report_id <= response_id;
+    end
+  end
 
-            FLATTEN_READ: begin
-              node_upper <= rsp_data[23:10];
-              node_parent <= rsp_parent;
-              if (rsp_root) begin
-                req_op <= XB_FOLD_ROOT;
-              end else begin
-                req_label <= rsp_parent;
-              end
-            end
-
-            FLATTEN_WALK: begin
-              if (!rsp_root) begin
-                req_label <= rsp_parent;
-              end else begin
-                req_op <= XB_WRITE_PARENT;
-                req_label <= node;
-                req_data <= {40'd0, node_upper, req_label};
-              end
-            end
-
-            ADD_READ_A: begin
-              target <= rsp_parent;
-              req_op <= XB_ADD_A;
-              req_label <= rsp_parent;
-              req_data <= rsp_data;
-            end
-
-            ADD_WRITE_A: begin
-              req_op <= XB_READ_FOLDED_B;
-              req_label <= node;
-            end
-
-            ADD_READ_B: begin
-              req_op <= XB_ADD_B;
-              req_label <= target;
-              req_data <= rsp_data;
-            end
-
-            REPORT_READ_B: begin
-              rec_ymin <= response_b.ymin;
-              rec_ymax <= response_b.ymax;
-              rec_xmax <= {response_b.xmax_high, response_b.xmax_low};
-              rec_sumy <= response_b.sumy;
-              rec_seed <= response_b.seed;
-              req_op <= XB_READ_FOLDED_A;
-            end
-
-            REPORT_READ_A: begin
-              rec_area <= response_a.area;
-              rec_xmin <= response_a.xmin;
-              rec_sumx <= response_a.sumx;
-            end
-
-            default: begin
-            end
-          endcase
-        end
-      end
-    endcase
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(add_to_hold && hold_valid && !hold_to_write))
+        else $error("ccl_merge_engine %0d: addition lost", ENGINE);
+      assert (!(own_valid && other_valid && stream_active))
+        else $error("ccl_merge_engine %0d: two stream answers in one cycle", ENGINE);
+    end
   end
 
 endmodule

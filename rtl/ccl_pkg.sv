@@ -15,9 +15,11 @@ package ccl_pkg;
   localparam logic [2:0] XB_ADD_B         = 3'd7;
 
   // Crossbar bundles at a table port
-  // The strip bits of the label select the table and are not carried.
+  // The strip bits of the label select the table and are not carried. The
+  // tag comes back unchanged with the response.
   typedef struct packed {
     logic [1:0]  engine;
+    logic [1:0]  tag;
     logic [2:0]  op;
     logic [7:0]  label;
     logic [63:0] data;
@@ -25,6 +27,7 @@ package ccl_pkg;
 
   typedef struct packed {
     logic [1:0]  engine;
+    logic [1:0]  tag;
     logic        ok;
     logic        root;
     logic [9:0]  parent;

@@ -1,12 +1,13 @@
 // Label record store of one strip. Each run update reads its record in the
 // cycle it arrives, captures the read at the pin-edge flops, adds in the next
 // cycle and is written three cycles after it arrived, or four when the next
-// update takes that slot for its own read. An update whose read came before
-// the previous update's write takes that result from the write buffer instead.
-// Crossbar operations get the slots the updates leave free. A
-// read-modify-write operation keeps its request in the one-entry crossbar
-// register until its write is done, which holds back every other crossbar
-// operation meanwhile.
+// update takes that slot for its own read. Crossbar operations queue in two
+// entries and go down their own three-stage pipeline in the slots that
+// updates leave free, one per cycle. A fold read-modify-write computes the
+// whole record in its last stage, and an operation that follows one on the
+// same label takes that result from the pending write instead of the macro.
+// A conditional link holds back every other crossbar operation from its
+// read to its write.
 
 module ccl_table
   import ccl_pkg::*;
@@ -66,18 +67,30 @@ module ccl_table
   provisional_b_t buffer_b;
 
   // Crossbar state
-  xb_request_t    request;
-  logic           request_valid;
-  logic           request_issued;
-  logic           access_stage1_valid;
-  logic           access_stage2_valid;
-  logic [2:0]     access_stage1_op;
-  logic [2:0]     access_stage2_op;
-  logic [1:0]     access_stage1_engine;
-  logic [1:0]     access_stage2_engine;
+  xb_request_t    queue_head;
+  xb_request_t    queue_tail;
+  logic [1:0]     queue_count;
+  logic           stage1_valid;
+  logic           stage1_forward;
+  logic [2:0]     stage1_op;
+  logic [7:0]     stage1_label;
+  logic [1:0]     stage1_engine;
+  logic [1:0]     stage1_tag;
+  logic [63:0]    stage1_data;
+  logic           stage2_valid;
+  logic           stage2_forward;
+  logic [2:0]     stage2_op;
+  logic [7:0]     stage2_label;
+  logic [1:0]     stage2_engine;
+  logic [1:0]     stage2_tag;
+  logic [63:0]    stage2_data;
   logic           pending_valid;
-  logic           pending_next;
-  logic [13:0]    link_upper;
+  logic           pending_link;
+  logic [7:0]     pending_label;
+  logic [63:0]    pending_a;
+  logic [63:0]    pending_b;
+  logic [7:0]     pending_enable_a;
+  logic [7:0]     pending_enable_b;
   xb_response_t   response;
   xb_response_t   response_next;
   logic           response_valid;
@@ -102,9 +115,10 @@ module ccl_table
                       | update_stage2_valid
                       | buffer_valid
                       | xb_req_valid
-                      | request_valid
-                      | access_stage1_valid
-                      | access_stage2_valid
+                      | ~xb_req_ready
+                      | (queue_count != 2'd0)
+                      | stage1_valid
+                      | stage2_valid
                       | pending_valid
                       | response_valid
                       | ~rst_n;
@@ -116,41 +130,86 @@ module ccl_table
     .gated_clk   (gated_clk)
   );
 
-  // Operation class
-  function automatic logic is_rmw(input logic [2:0] op);
-    return (op == XB_LINK) | (op == XB_FOLD_ROOT) | (op == XB_ADD_A) | (op == XB_ADD_B);
+  // Operation classes
+  // A fold operation always writes the whole record back, even unchanged,
+  // so that the pending write holds the newest copy of its label.
+  function automatic logic is_fold_write(input logic [2:0] op);
+    return (op == XB_FOLD_ROOT) | (op == XB_ADD_A) | (op == XB_ADD_B);
   endfunction
 
-  // Writes are posted, so only reads and links answer.
-  function automatic logic is_write(input logic [2:0] op);
-    return (op == XB_WRITE_PARENT) | (op == XB_FOLD_ROOT) | (op == XB_ADD_A) | (op == XB_ADD_B);
+  function automatic logic answers(input logic [2:0] op);
+    return (op == XB_READ_PARENT) | (op == XB_LINK) | (op == XB_READ_FOLDED_A) | (op == XB_READ_FOLDED_B);
   endfunction
+
+  function automatic logic needs_word_a(input logic [2:0] op);
+    return (op != XB_READ_PARENT) & (op != XB_LINK) & (op != XB_WRITE_PARENT);
+  endfunction
+
+  // Hazards against older crossbar writes
+  // An operation on a label that an older fold write still holds takes the
+  // newest result from the pending write. That is only safe when no other
+  // label was written behind it, so in that case the operation waits.
+  logic stage1_writes;
+  logic stage2_writes;
+  logic link_busy;
+  logic newest_valid;
+  logic [7:0] newest_label;
+  logic older_match;
+  logic head_forward;
+  logic head_hazard;
+  logic head_plain;
+
+  assign stage1_writes = stage1_valid & is_fold_write(stage1_op);
+  assign stage2_writes = stage2_valid & is_fold_write(stage2_op);
+  assign link_busy = (stage1_valid & (stage1_op == XB_LINK))
+                   | (stage2_valid & (stage2_op == XB_LINK))
+                   | (pending_valid & pending_link);
+
+  always_comb begin
+    newest_valid = 1'b1;
+    newest_label = pending_label;
+    if (stage1_writes) begin
+      newest_label = stage1_label;
+    end else if (stage2_writes) begin
+      newest_label = stage2_label;
+    end else if (!pending_valid) begin
+      newest_valid = 1'b0;
+    end
+  end
+
+  assign older_match = (stage1_writes & (stage1_label == queue_head.label))
+                     | (stage2_writes & (stage2_label == queue_head.label))
+                     | (pending_valid & (pending_label == queue_head.label));
+  assign head_plain = (queue_head.op == XB_WRITE_PARENT) | (queue_head.op == XB_LINK);
+  assign head_forward = newest_valid & (newest_label == queue_head.label) & ~head_plain;
+  assign head_hazard = older_match & ~head_forward;
 
   // Port schedule
+  // Updates come first. The pending crossbar write then waits for a cycle
+  // that no crossbar read wants, so a run of additions into one root is
+  // gathered in the register and written once. It must go out when a result
+  // for another label is about to replace it, and a link goes out at once.
   logic update_read;
   logic update_write;
-  logic crossbar_slot;
+  logic head_ready;
+  logic pending_flush;
   logic access_write;
   logic access_issue;
-  logic request_is_write;
-  logic [63:0] pending_a;
-  logic [63:0] pending_b;
-  logic [7:0]  pending_enable_a;
-  logic [7:0]  pending_enable_b;
-
-  assign request_is_write = (request.op == XB_WRITE_PARENT);
+  logic access_port;
 
   assign update_read = upd_valid & ~upd_new;
   assign update_write = buffer_valid & ~update_read;
-  assign crossbar_slot = ~update_read & ~buffer_valid;
-  assign access_write = crossbar_slot & pending_valid;
-  assign access_issue = crossbar_slot & request_valid & ~request_issued;
+  assign head_ready = (queue_count != 2'd0) & ~link_busy & ~head_hazard;
+  assign pending_flush = pending_link | (stage2_writes & (stage2_label != pending_label));
+  assign access_write = pending_valid & ~update_read & ~update_write & (pending_flush | ~head_ready | head_forward);
+  assign access_issue = head_ready & (head_forward | (~update_read & ~update_write & ~access_write));
+  assign access_port = access_issue & ~head_forward;
 
   always_comb begin
     memory_enable_a = 1'b0;
     memory_enable_b = 1'b0;
     memory_write = 1'b0;
-    memory_address = request.label;
+    memory_address = queue_head.label;
     memory_write_a = pending_a;
     memory_write_b = pending_b;
     memory_byte_enable_a = pending_enable_a;
@@ -173,11 +232,12 @@ module ccl_table
       memory_enable_a = (pending_enable_a != 8'h00);
       memory_enable_b = (pending_enable_b != 8'h00);
       memory_write = 1'b1;
-    end else if (access_issue) begin
-      memory_enable_a = ~request_is_write;
+      memory_address = pending_label;
+    end else if (access_port) begin
+      memory_enable_a = needs_word_a(queue_head.op);
       memory_enable_b = 1'b1;
-      memory_write = request_is_write;
-      memory_write_b = {40'd0, request.data[23:0]};
+      memory_write = (queue_head.op == XB_WRITE_PARENT);
+      memory_write_b = {40'd0, queue_head.data[23:0]};
       memory_byte_enable_b = 8'h07;
     end
   end
@@ -203,9 +263,9 @@ module ccl_table
   );
 
   // Pin-edge capture
-  // The flops load only in the cycle after a read and then hold, because a
-  // fold write is computed from them several cycles later and the sky130
-  // macro does not keep its output valid past the next clock edge.
+  // The flops load only in the cycle after a read, because the sky130 macro
+  // does not keep its output valid past the next clock edge. Every user
+  // takes them two cycles after its read.
   logic memory_read;
   logic read_previous;
 
@@ -320,57 +380,77 @@ module ccl_table
 
   assign table_idle = ~(upd_valid | update_stage1_valid | update_stage2_valid | buffer_valid);
 
-  // Crossbar request register
-  // A read or plain write leaves it when issued. A read-modify-write stays
-  // until its write, or until the access stage finds that no write is due.
-  logic access_done;
+  // Crossbar request queue
+  // The ready is a flop, so the second entry takes the request that
+  // arrives in the cycle the first one cannot issue.
+  logic       request_accept;
+  logic [1:0] queue_count_next;
 
-  assign xb_req_ready = ~request_valid;
-  assign access_done = (access_stage2_valid & is_rmw(access_stage2_op) & ~pending_next) | access_write;
+  assign request_accept = xb_req_valid & xb_req_ready;
+  assign queue_count_next = queue_count + {1'b0, request_accept} - {1'b0, access_issue};
 
   always_ff @(posedge gated_clk) begin
-    if (xb_req_valid & ~request_valid) begin
-      request <= xb_request_t'(xb_req_payload);
+    if (access_issue) begin
+      if (queue_count == 2'd2) begin
+        queue_head <= queue_tail;
+      end else begin
+        queue_head <= xb_request_t'(xb_req_payload);
+      end
+    end else if (queue_count == 2'd0) begin
+      queue_head <= xb_request_t'(xb_req_payload);
+    end
+    if (request_accept & (queue_count_next == 2'd2)) begin
+      queue_tail <= xb_request_t'(xb_req_payload);
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
-      request_issued <= 1'b0;
+      queue_count <= 2'd0;
+      xb_req_ready <= 1'b0;
     end else begin
-      if (xb_req_valid & ~request_valid) begin
-        request_valid <= 1'b1;
-      end else if ((access_issue & ~is_rmw(request.op)) | access_done) begin
-        request_valid <= 1'b0;
-      end
-      if (access_issue & is_rmw(request.op)) begin
-        request_issued <= 1'b1;
-      end else if (access_done) begin
-        request_issued <= 1'b0;
-      end
+      queue_count <= queue_count_next;
+      xb_req_ready <= (queue_count_next != 2'd2);
     end
   end
 
-  // Crossbar access stages
+  // Crossbar stages
+  // A plain parent write is done at issue and does not enter them.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_stage1_valid <= 1'b0;
-      access_stage2_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
     end else begin
-      access_stage1_valid <= access_issue;
-      access_stage2_valid <= access_stage1_valid;
+      stage1_valid <= access_issue & (queue_head.op != XB_WRITE_PARENT);
+      stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (access_issue) begin
-      access_stage1_op <= request.op;
-      access_stage1_engine <= request.engine;
+      stage1_forward <= head_forward;
+      stage1_op <= queue_head.op;
+      stage1_label <= queue_head.label;
+      stage1_engine <= queue_head.engine;
+      stage1_tag <= queue_head.tag;
+      stage1_data <= queue_head.data;
     end
-    access_stage2_op <= access_stage1_op;
-    access_stage2_engine <= access_stage1_engine;
+    if (stage1_valid) begin
+      stage2_forward <= stage1_forward;
+      stage2_op <= stage1_op;
+      stage2_label <= stage1_label;
+      stage2_engine <= stage1_engine;
+      stage2_tag <= stage1_tag;
+      stage2_data <= stage1_data;
+    end
   end
+
+  // Record seen by the last stage
+  logic [63:0] stored_a;
+  logic [63:0] stored_b;
+
+  assign stored_a = stage2_forward ? pending_a : read_a;
+  assign stored_b = stage2_forward ? pending_b : read_b;
 
   // Conversion to the folded format
   // A folded record passes unchanged. The sum of x moves to frame
@@ -385,8 +465,8 @@ module ccl_table
   folded_b_t      converted_b;
   logic [30:0]    strip_offset;
 
-  assign read_provisional_a = provisional_a_t'(read_a);
-  assign read_provisional_b = provisional_b_t'(read_b);
+  assign read_provisional_a = provisional_a_t'(stored_a);
+  assign read_provisional_b = provisional_b_t'(stored_b);
   assign read_provisional_root = ~read_provisional_b.folded & (read_provisional_b.parent == 10'd0);
   assign read_root = read_provisional_b.folded | (read_provisional_b.parent == 10'd0);
   assign strip_offset = (31'(read_provisional_b.area) * 31'(STRIP)) << 9;
@@ -405,8 +485,8 @@ module ccl_table
     converted_b.xmax_low = {STRIP_BITS[0], read_provisional_b.xmax};
 
     if (read_provisional_b.folded) begin
-      read_folded_a = folded_a_t'(read_a);
-      read_folded_b = folded_b_t'(read_b);
+      read_folded_a = folded_a_t'(stored_a);
+      read_folded_b = folded_b_t'(stored_b);
     end else begin
       read_folded_a = converted_a;
       read_folded_b = converted_b;
@@ -422,8 +502,8 @@ module ccl_table
   logic [10:0] addend_xmax;
   logic [10:0] total_xmax;
 
-  assign addend_a = folded_a_t'(request.data);
-  assign addend_b = folded_b_t'(request.data);
+  assign addend_a = folded_a_t'(stage2_data);
+  assign addend_b = folded_b_t'(stage2_data);
   assign root_xmax = {read_folded_b.xmax_high, read_folded_b.xmax_low};
   assign addend_xmax = {addend_b.xmax_high, addend_b.xmax_low};
   assign total_xmax = (addend_xmax > root_xmax) ? addend_xmax : root_xmax;
@@ -443,65 +523,65 @@ module ccl_table
   end
 
   // Access result
-  // A fold write is computed from the pin-edge flops when it goes out. No
-  // other read reaches the port between its read and its write, because
-  // the crossbar is held and the PEs send no updates during the fold.
+  logic link_ok;
+  logic pending_load;
+
+  assign link_ok = (stage2_op == XB_LINK) & read_provisional_root;
+  assign pending_load = stage2_valid & (is_fold_write(stage2_op) | link_ok);
+
   always_comb begin
-    response_next.engine = access_stage2_engine;
-    response_next.ok = 1'b0;
+    response_next.engine = stage2_engine;
+    response_next.tag = stage2_tag;
+    response_next.ok = link_ok;
     response_next.root = read_root;
     response_next.parent = read_provisional_b.parent;
-    response_next.data = read_b;
-    pending_next = 1'b0;
+    response_next.data = stored_b;
 
-    case (access_stage2_op)
-      XB_LINK: begin
-        response_next.ok = read_provisional_root;
-        pending_next = read_provisional_root;
-      end
-      XB_FOLD_ROOT: begin
-        pending_next = read_provisional_root;
-      end
+    case (stage2_op)
       XB_READ_FOLDED_A: begin
         response_next.data = read_folded_a;
       end
       XB_READ_FOLDED_B: begin
         response_next.data = read_folded_b;
       end
-      XB_ADD_A, XB_ADD_B: begin
-        pending_next = 1'b1;
-      end
       default: begin
       end
     endcase
   end
 
-  always_comb begin
-    pending_a = read_folded_a;
-    pending_b = read_folded_b;
-    pending_enable_a = 8'h00;
-    pending_enable_b = 8'h00;
-
-    case (request.op)
-      XB_LINK: begin
-        pending_b = {40'd0, link_upper, request.data[9:0]};
-        pending_enable_b = 8'h07;
-      end
-      XB_FOLD_ROOT: begin
-        pending_enable_a = 8'hff;
-        pending_enable_b = 8'hff;
-      end
-      XB_ADD_A: begin
-        pending_a = total_a;
-        pending_enable_a = 8'hff;
-      end
-      XB_ADD_B: begin
-        pending_b = total_b;
-        pending_enable_b = 8'hff;
-      end
-      default: begin
-      end
-    endcase
+  // Pending write
+  // A fold root write on a record that is not a provisional root puts back
+  // what it read.
+  always_ff @(posedge gated_clk) begin
+    if (pending_load) begin
+      pending_label <= stage2_label;
+      pending_link <= (stage2_op == XB_LINK);
+      pending_a <= read_folded_a;
+      pending_b <= read_folded_b;
+      pending_enable_a <= 8'hff;
+      pending_enable_b <= 8'hff;
+      case (stage2_op)
+        XB_LINK: begin
+          pending_b <= {40'd0, stored_b[23:10], stage2_data[9:0]};
+          pending_enable_a <= 8'h00;
+          pending_enable_b <= 8'h07;
+        end
+        XB_FOLD_ROOT: begin
+          if (!read_provisional_root) begin
+            pending_a <= stored_a;
+            pending_b <= stored_b;
+          end
+        end
+        XB_ADD_A: begin
+          pending_a <= total_a;
+        end
+        XB_ADD_B: begin
+          pending_b <= total_b;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -509,18 +589,14 @@ module ccl_table
       pending_valid <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      pending_valid <= (access_stage2_valid & pending_next) | (pending_valid & ~access_write);
-      response_valid <= access_stage2_valid & ~is_write(access_stage2_op);
+      pending_valid <= pending_load | (pending_valid & ~access_write);
+      response_valid <= stage2_valid & answers(stage2_op);
     end
   end
 
-  // Link write
-  // Updates may read other labels between the link's read and its write,
-  // so the bits of word B that the link keeps are held here.
   always_ff @(posedge gated_clk) begin
-    if (access_stage2_valid) begin
+    if (stage2_valid) begin
       response <= response_next;
-      link_upper <= read_b[23:10];
     end
   end
 
@@ -549,8 +625,12 @@ module ccl_table
         else $error("ccl_table %0d: update not written within four cycles of upd_valid", STRIP);
       assert (!(update_stage2_valid && buffer_valid && !update_write))
         else $error("ccl_table %0d: write buffer overrun", STRIP);
-      assert (!(request_issued && (request.op != XB_LINK) && upd_valid))
+      assert (!((stage1_writes || stage2_writes || (pending_valid && !pending_link)) && upd_valid))
         else $error("ccl_table %0d: run update during a fold write", STRIP);
+      assert (!(pending_load && pending_valid && !access_write && (pending_link || (pending_label != stage2_label))))
+        else $error("ccl_table %0d: crossbar write overrun", STRIP);
+      assert (!(access_issue && link_busy))
+        else $error("ccl_table %0d: crossbar issue during a link", STRIP);
     end
   end
 
