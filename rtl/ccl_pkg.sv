@@ -2,7 +2,7 @@
 
 package ccl_pkg;
 
-  parameter int MERGE_QUEUE_DEPTH = 16;
+  parameter int MERGE_QUEUE_DEPTH = 10;
 
   // Crossbar operations
   localparam logic [2:0] XB_READ_PARENT   = 3'd0;
