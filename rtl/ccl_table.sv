@@ -494,6 +494,11 @@ module ccl_table
   end
 
   // Fold additions into a root
+  // Pass 1 has rewritten every root in the folded format before the first
+  // addition, so the root is read as folded directly and the format
+  // conversion, with its adder, stays off this path.
+  folded_a_t   root_a;
+  folded_b_t   root_b;
   folded_a_t   addend_a;
   folded_b_t   addend_b;
   folded_a_t   total_a;
@@ -502,23 +507,25 @@ module ccl_table
   logic [10:0] addend_xmax;
   logic [10:0] total_xmax;
 
+  assign root_a = folded_a_t'(stored_a);
+  assign root_b = folded_b_t'(stored_b);
   assign addend_a = folded_a_t'(stage2_data);
   assign addend_b = folded_b_t'(stage2_data);
-  assign root_xmax = {read_folded_b.xmax_high, read_folded_b.xmax_low};
+  assign root_xmax = {root_b.xmax_high, root_b.xmax_low};
   assign addend_xmax = {addend_b.xmax_high, addend_b.xmax_low};
   assign total_xmax = (addend_xmax > root_xmax) ? addend_xmax : root_xmax;
 
   always_comb begin
-    total_a.xmin = (addend_a.xmin < read_folded_a.xmin) ? addend_a.xmin : read_folded_a.xmin;
-    total_a.sumx = read_folded_a.sumx + addend_a.sumx;
-    total_a.area = read_folded_a.area + addend_a.area;
-    total_b.ymax = (addend_b.ymax > read_folded_b.ymax) ? addend_b.ymax : read_folded_b.ymax;
-    total_b.sumy = read_folded_b.sumy + addend_b.sumy;
+    total_a.xmin = (addend_a.xmin < root_a.xmin) ? addend_a.xmin : root_a.xmin;
+    total_a.sumx = root_a.sumx + addend_a.sumx;
+    total_a.area = root_a.area + addend_a.area;
+    total_b.ymax = (addend_b.ymax > root_b.ymax) ? addend_b.ymax : root_b.ymax;
+    total_b.sumy = root_b.sumy + addend_b.sumy;
     total_b.spare = 1'b0;
-    total_b.seed = read_folded_b.seed | addend_b.seed;
+    total_b.seed = root_b.seed | addend_b.seed;
     total_b.xmax_high = total_xmax[10];
     total_b.folded = 1'b1;
-    total_b.ymin = (addend_b.ymin < read_folded_b.ymin) ? addend_b.ymin : read_folded_b.ymin;
+    total_b.ymin = (addend_b.ymin < root_b.ymin) ? addend_b.ymin : root_b.ymin;
     total_b.xmax_low = total_xmax[9:0];
   end
 

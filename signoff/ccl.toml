@@ -29,3 +29,9 @@ reason = "scan flops are swapped in after synthesis and stitched after placement
 
 [power]
 workload = "test=workload"
+
+# Port environment: the neighbouring blocks drive and load every port alike
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
