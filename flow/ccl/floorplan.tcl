@@ -1,0 +1,142 @@
+# Outline, rows, tracks, macro rows and pins
+
+source flow/ccl/setup.tcl
+source flow/lib.tcl
+load_stage scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Areas after scan replacement
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# The core is sized so that cells and macros fill the target at the first
+# placement. With margins mx and my and a die of aspect r, the die height h
+# solves (r h - 2 mx)(h - 2 my) = core area. The margins sit on the site and row grid.
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set mx [expr {ceil($core_margin / $site_width) * $site_width}]
+set my [expr {ceil($core_margin / $row_height) * $row_height}]
+set r $die_aspect
+set b [expr {2 * $mx + 2 * $r * $my}]
+set die_height [expr {($b + sqrt($b ** 2 - 4 * $r * (4 * $mx * $my - $core_area))) / (2 * $r)}]
+set core_width [expr {round(($r * $die_height - 2 * $mx) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $my) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $mx}]
+set die_height [expr {$core_height + 2 * $my}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# Tracks
+# The platform's tracks miss the cells' pin grid. Metal1 to Metal5 take the cell
+# grid instead, and TopMetal2 gets none because it belongs to chip power.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# Macro rows
+# Row Tk holds PE k's two table words, word A to the west and word B to the east.
+# The macros' pins lie on their south edge in R0. Rows T0 and T2 face south, T1
+# and T3 face north, so that every pin edge faces its PE's channel. Word B is also
+# mirrored east to west, which puts its parent and ymin bits (bits 0 to 23) at the
+# east end, next to the crossbar port.
+proc snap {value pitch origin} {
+  return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+proc place_macro_at {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+set core_x0 $mx
+set core_y0 $my
+set core_x1 [expr {$mx + $core_width}]
+set core_y1 [expr {$my + $core_height}]
+set table [[ord::get_db] findMaster $table_master]
+set table_width [expr {[$table getWidth] / double($dbu)}]
+set table_height [expr {[$table getHeight] / double($dbu)}]
+set middle [expr {($core_y0 + $core_y1) / 2}]
+set row_y(0) [snap [expr {$core_y1 - $table_height}] $row_height $core_y0]
+if {$row_y(0) + $table_height > $core_y1} { set row_y(0) [expr {$row_y(0) - $row_height}] }
+set row_y(1) [snap [expr {$middle + $middle_band / 2}] $row_height $core_y0]
+set row_y(2) [snap [expr {$middle - $middle_band / 2 - $table_height}] $row_height $core_y0]
+set row_y(3) $core_y0
+set facing_south {0 1 1 0 2 1 3 0}
+set word_x(a) [snap [expr {$core_x0 + $west_gap}] $site_width $core_x0]
+set word_x(b) [snap [expr {$word_x(a) + $table_width + $macro_gap}] $site_width $core_x0]
+set rows_east [expr {$word_x(b) + $table_width}]
+
+set placed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne $table_master} continue
+  if {![regexp {u_pe\\?\[(\d)\\?\].*u_word_(a|b)} $name -> row word]} {
+    error "table macro $name names no PE and word"
+  }
+  set south [dict get $facing_south $row]
+  set orient [dict get {a,1 R0 a,0 MX b,1 MY b,0 R180} $word,$south]
+  place_macro_at $inst $word_x($word) $row_y($row) $orient
+  puts "macro $name at [format %.2f $word_x($word)] [format %.2f $row_y($row)] $orient"
+  incr placed
+}
+
+# Row buffer
+# It sits in the middle band, centred under the table rows, with its pins facing
+# south. Its top keeps a halo from the back of row T1, so that the space below its
+# pin edge is left for the pin-edge flops.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $row_buffer_master} continue
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set x [snap [expr {($word_x(a) + $rows_east - $width) / 2}] $site_width $core_x0]
+  set y [snap [expr {$row_y(1) - $macro_halo - $height}] $row_height $core_y0]
+  if {$y + $height > $row_y(1) - $macro_halo} { set y [expr {$y - $row_height}] }
+  place_macro_at $inst $x $y R0
+  puts "macro [$inst getName] at [format %.2f $x] [format %.2f $y] R0"
+  incr placed
+}
+if {$placed != 9} { error "placed $placed macros, expected 9" }
+puts [format "floorplan: east column %.1f um" [expr {$core_x1 - $rows_east}]]
+
+# Keep-outs
+# IHP needs no well taps. Rows are cut under every macro and around it by the halo,
+# which keeps cells off the pin edges and out of the gaps between the words.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+proc port_names {pattern} {
+  return [lmap port [get_ports $pattern] { get_full_name $port }]
+}
+set band_low [expr {$row_y(2) + $table_height}]
+set band_high $row_y(1)
+set east_low [expr {$rows_east + $macro_halo}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_low $band_high] \
+  -pin_names [port_names s_axis_*]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $band_low $band_high] \
+  -pin_names [port_names m_axis_*]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_low $core_x1] \
+  -pin_names [port_names apb_*]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $east_low $core_x1] \
+  -pin_names [port_names {clk rst_n test_mode scan_en scan_in[*] scan_out[*]}]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 1.0
+
+save_stage floorplan
+report_stage floorplan

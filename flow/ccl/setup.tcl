@@ -1,0 +1,66 @@
+# Baikal-CCL on IHP SG13G2: paths, views and flow settings
+
+set design ccl_top
+set build build/ccl
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# Sources
+set rtl_files [lsort [concat [glob rtl/*.sv] [glob rtl/ihp/*.sv]]]
+set package_files [lsearch -all -inline $rtl_files *_pkg.sv]
+set rtl_files [concat $package_files [lsearch -all -inline -not $rtl_files *_pkg.sv]]
+
+# Corners
+set corners {slow fast}
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+# Macros
+set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set row_buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_masters [list $table_master $row_buffer_master]
+
+# SRAM views come from the PDK. The platform's copy of the 1P Liberty gives the
+# read data outputs a max_capacitance of 6.4e-14 pF, which stops repair_design.
+proc sram_view {master kind {corner ""}} {
+  set name [expr {$kind eq "lib" ? "${master}_$corner.lib" : "$master.$kind"}]
+  return $::sram_dir/$kind/$name
+}
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [lmap master $macro_masters { sram_view $master lef }]
+foreach corner $corners {
+  set libs($corner) [list $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+  foreach master $macro_masters {
+    lappend libs($corner) [sram_view $master lib $sram_corner($corner)]
+  }
+}
+set synthesis_lib [lindex $libs(slow) 0]
+
+# Synthesis
+set clock_period_ps 8695
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set site CoreSite
+set target_utilization 0.56
+set die_aspect 1.5
+set core_margin 10.08
+set macro_halo 20.0
+set west_gap 40.0
+set macro_gap 30.0
+set middle_band 340.0
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set top_routing_layer TopMetal1
+
+# Placement
+# Cells take about 40% of the area left between the macros. A target density of
+# 0.80 keeps each unit's cells close together: placed slack was 0.55 ns better
+# than at 0.70, and global routing still found no overflow.
+set place_density 0.80
