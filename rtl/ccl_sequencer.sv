@@ -155,7 +155,6 @@ module ccl_sequencer (
   logic [8:0] col;
   logic [9:0] line;
   logic       gap;
-  logic       end_after_line;
   logic       last_line;
   logic       next_known;
   logic [3:0] next_fg;
@@ -233,7 +232,7 @@ module ccl_sequencer (
         if (can_issue) begin
           issue = 1'b1;
           if (col == 9'd511) begin
-            if (last_line || end_after_line) begin
+            if (last_line) begin
               end_frame = 1'b1;
               state_next = FOLD;
             end else begin
@@ -284,21 +283,16 @@ module ccl_sequencer (
       col <= '0;
       line <= '0;
       gap <= 1'b0;
-      end_after_line <= 1'b0;
     end else begin
       gap <= line_end;
       if (start_frame) begin
         col <= 9'd1;
         line <= '0;
-        end_after_line <= 1'b0;
       end else if (line_end) begin
         col <= '0;
         line <= line + 10'd1;
       end else if (issue) begin
         col <= col + 9'd1;
-      end
-      if (early_user && state == NORMAL && col != 9'd0) begin
-        end_after_line <= 1'b1;
       end
     end
   end

@@ -78,7 +78,8 @@ module ccl_table
   logic [1:0]     stage1_tag;
   logic [63:0]    stage1_data;
   logic           stage2_valid;
-  logic           stage2_forward;
+  logic           stage2_forward_a;
+  logic           stage2_forward_b;
   logic [2:0]     stage2_op;
   logic [7:0]     stage2_label;
   logic [1:0]     stage2_engine;
@@ -426,6 +427,16 @@ module ccl_table
     end
   end
 
+  // The word B select is reset, unlike its word A twin, only so that
+  // synthesis does not merge the two flops.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_forward_b <= 1'b0;
+    end else if (stage1_valid) begin
+      stage2_forward_b <= stage1_forward;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (access_issue) begin
       stage1_forward <= head_forward;
@@ -436,7 +447,7 @@ module ccl_table
       stage1_data <= queue_head.data;
     end
     if (stage1_valid) begin
-      stage2_forward <= stage1_forward;
+      stage2_forward_a <= stage1_forward;
       stage2_op <= stage1_op;
       stage2_label <= stage1_label;
       stage2_engine <= stage1_engine;
@@ -446,11 +457,13 @@ module ccl_table
   end
 
   // Record seen by the last stage
+  // Each word has its own select flop, so that neither drives more than 64
+  // mux inputs.
   logic [63:0] stored_a;
   logic [63:0] stored_b;
 
-  assign stored_a = stage2_forward ? pending_a : read_a;
-  assign stored_b = stage2_forward ? pending_b : read_b;
+  assign stored_a = stage2_forward_a ? pending_a : read_a;
+  assign stored_b = stage2_forward_b ? pending_b : read_b;
 
   // Conversion to the folded format
   // A folded record passes unchanged. The sum of x moves to frame

@@ -1200,6 +1200,23 @@ module ccl_tb;
     wait_stream_done();
   endtask
 
+  // Core reset a few cycles after a line's last beat, while its border merges wait to be queued
+  // and the last row-buffer entries of the line are still pending. The next frame must not see them.
+  task automatic reset_core_at_line_end();
+    longint lines_before;
+    start_doomed_frame();
+    lines_before = lines_in;
+    while (lines_in == lines_before) @(posedge clk);
+    wait_clk(int'(test_below(16)));
+    #(1.0 + real'(test_below(60)) / 10.0);
+    core_reset_assert();
+    ready_mode = READY_ALWAYS;
+    queue_random_box_frame(programmed, queue_stray_beats());
+    #(RESET_NS);
+    core_reset_release();
+    wait_stream_done();
+  endtask
+
   // Register file reset alone, cutting a write or a status read. The frame under way keeps its
   // settings, the next one runs with the defaults, and the one after that with new settings.
   task automatic reset_apb_alone(input real offset_ns, input bit cut_read);
@@ -1287,7 +1304,7 @@ module ccl_tb;
     wait_stream_done();
   endtask
 
-  int reset_steps = 96;
+  int reset_steps = 120;
 
   task automatic run_reset_test();
     real offset_ns;
@@ -1295,12 +1312,13 @@ module ccl_tb;
     #(CROSSING_SETTLE_NS);
     for (int step = 0; step < reset_steps; step++) begin
       random_traffic();
-      offset_ns = real'((step / 4) * 83 % 2000) / 10.0 + real'(test_below(800)) / 100.0;
-      case (step % 4)
-        0: reset_core_alone(offset_ns, (step / 4) % 2 == 1);
+      offset_ns = real'((step / 5) * 83 % 2000) / 10.0 + real'(test_below(800)) / 100.0;
+      case (step % 5)
+        0: reset_core_alone(offset_ns, (step / 5) % 2 == 1);
         1: reset_apb_alone(offset_ns, 1'b0);
         2: reset_apb_alone(offset_ns, 1'b1);
-        default: reset_both(offset_ns);
+        3: reset_both(offset_ns);
+        default: reset_core_at_line_end();
       endcase
     end
     ready_mode = READY_STALLS;

@@ -65,6 +65,15 @@ class Case:
         for number, pixels in enumerate(lines):
             self.add_beats(model.line_beats(pixels, first=number == 0), gap)
 
+    def add_line(self, pixels, first=False, pauses=(), gap=LINE_TIME_GAP):
+        """One line whose beats stop for (column, cycles) after each listed column."""
+        beats = model.line_beats(pixels, first)
+        start = 0
+        for column, cycles in sorted(pauses):
+            self.add_beats(beats[start:column + 1], cycles)
+            start = column + 1
+        self.add_beats(beats[start:], gap)
+
 
 # Image drawing
 
@@ -237,12 +246,30 @@ def scratches():
     scratch(lines, 1110, 4, 4, 1)
     left_bundle(1900, 8, 8, 1, 0)
     left_bundle(2039, 9, 9, 1, 0, last=14)
+
+    # Steps in strip 0 whose lower run meets the upper one at offsets 5 to 10
+    pauses = {}
+    for row, y in enumerate(range(0, 63, 3)):
+        for index, offset in enumerate(range(5, 11)):
+            upper = 194 + 28 * index
+            start = upper - 1 - offset
+            span(lines, y, upper, upper + 2, BRIGHT if row % 4 == 0 else FOREGROUND)
+            span(lines, y + 1, start, upper + 1)
+            first = (row + index) % 8
+            pauses.setdefault(y + 1, []).append((start + first, 1 + (row + index) % 4))
+            if row % 3 == 0:
+                pauses[y + 1].append((start + (first + 3) % 8, 2))
+
     test.note(
         "Scratches descend left by 2, 3, 5, 8 and 9 columns a line and right by 2 and 4. A left scratch "
         "allocates a label on every line and must give it back within eight columns, except the "
         "9-column one, which keeps a new label on each line with its parent set. Scratch lines "
-        f"descending left per strip: {' '.join(map(str, left_lines))} (a strip has 255 labels).")
-    test.add_frame(lines)
+        f"descending left per strip: {' '.join(map(str, left_lines))} (a strip has 255 labels). "
+        "Columns 180 to 350 of strip 0 hold steps of two lines every third line: a new run meets "
+        "the run above it 5 to 10 columns after its start, so it hands its label back up to offset 7 "
+        "and keeps it from offset 8. The camera pauses for 1 to 4 cycles inside each lower run.")
+    for number, pixels in enumerate(lines):
+        test.add_line(pixels, number == 0, pauses.get(number, ()))
     return test
 
 
@@ -497,17 +524,36 @@ def exhaustion():
         center_x = rng.randrange(1060, LINE_WIDTH)
         blob(lines, rng, center_x, rng.randrange(24), rng.randrange(4, 30), rng.randrange(2, 6), BRIGHT)
 
+    # Dots on every even column: line 0 takes all labels, later lines lose every dot
+    lost_runs = (600, 405, 468, 300)
+    dots = blank(8)
+    for strip, lost in enumerate(lost_runs):
+        low = strip * STRIP_WIDTH
+        for x in range(low, low + STRIP_WIDTH, 2):
+            put(dots, x, 0, BRIGHT if x % 32 == 0 else FOREGROUND)
+        remaining = lost - 1
+        for y in (2, 4, 6):
+            count = min(remaining, STRIP_WIDTH // 2)
+            for x in range(low, low + 2 * count, 2):
+                put(dots, x, y)
+            remaining -= count
+
     test.note(
         "Frame 0 (24 lines): strip 0 runs out of labels on line 3 and its big region picks up a label "
-        "late on every line from line 5, strip 1 hands out and takes back label 255. Frame 1 (4 lines) "
-        "starts from label 1.")
+        "late on every line from line 5, strip 1 hands out and takes back label 255. Frame 1 (8 lines) "
+        "has one-pixel dots on even columns: line 0 uses every label and loses its last dot, and the "
+        f"dots of lines 2, 4 and 6 are all lost, {' '.join(map(str, lost_runs))} runs per strip "
+        f"({sum(lost_runs)} in all). Frame 2 (4 lines) starts from label 1.")
     test.comment("frame 0")
     test.add_frame(lines)
+    test.comment("frame 1")
+    test.write_at_line(12, model.FRAME_LINES, 8)
+    test.add_frame(dots)
     small = blank(24)
     for _ in range(6):
         blob(small, rng, rng.randrange(LINE_WIDTH), rng.randrange(4), rng.randrange(4, 30), 2, BRIGHT)
-    test.comment("frame 1")
-    test.write_at_line(12, model.FRAME_LINES, 4)
+    test.comment("frame 2")
+    test.write_at_line(28, model.FRAME_LINES, 4)
     test.add_frame(small[:4])
     return test
 
@@ -515,17 +561,38 @@ def exhaustion():
 @case
 def whole():
     test = Case("whole", 1010,
-                "one region over all four strips built from all 1,020 labels, for the end-of-frame budget")
+                "one region over all four strips built from all 1,020 labels, for the end-of-frame budget, "
+                "then four regions whose roots share one table")
     test.configure(min_area=1, frame_lines=16)
     lines = blank(16)
     for strip in range(4):
         for column in range(0, STRIP_WIDTH - 3, 2):
             bar(lines, strip * STRIP_WIDTH + column, 0, 13, BRIGHT if column % 64 == 0 else FOREGROUND)
     span(lines, 14, 0, LINE_WIDTH - 1)
+
+    # Four regions with their roots in strip 0
+    shared = blank(16)
+    for strip in range(4):
+        low = strip * STRIP_WIDTH
+        for column in range(0, 320, 2):
+            bar(shared, low + column, 0, 9, BRIGHT if column % 64 == 0 else FOREGROUND)
+        span(shared, 10, low, low + 319)
+    span(shared, 10, 495, 511)
+    bar(shared, 1030, 11, 12)
+    span(shared, 12, 300, 1030)
+    bar(shared, 1545, 11, 14)
+    span(shared, 14, 200, 1545)
+
     test.note(
-        "Teeth on every even column (255 per strip) on lines 0 to 13 join on line 14, so the fold finds "
-        "one root for 1,020 labels. Line 15 is empty.")
+        "Frame 0: teeth on every even column (255 per strip) on lines 0 to 13 join on line 14, so the "
+        "fold finds one root for 1,020 labels. Line 15 is empty. Frame 1: 160 teeth per strip "
+        "join on line 10 into one region per strip. The regions of strips 1, 2 and 3 reach strip 0 on "
+        "lines 10, 12 and 14, so all four roots are in strip 0 and the additions of all four strips "
+        "go to one table with the root changing from one addition to the next.")
+    test.comment("frame 0")
     test.add_frame(lines)
+    test.comment("frame 1")
+    test.add_frame(shared)
     return test
 
 
