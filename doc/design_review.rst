@@ -146,7 +146,9 @@ Bench runs named in the last column are runs of the top-level testbench.
      - Finds overlap, adds for one root are accumulated at its table, and
        the budget is 6,144 cycles, with the measured figure in the
        specification.
-     - whole, printing the end-of-frame cycles
+     - whole, printing the end-of-frame cycles (5,804 for one region of
+       1,020 labels). A trial frame of four regions rooted in one table
+       took 7,365 cycles and is listed as open.
    * - B6
      - A 3% drop measured from the TopMetal2 feed points leaves nothing for
        the chip's own straps.

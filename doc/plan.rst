@@ -249,13 +249,14 @@ it to 30. Each entry costs about 180 cells over the four PEs.
 ``MERGE_QUEUE_DEPTH``           Value
 ==============================  ==========================================
 planned                         16, which drains in about 64 cycles
-final                           set from the first synthesis, see the run
-                                record
+final                           10
 ==============================  ==========================================
 
-The final value is the one in range that comes nearest 31,000 cells. The
-comb and workload runs of the testbench print the queue high-water marks
-and ``line_cycles``.
+The final value is the one in range that comes nearest 31,000 cells while
+the workload still runs without a stall. The bench workload reads
+``line_cycles`` 640.09 at depth 8 and 640.00 at depths 9 to 16, so 10 keeps
+one entry of margin (run record "Merge queue depth"). The comb and workload
+runs of the testbench print the queue high-water marks and ``line_cycles``.
 
 End of frame
 ============
@@ -297,9 +298,14 @@ all    with the summary                                     3,830
 =====  ===================================================  ==================
 
 The planned budget is 6,144 cycles (53.4 us), under ten line times. The
-measured figure is to be measured by the bench run whole. It is the frame
-blanking a camera must leave after a frame's last line so that the next
-frame's first beat does not wait.
+bench run whole measures 5,804 cycles for this case (bench at commit
+0f3b29e and later). It is the frame blanking a camera must leave after a
+frame's last line so that the next frame's first beat does not wait.
+
+One region is not the worst case. Four regions of 987 labels in all, rooted
+in the same table, took 7,365 cycles in a trial case, because adds bound for
+different roots alternate at that table and cannot be gathered. That case is
+over the budget and is listed as open.
 
 Output
 ======
@@ -538,7 +544,12 @@ after synthesis                              ``ccl_top``                        
 hold cells, reset and scan enable trees                                               about 4,000 more after placement
 ===========================================  ===========================  ==========  ================================
 
-The measured count is in the run record of the first synthesis.
+The first synthesis (run r01) gave 36,357 cells without ABC's buffers. The
+pipelined table service and fold that bring the end of frame within budget
+raised it to 46,513 (run r04): each table controller grew by about 1,800
+cells of record pipeline and the merge unit by about 5,500 cells of walk
+state. The design is therefore about 50% over the requirements' 31,000
+cells, and the queue depth cannot recover that. Flops: 8,818.
 
 Outline
 =======
@@ -554,8 +565,10 @@ macros fill 56% of the core at the first placement:
 
 A_macros is 8 x 784.48 x 118.78 um2 for the tables plus 685.49 x 219.77
 um2 for the row buffer, 0.896 mm2. A_cells is the standard-cell area after
-scan insertion, to be measured at the first synthesis. With the planned
-0.75 mm2 the core is 2.94 mm2, about 2,100 x 1,400 um. A 10 um margin around
+scan insertion. With the planned 0.75 mm2 the core is 2.94 mm2, about
+2,100 x 1,400 um. The current RTL has 0.952 mm2 after scan (run r03), which
+gives a die of 2,252.2 x 1,500.7 um (aspect 1.50). The outline is fixed at
+the RTL freeze. A 10 um margin around
 the core keeps the die ratio between 1.48 and 1.52.
 
 Floorplan

@@ -1,0 +1,6 @@
+run,rtl_commit,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,synth_cells,cell_area_um2,utilization_pct,note
+r01,1c9984a,placement,-0.614,-6.562,not run,not run,not run,36357,868727,59.5,first placement; worst paths in the table update add stage
+r02,93efd1d,placement,-0.032,-0.206,not run,not run,not run,36104,not recorded,not recorded,forwarding match registered; placement density 0.80
+r03,3414226,placement,-0.649,-6.150,not run,not run,not run,46788,1136221,61.6,pipelined table service and fold; worst paths in the fold add stage
+r04,3fad386,placement,-0.753,-4.614,not run,not run,not run,46513,1133771,61.6,fold adds without the format conversion; select fan-out and the 30-bit add remain
+r05,44efe6c,placement,-0.319,-1.674,not run,not run,not run,46642,1135227,61.6,one forwarding select flop per record word; placed target of -0.43 ns met
