@@ -33,10 +33,10 @@ SIGNOFF PASS has been given at either level. The RTL is not frozen.
 | End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 5,804 | bench, whole run |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 7,365 in a trial case | listed open |
 | Port budgets and constraints | locked limits | sdc, constrained, exceptions pass | `signoff --early` on the placed database |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 13 of 20 | signoff mutants (control open) |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 13 of 20 | signoff mutants in the landing check (control open) |
 | Static IR drop | 3% per rail | not run | |
 | sky130 reference, bench | passes the top-level bench | 12 of 12 runs pass | signoff bench |
-| sky130 reference, size and slack at 80 MHz, ss_100C_1v60 | recorded as estimates | 48,064 cells, WNS +1.217 ns (estimate: typical-only SRAM models) | `make sky130` |
+| sky130 reference, size and slack at 80 MHz, ss_100C_1v60 | recorded as estimates | 47,978 cells, WNS +1.608 ns (estimate: typical-only SRAM models) | `make sky130` in the landing check of 5800057 |
 
 Closed: the specification and interface, the reference model, the whole RTL
 at full size, the top-level bench (all twelve runs pass on both kits), the
