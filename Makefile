@@ -16,12 +16,16 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place ci-flow sky130 clean FORCE ci ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state
+.PHONY: synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png $(BUILD)/reports/floorplan_check.txt
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/detail_route.odb
+gds: $(BUILD)/final.gds $(BUILD)/final.png
 
 # Stage inputs, by content
 $(BUILD)/synth.inputs: FORCE
@@ -34,8 +38,18 @@ $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/pdn.tcl $<
 $(BUILD)/global_place.inputs: $(BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_place.tcl $<
-$(BUILD)/place.inputs: $(BUILD)/global_place.odb FORCE
+$(BUILD)/stitch.inputs: $(BUILD)/global_place.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/stitch.tcl $<
+$(BUILD)/place.inputs: $(BUILD)/stitch.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/place.tcl $<
+$(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/cts.tcl $<
+$(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
+$(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
+$(BUILD)/final.inputs: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/finish.tcl $<
 
 # Stages
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -47,6 +61,28 @@ $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(OPENROAD) flow/ccl/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 
 $(BUILD)/place.def: $(BUILD)/place.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# GDS
+# The layout viewer's technology is made at run time from the platform's, with
+# the LEF files named in full, so that the DEF's vias resolve wherever it lies.
+# The SRAM layouts hold some bit-cell kit views with no shapes of their own.
+SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  --reference-dir $(abspath $(BUILD)) --map-files $(PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=ccl_top -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	! grep -E "\[ERROR\]|WARNING.*(via|VIA)" $(LOGS)/gds.log
+	mv $@.tmp $@
+
+$(BUILD)/final.png: $(BUILD)/final.def
+	$(KLAYOUT) -zz -r flow/picture.py -rd def=$(BUILD)/final.def -rd png=$@ \
+	  -rd lefs=$(PICTURE_LEFS)
 
 $(BUILD)/place.png: $(BUILD)/place.odb
 	$(KLAYOUT) -zz -r flow/picture.py -rd def=$(BUILD)/place.def -rd png=$@ \
@@ -87,10 +123,10 @@ SIGNOFF_JOBS ?= 8
 CI_LOG = build/ci
 CI_STEPS = ci-model ci-function ci-function-sky130 ci-flow ci-early ci-sky130-early ci-four-state
 
-ci:
+define run_steps
 	@mkdir -p $(CI_LOG)
 	@pass=0; fail=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
 	    echo "PASS $$step"; pass=$$((pass + 1)); \
 	  else \
@@ -99,12 +135,16 @@ ci:
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+endef
+
+ci:
+	$(call run_steps,$(CI_STEPS))
 
 ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run signoff/ccl.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_ccl
+	signoff run signoff/ccl.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_ccl
 
 ci-function-sky130:
 	signoff run signoff/ccl_sky130.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_ccl_sky130
@@ -117,3 +157,50 @@ ci-sky130-early: sky130
 
 ci-four-state:
 	tests/four_state/run.sh
+
+# Checks of the final layout, outside the landing checks. Each writes its log
+# under build/ccl/checks and fails on any FAIL line or on a step that cannot run.
+CHECKS = $(BUILD)/checks
+FINAL_DB = $(BUILD)/final.odb
+FINAL_GDS = $(BUILD)/final.gds
+FINAL_SPEF ?= $(wildcard $(BUILD)/final.spef)
+PYTHON_EXE ?= python3
+
+.PHONY: check-scan check-four-state-final check-clock-skew check-floorplan-final
+
+check-scan:
+	@mkdir -p $(CHECKS)
+	@SCAN_OUT=$(CHECKS)/scan tests/scan/run.sh $(FINAL_DB) > $(CHECKS)/scan.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|scan shift)" $(CHECKS)/scan.log; exit $$status
+
+check-four-state-final:
+	@mkdir -p $(CHECKS)
+	@FOUR_STATE_OUT=$(CHECKS)/four_state tests/four_state/netlist.sh $(FINAL_DB) > $(CHECKS)/four_state.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|FOUR-STATE)" $(CHECKS)/four_state.log; exit $$status
+
+check-clock-skew:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func shift; do \
+	  CLOCK_SKEW_DB=$(FINAL_DB) CLOCK_SKEW_MODE=$$mode CLOCK_SKEW_SPEF=$(FINAL_SPEF) \
+	    $(OPENROAD) tests/clock_skew.tcl > $(CHECKS)/clock_skew_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|clock skew)" $(CHECKS)/clock_skew_$$mode.log; \
+	done; exit $$status
+
+check-floorplan-final:
+	@mkdir -p $(CHECKS)
+	@FLOORPLAN_DB=$(FINAL_DB) $(OPENROAD) tests/floorplan_final_check.tcl > $(CHECKS)/floorplan_final.log 2>&1; status=$$?; \
+	  $(PYTHON_EXE) tests/top_metal2_gds.py $(FINAL_GDS) >> $(CHECKS)/floorplan_final.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|final layout)" $(CHECKS)/floorplan_final.log; exit $$status
+
+# Sign-off: the IHP level to GDS, the full signoff runs at both levels and the
+# project's own checks on the final layout
+SIGNOFF_STEPS = gds signoff-ccl signoff-sky130 check-scan check-four-state-final check-clock-skew check-floorplan-final
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-ccl: gds
+	signoff run signoff/ccl.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccl
+
+signoff-sky130: sky130
+	signoff run signoff/ccl_sky130.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccl_sky130

@@ -60,6 +60,9 @@ proc report_stage {stage {timing 0}} {
   if {$timing} {
     puts $summary [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $summary [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $summary [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $summary [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $reports/$stage.hold.rpt
     report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
       -fields {slew capacitance fanout} -digits 3 > $reports/$stage.paths.rpt
     report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end > $reports/$stage.worst.rpt

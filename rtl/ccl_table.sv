@@ -92,6 +92,11 @@ module ccl_table
   logic [63:0]    pending_b;
   logic [7:0]     pending_enable_a;
   logic [7:0]     pending_enable_b;
+  logic           pending_carry_sumx;
+  logic           pending_carry_area;
+  logic           pending_carry_sumy;
+  logic [63:0]    pending_settled_a;
+  logic [63:0]    pending_settled_b;
   xb_response_t   response;
   xb_response_t   response_next;
   logic           response_valid;
@@ -144,6 +149,28 @@ module ccl_table
 
   function automatic logic needs_word_a(input logic [2:0] op);
     return (op != XB_READ_PARENT) & (op != XB_LINK) & (op != XB_WRITE_PARENT);
+  endfunction
+
+  // Split sums
+  // A folded record held with its carries is complete once each carry is
+  // added into the upper half of its sum.
+  localparam int SUMX_LOW = 16;
+  localparam int AREA_LOW = 11;
+  localparam int SUMY_LOW = 15;
+
+  function automatic folded_a_t settle_a(input logic [63:0] word, input logic carry_sumx, input logic carry_area);
+    folded_a_t record;
+    record = folded_a_t'(word);
+    record.sumx[30:SUMX_LOW] = record.sumx[30:SUMX_LOW] + (31 - SUMX_LOW)'(carry_sumx);
+    record.area[21:AREA_LOW] = record.area[21:AREA_LOW] + (22 - AREA_LOW)'(carry_area);
+    return record;
+  endfunction
+
+  function automatic folded_b_t settle_b(input logic [63:0] word, input logic carry_sumy);
+    folded_b_t record;
+    record = folded_b_t'(word);
+    record.sumy[29:SUMY_LOW] = record.sumy[29:SUMY_LOW] + (30 - SUMY_LOW)'(carry_sumy);
+    return record;
   endfunction
 
   // Hazards against older crossbar writes
@@ -206,13 +233,16 @@ module ccl_table
   assign access_issue = head_ready & (head_forward | (~update_read & ~update_write & ~access_write));
   assign access_port = access_issue & ~head_forward;
 
+  assign pending_settled_a = settle_a(pending_a, pending_carry_sumx, pending_carry_area);
+  assign pending_settled_b = settle_b(pending_b, pending_carry_sumy);
+
   always_comb begin
     memory_enable_a = 1'b0;
     memory_enable_b = 1'b0;
     memory_write = 1'b0;
     memory_address = queue_head.label;
-    memory_write_a = pending_a;
-    memory_write_b = pending_b;
+    memory_write_a = pending_settled_a;
+    memory_write_b = pending_settled_b;
     memory_byte_enable_a = pending_enable_a;
     memory_byte_enable_b = pending_enable_b;
 
@@ -383,7 +413,9 @@ module ccl_table
 
   // Crossbar request queue
   // The ready is a flop, so the second entry takes the request that
-  // arrives in the cycle the first one cannot issue.
+  // arrives in the cycle the first one cannot issue. The tail loads on
+  // every accepted request to keep the issue decision off its 79 enables.
+  // That is safe because it is read only while two entries are held.
   logic       request_accept;
   logic [1:0] queue_count_next;
 
@@ -400,7 +432,7 @@ module ccl_table
     end else if (queue_count == 2'd0) begin
       queue_head <= xb_request_t'(xb_req_payload);
     end
-    if (request_accept & (queue_count_next == 2'd2)) begin
+    if (request_accept) begin
       queue_tail <= xb_request_t'(xb_req_payload);
     end
   end
@@ -458,12 +490,23 @@ module ccl_table
 
   // Record seen by the last stage
   // Each word has its own select flop, so that neither drives more than 64
-  // mux inputs.
+  // mux inputs. Carries are held only with a folded record, so the format
+  // conversion can read the stored words as they are.
   logic [63:0] stored_a;
   logic [63:0] stored_b;
+  logic        stored_carry_sumx;
+  logic        stored_carry_area;
+  logic        stored_carry_sumy;
+  logic [63:0] settled_a;
+  logic [63:0] settled_b;
 
   assign stored_a = stage2_forward_a ? pending_a : read_a;
   assign stored_b = stage2_forward_b ? pending_b : read_b;
+  assign stored_carry_sumx = stage2_forward_a & pending_carry_sumx;
+  assign stored_carry_area = stage2_forward_a & pending_carry_area;
+  assign stored_carry_sumy = stage2_forward_b & pending_carry_sumy;
+  assign settled_a = settle_a(stored_a, stored_carry_sumx, stored_carry_area);
+  assign settled_b = settle_b(stored_b, stored_carry_sumy);
 
   // Conversion to the folded format
   // A folded record passes unchanged. The sum of x moves to frame
@@ -498,8 +541,8 @@ module ccl_table
     converted_b.xmax_low = {STRIP_BITS[0], read_provisional_b.xmax};
 
     if (read_provisional_b.folded) begin
-      read_folded_a = folded_a_t'(stored_a);
-      read_folded_b = folded_b_t'(stored_b);
+      read_folded_a = folded_a_t'(settled_a);
+      read_folded_b = folded_b_t'(settled_b);
     end else begin
       read_folded_a = converted_a;
       read_folded_b = converted_b;
@@ -509,7 +552,10 @@ module ccl_table
   // Fold additions into a root
   // Pass 1 has rewritten every root in the folded format before the first
   // addition, so the root is read as folded directly and the format
-  // conversion, with its adder, stays off this path.
+  // conversion, with its adder, stays off this path. Each sum is added in
+  // two halves that do not wait for each other. The carry out of the lower
+  // half is held beside the result, and the carry held from the previous add
+  // on this root enters the upper half.
   folded_a_t   root_a;
   folded_b_t   root_b;
   folded_a_t   addend_a;
@@ -520,6 +566,13 @@ module ccl_table
   logic [10:0] addend_xmax;
   logic [10:0] total_xmax;
 
+  logic [SUMX_LOW:0] sumx_low;
+  logic [AREA_LOW:0] area_low;
+  logic [SUMY_LOW:0] sumy_low;
+  logic [30:SUMX_LOW] sumx_high;
+  logic [21:AREA_LOW] area_high;
+  logic [29:SUMY_LOW] sumy_high;
+
   assign root_a = folded_a_t'(stored_a);
   assign root_b = folded_b_t'(stored_b);
   assign addend_a = folded_a_t'(stage2_data);
@@ -528,12 +581,19 @@ module ccl_table
   assign addend_xmax = {addend_b.xmax_high, addend_b.xmax_low};
   assign total_xmax = (addend_xmax > root_xmax) ? addend_xmax : root_xmax;
 
+  assign sumx_low = (SUMX_LOW + 1)'(root_a.sumx[SUMX_LOW-1:0]) + (SUMX_LOW + 1)'(addend_a.sumx[SUMX_LOW-1:0]);
+  assign area_low = (AREA_LOW + 1)'(root_a.area[AREA_LOW-1:0]) + (AREA_LOW + 1)'(addend_a.area[AREA_LOW-1:0]);
+  assign sumy_low = (SUMY_LOW + 1)'(root_b.sumy[SUMY_LOW-1:0]) + (SUMY_LOW + 1)'(addend_b.sumy[SUMY_LOW-1:0]);
+  assign sumx_high = root_a.sumx[30:SUMX_LOW] + addend_a.sumx[30:SUMX_LOW] + (31 - SUMX_LOW)'(stored_carry_sumx);
+  assign area_high = root_a.area[21:AREA_LOW] + addend_a.area[21:AREA_LOW] + (22 - AREA_LOW)'(stored_carry_area);
+  assign sumy_high = root_b.sumy[29:SUMY_LOW] + addend_b.sumy[29:SUMY_LOW] + (30 - SUMY_LOW)'(stored_carry_sumy);
+
   always_comb begin
     total_a.xmin = (addend_a.xmin < root_a.xmin) ? addend_a.xmin : root_a.xmin;
-    total_a.sumx = root_a.sumx + addend_a.sumx;
-    total_a.area = root_a.area + addend_a.area;
+    total_a.sumx = {sumx_high, sumx_low[SUMX_LOW-1:0]};
+    total_a.area = {area_high, area_low[AREA_LOW-1:0]};
     total_b.ymax = (addend_b.ymax > root_b.ymax) ? addend_b.ymax : root_b.ymax;
-    total_b.sumy = root_b.sumy + addend_b.sumy;
+    total_b.sumy = {sumy_high, sumy_low[SUMY_LOW-1:0]};
     total_b.spare = 1'b0;
     total_b.seed = root_b.seed | addend_b.seed;
     total_b.xmax_high = total_xmax[10];
@@ -555,7 +615,7 @@ module ccl_table
     response_next.ok = link_ok;
     response_next.root = read_root;
     response_next.parent = read_provisional_b.parent;
-    response_next.data = stored_b;
+    response_next.data = settled_b;
 
     case (stage2_op)
       XB_READ_FOLDED_A: begin
@@ -578,6 +638,9 @@ module ccl_table
       pending_link <= (stage2_op == XB_LINK);
       pending_a <= read_folded_a;
       pending_b <= read_folded_b;
+      pending_carry_sumx <= 1'b0;
+      pending_carry_area <= 1'b0;
+      pending_carry_sumy <= 1'b0;
       pending_enable_a <= 8'hff;
       pending_enable_b <= 8'hff;
       case (stage2_op)
@@ -588,15 +651,18 @@ module ccl_table
         end
         XB_FOLD_ROOT: begin
           if (!read_provisional_root) begin
-            pending_a <= stored_a;
-            pending_b <= stored_b;
+            pending_a <= settled_a;
+            pending_b <= settled_b;
           end
         end
         XB_ADD_A: begin
           pending_a <= total_a;
+          pending_carry_sumx <= sumx_low[SUMX_LOW];
+          pending_carry_area <= area_low[AREA_LOW];
         end
         XB_ADD_B: begin
           pending_b <= total_b;
+          pending_carry_sumy <= sumy_low[SUMY_LOW];
         end
         default: begin
         end

@@ -39,3 +39,19 @@ workload = "test=workload"
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "ccl_reset_sync"
+text = ["test_mode ? rst_n_in"]
+reason = "test_mode is held at 0 in function mode, and the bypass serves scan alone, which the testbench does not run"
+
+[[coverage.exclude]]
+module = "ccl_sequencer"
+text = ["default: begin"]
+reason = "the state register holds one of its five named codes, and no input leads to the other three"
+
+[[coverage.exclude]]
+module = "ccl_merge_engine"
+text = ["default: begin"]
+reason = "a slot state holds one of its six named codes, and no input leads to the other two"

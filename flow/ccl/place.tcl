@@ -2,7 +2,7 @@
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
-load_stage global_place
+load_stage stitch
 set_routing_layers -signal $signal_layers
 
 # Tie cells

@@ -64,3 +64,8 @@ set top_routing_layer TopMetal1
 # 0.80 keeps each unit's cells close together: placed slack was 0.55 ns better
 # than at 0.70, and global routing still found no overflow.
 set place_density 0.80
+
+# Clock tree and repair
+# Sign-off reads hold at 0.05 ns of uncertainty. The repair keeps 30 ps more, for
+# the change from placement estimates to extracted wires.
+set hold_margin 0.03

@@ -380,10 +380,24 @@ def malformed():
     for number in range(8):
         test.add_beats(full_line(number == 0), LINE_TIME_GAP)
 
+    test.comment("frame 5: the last line is short, TLAST at column 400, and its completion ends the frame")
+    for number in range(7):
+        test.add_beats(full_line(number == 0), LINE_TIME_GAP)
+    test.add_beats(cut_short(full_line(), 400), LINE_TIME_GAP)
+
+    test.comment("frame 6: staggered bricks back to back, line 4 short at column 300 amid merge queue stalls")
+    bricks = blank(8)
+    for y in range(8):
+        brick(bricks, y, 0, LINE_WIDTH - 1, 0, BRIGHT if y == 0 else FOREGROUND)
+    for number, pixels in enumerate(bricks):
+        beats = model.line_beats(pixels, number == 0)
+        test.add_beats(cut_short(beats, 300) if number == 4 else beats, 0)
+
     test.note(
         "FRAME_LINES = 8. Expected summaries: frame 0 has 7 lines (3 short, 2 long, 37 discarded, early "
         "end), frame 1 has 3 lines (1 short, early end), frame 2 has 3 lines (2 long, early end), frame 3"
-        " has 8 lines (1 short), frame 4 has 8 lines and 50 discarded beats.")
+        " has 8 lines (1 short), frame 4 has 8 lines and 50 discarded beats, frames 5 and 6 have 8 lines"
+        " (1 short, the last one in frame 5).")
     return test
 
 
@@ -543,7 +557,9 @@ def exhaustion():
         "late on every line from line 5, strip 1 hands out and takes back label 255. Frame 1 (8 lines) "
         "has one-pixel dots on even columns: line 0 uses every label and loses its last dot, and the "
         f"dots of lines 2, 4 and 6 are all lost, {' '.join(map(str, lost_runs))} runs per strip "
-        f"({sum(lost_runs)} in all). Frame 2 (4 lines) starts from label 1.")
+        f"({sum(lost_runs)} in all). Frame 2 (4 lines) starts from label 1. Frame 3 (66 lines) repeats "
+        "the dots without seeds on line 0 and on every line from 2, so 65,540 runs are lost and the "
+        "summary shows 65,535.")
     test.comment("frame 0")
     test.add_frame(lines)
     test.comment("frame 1")
@@ -555,6 +571,15 @@ def exhaustion():
     test.comment("frame 2")
     test.write_at_line(28, model.FRAME_LINES, 4)
     test.add_frame(small[:4])
+
+    # Enough lost runs in one frame to saturate the summary counter
+    saturating = blank(66)
+    for y in [0] + list(range(2, 66)):
+        for x in range(0, LINE_WIDTH, 2):
+            put(saturating, x, y)
+    test.comment("frame 3, lines back to back")
+    test.write_at_line(34, model.FRAME_LINES, 66)
+    test.add_frame(saturating, gap=0)
     return test
 
 

@@ -65,15 +65,17 @@ module ccl_four_state_tb;
   end
 
   // Unknown outputs
+  // scan_out is left out. In a netlist it shows the last flop of each chain,
+  // which may be a data register that holds an unknown value until loaded.
   reg checking = 1'b0;
   integer failures = 0;
 
   always @(negedge clk) begin
-    if (checking && ^{s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, scan_out} === 1'bx) begin
+    if (checking && ^{s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser} === 1'bx) begin
       failures = failures + 1;
       if (failures <= 10) begin
-        $display("[%0t] unknown core output: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b m_axis_tuser %b scan_out %b",
-                 $time, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, scan_out);
+        $display("[%0t] unknown core output: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b m_axis_tuser %b",
+                 $time, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser);
       end
     end
   end
@@ -138,6 +140,14 @@ module ccl_four_state_tb;
       s_axis_tlast <= 1'b0;
     end
   endtask
+
+  // Watchdog
+  // A stream that never becomes ready would hold send_frame forever.
+  initial begin
+    #100000.0;
+    $display("FOUR-STATE FAIL: no end within 100 us, %0d unknown or missing outputs so far", failures);
+    $finish;
+  end
 
   integer cycles;
 

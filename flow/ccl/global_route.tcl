@@ -1,0 +1,41 @@
+# Global routing, repair on routed estimates and antenna diodes
+
+source flow/ccl/setup.tcl
+source flow/lib.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_routing_layers -signal $signal_layers
+
+# Routing resources
+# Pin access crowds Metal2, so it keeps the largest reserve. Metal3 and Metal5 are
+# the only horizontal layers, and at the east end of the middle band the crossbar
+# and the merge engines' wires need nearly all of them: with 50% held back on
+# Metal3 and 15% on Metal5 that strip overflowed by 154 (run r06), with 30% and
+# none it routed clean.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.1
+global_route -guide_file $build/global_route.guide -congestion_iterations 50 -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.incremental.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+# Diodes go in on the global routes, with 30% margin on each ratio, because the
+# detailed router can lengthen a wire on a lower layer.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+
+save_stage global_route
+report_stage global_route 1
