@@ -16,7 +16,7 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state
+.PHONY: power-sources synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -25,7 +25,7 @@ place: $(BUILD)/place.odb $(BUILD)/place.png $(BUILD)/reports/floorplan_check.tx
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/detail_route.odb
-gds: $(BUILD)/final.gds $(BUILD)/final.png
+gds: $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/congestion.png
 
 # Stage inputs, by content
 $(BUILD)/synth.inputs: FORCE
@@ -80,6 +80,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	! grep -E "\[ERROR\]|WARNING.*(via|VIA)" $(LOGS)/gds.log
 	mv $@.tmp $@
 
+$(BUILD)/congestion.png: $(BUILD)/global_route.odb $(BUILD)/place.def flow/congestion.py
+	python3 flow/congestion.py $(BUILD)/place.def $(BUILD)/global_route.guide \
+	  $(BUILD)/reports/global_route.congestion.rpt $@
+
 $(BUILD)/final.png: $(BUILD)/final.def
 	$(KLAYOUT) -zz -r flow/picture.py -rd def=$(BUILD)/final.def -rd png=$@ \
 	  -rd lefs=$(PICTURE_LEFS)
@@ -111,6 +115,10 @@ $(SKY130_BUILD)/synth.v: $(SKY130_BUILD)/synth.inputs
 	@mkdir -p $(SKY130_BUILD)/logs
 	$(YOSYS) -c flow/sky130/synth.tcl > $(SKY130_BUILD)/logs/synth.log 2>&1 || { tail -20 $(SKY130_BUILD)/logs/synth.log; exit 1; }
 	$(OPENROAD) flow/sky130/timing.tcl > $(SKY130_BUILD)/logs/timing.log 2>&1 || { tail -20 $(SKY130_BUILD)/logs/timing.log; exit 1; }
+
+# Feed points for signoff's IR drop check, from the frozen outline's power grid
+power-sources: $(BUILD)/pdn.odb
+	POWER_DB=$< POWER_TOML=signoff/ccl_power.toml $(OPENROAD) flow/power_sources.tcl
 
 clean:
 	rm -rf $(BUILD) $(SKY130_BUILD)

@@ -1,4 +1,4 @@
-include = "signoff/ccl.limits.toml"
+include = ["signoff/ccl.limits.toml", "signoff/ccl_power.toml"]
 design = "design.json"
 patience = 4
 

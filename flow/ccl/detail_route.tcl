@@ -5,8 +5,8 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 load_stage global_route
 
-set route_options [list -bottom_routing_layer Metal2 -top_routing_layer $top_routing_layer \
-  -droute_end_iter 64 -verbose 1]
+set_routing_layers -signal $signal_layers
+set route_options [list -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options -output_drc $build/reports/detail_route.drc.rpt
 
 # Antennas

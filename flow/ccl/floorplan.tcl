@@ -20,9 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is sized so that cells and macros fill the target at the first
-# placement. With margins mx and my and a die of aspect r, the die height h
-# solves (r h - 2 mx)(h - 2 my) = core area. The margins sit on the site and row grid.
+# The outline was fixed at the RTL freeze. It came from this sizing: the core is
+# sized so that cells and macros fill the target at the first placement. With
+# margins mx and my and a die of aspect r, the die height h solves
+# (r h - 2 mx)(h - 2 my) = core area. The margins sit on the site and row grid.
+# The size that the current netlist would give is printed beside the frozen one.
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
@@ -30,16 +32,16 @@ set mx [expr {ceil($core_margin / $site_width) * $site_width}]
 set my [expr {ceil($core_margin / $row_height) * $row_height}]
 set r $die_aspect
 set b [expr {2 * $mx + 2 * $r * $my}]
-set die_height [expr {($b + sqrt($b ** 2 - 4 * $r * (4 * $mx * $my - $core_area))) / (2 * $r)}]
-set core_width [expr {round(($r * $die_height - 2 * $mx) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $my) / $row_height) * $row_height}]
+set sized_height [expr {($b + sqrt($b ** 2 - 4 * $r * (4 * $mx * $my - $core_area))) / (2 * $r)}]
+set sized_width [expr {round(($r * $sized_height - 2 * $mx) / $site_width) * $site_width}]
+set sized_height [expr {round(($sized_height - 2 * $my) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $mx}]
 set die_height [expr {$core_height + 2 * $my}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (sized %.2f x %.2f), die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $sized_width $sized_height $die_width $die_height]
 
 # Tracks
 # The platform's tracks miss the cells' pin grid. Metal1 to Metal5 take the cell

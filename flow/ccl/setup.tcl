@@ -50,6 +50,12 @@ set site CoreSite
 set target_utilization 0.56
 set die_aspect 1.5
 set core_margin 10.08
+
+# Frozen outline
+# Sized at the RTL freeze from 955,980 um2 of cells after scan and 896,094 um2
+# of macros: die 2,254.56 x 1,504.44 um.
+set core_width 2234.40
+set core_height 1481.76
 set macro_halo 20.0
 set west_gap 40.0
 set macro_gap 30.0
