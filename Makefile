@@ -16,7 +16,7 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: power-sources synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state
+.PHONY: power-sources synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -129,7 +129,7 @@ FORCE:
 # counts them, so one failure does not hide the rest
 SIGNOFF_JOBS ?= 8
 CI_LOG = build/ci
-CI_STEPS = ci-model ci-function ci-function-sky130 ci-flow ci-early ci-sky130-early ci-four-state
+CI_STEPS = ci-model ci-function ci-function-sky130 ci-flow ci-early ci-sky130-early ci-four-state ci-assertions
 
 define run_steps
 	@mkdir -p $(CI_LOG)
@@ -165,6 +165,9 @@ ci-sky130-early: sky130
 
 ci-four-state:
 	tests/four_state/run.sh
+
+ci-assertions:
+	tests/assertions/run.sh
 
 # Checks of the final layout, outside the landing checks. Each writes its log
 # under build/ccl/checks and fails on any FAIL line or on a step that cannot run.

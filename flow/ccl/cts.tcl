@@ -16,6 +16,39 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -macro_clustering_size 4 -macro_clustering_max_diameter 400 \
   -distance_between_buffers 200 -balance_levels -delay_buffer_derate 0 -apply_ndr none
 repair_clock_nets
+
+# Clock nets over the fanout limit
+# The tree builder can leave a subtree's root driving more than eight branch
+# buffers. Those loads are split by position into groups of eight at most, each
+# behind a buffer of its own, which adds one level to that subtree alone.
+proc split_clock_fanout {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $limit} continue
+    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set keyed [lmap iterm $loads { list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm }]
+    set keyed [lsort -integer -index 0 $keyed]
+    set per_group [expr {int(ceil(double([llength $keyed]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $keyed [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+      set pins [lmap item $members { get_pins "[[[lindex $item 2] getInst] getName]/[[[lindex $item 2] getMTerm] getName]" }]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $members { lindex $item 0 }]] / [llength $members] / double([$block getDbUnitsPerMicron])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $members { lindex $item 1 }]] / [llength $members] / double([$block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
+        -buffer_name "clksplit_${count}" -net_name "clksplit_net_${count}"
+      incr count
+    }
+  }
+  puts "split_clock_fanout: $count buffers"
+}
+
+split_clock_fanout 8 sg13g2_buf_8
 detailed_placement
 
 # Constraints with the built tree
