@@ -3,6 +3,7 @@
 
 congestion.py DEF GUIDES CONGESTION_REPORT PNG
 """
+import os
 import re
 import struct
 import sys
@@ -67,13 +68,14 @@ def main():
     if guides == 0:
         raise SystemExit(f"congestion.py: no guides in {guide_path}")
 
+    # The global router writes its report only when some overflow is left
     overflow = numpy.zeros((rows, columns), dtype=bool)
-    with open(report_path) as handle:
-        for line in handle:
-            match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
-            if match:
-                x0, y0, x1, y1 = (float(value) for value in match.groups())
-                overflow[int(y0 / GCELL_UM):int(y1 / GCELL_UM) + 1, int(x0 / GCELL_UM):int(x1 / GCELL_UM) + 1] = True
+    report = open(report_path).readlines() if os.path.exists(report_path) else []
+    for line in report:
+        match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+        if match:
+            x0, y0, x1, y1 = (float(value) for value in match.groups())
+            overflow[int(y0 / GCELL_UM):int(y1 / GCELL_UM) + 1, int(x0 / GCELL_UM):int(x1 / GCELL_UM) + 1] = True
 
     # Demand runs from white through yellow to dark orange; overflow is red
     level = numpy.clip(demand / numpy.percentile(demand[demand > 0], 99), 0, 1)
