@@ -55,3 +55,33 @@ reason = "the state register holds one of its five named codes, and no input lea
 module = "ccl_merge_engine"
 text = ["default: begin"]
 reason = "a slot state holds one of its six named codes, and no input leads to the other two"
+
+# Clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_request", "u_cdc.cfg_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge"]
+reason = "request and acknowledge of the configuration and status handshakes, each through a two-flop ccl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_held", "u_cdc.status_held"]
+reason = "held buses, stable while the request or acknowledge is up and captured only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through ccl_reset_sync"
+
+# Scan shift, resets from the pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses ccl_reset_sync so that scan controls the resets from the pins, and the tester holds them inactive while the chains shift"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register (MIN_AREA) has 22 bits, and writes to the bits above are ignored"

@@ -9,6 +9,11 @@ read_liberty $cell_lib
 foreach lib $sram_libs { read_liberty $lib }
 read_verilog $build/synth.v
 link_design $design
+
+# The reference is never placed, so this unplaced database of the synthesized
+# netlist is what sign-off reads as its final netlist.
+write_db $build/synth.odb
+
 set ::env(SIGNOFF_MODE) func
 read_sdc constraints/ccl_sky130.sdc
 
