@@ -521,8 +521,12 @@ Scan is full. Every flop is replaced by a scan flop and stitched in
 placement order into eight chains, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
 ``apb_clk`` flops. No chain mixes clocks, and none ends on the first stage
-of a synchronizer. With about 7,300 flops (estimate), a ``clk`` chain holds
-about 1,000.
+of a synchronizer. The stitching script splits the ``clk`` flops into seven
+vertical stripes of the die with equal flop counts. Each chain runs up the
+west half of its stripe and down the east half, so both its ends lie near the
+scan pins on the south edge, and it keeps the two stages of every
+synchronizer next to each other. The frozen RTL has 8,833 flops: chains 0 to
+6 hold 1,225 each and chain 7 holds 258 (run r07).
 
 Sizes
 =====
@@ -548,8 +552,9 @@ The first synthesis (run r01) gave 36,357 cells without ABC's buffers. The
 pipelined table service and fold that bring the end of frame within budget
 raised it to 46,513 (run r04): each table controller grew by about 1,800
 cells of record pipeline and the merge unit by about 5,500 cells of walk
-state. The design is therefore about 50% over the requirements' 31,000
-cells, and the queue depth cannot recover that. Flops: 8,818.
+state. The frozen RTL synthesizes to 50,202 cells, or 47,155 without ABC's buffers (run
+r07), about 50% over the requirements' 31,000 cells, and the queue depth
+cannot recover that. Flops: 8,833, all on the scan chains.
 
 Outline
 =======
@@ -566,10 +571,15 @@ macros fill 56% of the core at the first placement:
 A_macros is 8 x 784.48 x 118.78 um2 for the tables plus 685.49 x 219.77
 um2 for the row buffer, 0.896 mm2. A_cells is the standard-cell area after
 scan insertion. With the planned 0.75 mm2 the core is 2.94 mm2, about
-2,100 x 1,400 um. The current RTL has 0.952 mm2 after scan (run r03), which
-gives a die of 2,252.2 x 1,500.7 um (aspect 1.50). The outline is fixed at
-the RTL freeze. A 10 um margin around
-the core keeps the die ratio between 1.48 and 1.52.
+2,100 x 1,400 um. A 10 um margin around the core keeps the die ratio
+between 1.48 and 1.52.
+
+The outline was fixed at the RTL freeze from the frozen RTL's synthesis (run
+r07): 955,980 um2 of cells after scan and 896,094 um2 of macros give a core
+of 2,234.40 x 1,481.76 um (4,655 sites by 392 rows) and a die of 2,254.56 x
+1,504.44 um, 3.392 mm2, aspect 1.499. The floorplan script now takes these
+sizes as given and prints beside them the size that the current netlist
+would call for.
 
 Floorplan
 =========
@@ -668,6 +678,8 @@ are estimates, because those SRAMs have typical-only models.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. At the freeze the outline is fixed and joins the
-locked limits, and coverage joins the checks run on every landing. Until
-then the outline follows the latest synthesis count.
+The RTL is frozen at the commit that first carries this section. Coverage
+of lines and branches joined the landing checks at the freeze, together
+with the bench run with its assertions on. From here on an RTL change needs
+a reason from a report, a review or a failing test, and the outline above
+stays as it is.
