@@ -49,7 +49,7 @@ $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
 $(BUILD)/final.inputs: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/finish.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/ccl/final.tcl $<
 
 # Stages
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
