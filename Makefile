@@ -75,10 +75,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	  $(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	  --reference-dir $(abspath $(BUILD)) --map-files $(PLATFORM)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=ccl_top -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(BUILD)/final_stream.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	! grep -E "\[ERROR\]|WARNING.*(via|VIA)" $(LOGS)/gds.log
-	mv $@.tmp $@
+	mv $(BUILD)/final_stream.gds $@
 
 $(BUILD)/congestion.png: $(BUILD)/global_route.odb $(BUILD)/place.def flow/congestion.py
 	python3 flow/congestion.py $(BUILD)/place.def $(BUILD)/global_route.guide \
