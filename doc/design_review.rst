@@ -130,7 +130,10 @@ Bench runs named in the last column are runs of the top-level testbench.
      - serious
      - Figures corrected. Early clock branch for the macros and delay cells
        at the pin edge, with 2,000 cells budgeted.
-     - first routed run, hold at slow and fast with the count of hold cells
+     - first routed run (r07): 2,697 hold cells, over the budget, because
+       the tree balanced the macros to the registers instead of clocking
+       them early; hold misses of up to -0.226 ns at fast remain on scan
+       data pins in PE1 and are listed open
    * - B4
      - The outline was sized for 29,000 cells. 31,000 cells at 56% need
        about 2.94 mm2, and the reset and scan enable trees add about 2,000

@@ -63,34 +63,37 @@ Figures
 ===================================  ===========================  ===================================
 Figure                               IHP SG13G2                   sky130
 ===================================  ===========================  ===================================
-instances after synthesis            49,739                       47,978
+instances after synthesis            50,202                       48,972
 of which SRAM macros                 9                            17
 of which clock gates                 11                           11
 one table macro (um2)                784.48 x 118.78 = 93,181     479.78 x 397.50 = 190,713
 row buffer macro (um2)               685.49 x 219.77 = 150,650    683.10 x 416.54 = 284,538
 macro area (um2)                     896,094                      3,335,939
-worst setup slack, func              -0.319 ns, placed            +1.608 ns, post-synthesis
+worst setup slack, func              -0.013 ns, placed            +3.405 ns, post-synthesis
                                      (slow_1p08V_125C, 8.695 ns)  (ss_100C_1v60, 12.5 ns), estimate
 ===================================  ===========================  ===================================
 
-The counts come from the synthesis statistics of ``make synth`` and ``make
-sky130`` (``reports/synth_stat.txt`` of each build). Without the 3,088
-buffers that ABC leaves, which the scan step removes, the IHP netlist has
-46,642 cells, the figure in the run table. Macro areas are the sizes in the kits' LEF files, times the instance count, so
-the sky130 reference needs 3.7 times the macro area of the IHP block.
+All figures are from run r07, the first full pass of the frozen RTL. The
+counts come from the synthesis statistics of ``make synth`` and ``make
+sky130`` (``reports/synth_stat.txt`` of each build). Without the buffers
+that ABC leaves, which the scan step removes, the IHP netlist has 47,155
+cells. Macro areas are the sizes in the kits' LEF files, times the instance
+count, so the sky130 reference needs 3.7 times the macro area of the IHP
+block.
 
 The IHP synthesis does not time its netlist, so its slack is the placed
-figure of run r05 (ideal clocks, 0.26 ns uncertainty and 5% derate), which
-``make place`` reproduces. The sky130 slack is from ``make sky130``, which
-times the netlist after buffering without wires (``reports/timing.summary``).
-Its cells are at ss_100C_1v60, but the sky130 SRAMs have only a typical
-view (TT_1p8V_25C), which the constraints derate by 10%. That slack is
-therefore an estimate. The counts and areas rest on no timing model.
+figure (ideal clocks, 0.26 ns uncertainty and 5% derate). After routing,
+sign-off reads -3.196 ns on the same corner (run r07), which the run record
+explains. The sky130 slack is from ``make sky130``, which times the netlist
+after buffering without wires (``reports/timing.summary``). Its cells are at
+ss_100C_1v60, but the sky130 SRAMs have only a typical view (TT_1p8V_25C),
+which the constraints derate by 10%. That slack is therefore an estimate.
+The counts and areas rest on no timing model.
 
 The sky130 netlist passes every run of the top-level testbench in the
 gate-level simulation of signoff, from three random starts and from all ones
-(48 runs with the kit's SRAM models).
+(48 runs with the kit's SRAM models), and so does the routed IHP netlist.
 
-Neither kit has a fast-corner figure yet. When it comes, the IHP one will
-pair the SRAMs' fast_1p32V_m55C view with the cells' fast_1p32V_m40C view,
-since the kit has no fast SRAM view at -40 C.
+At the fast corner the IHP block pairs the SRAMs' fast_1p32V_m55C view
+with the cells' fast_1p32V_m40C view, since the kit has no fast SRAM view at
+-40 C. The sky130 reference has no fast-corner figure.

@@ -4,3 +4,6 @@ r02,93efd1d,placement,-0.032,-0.206,not run,not run,not run,36104,not recorded,n
 r03,3414226,placement,-0.649,-6.150,not run,not run,not run,46788,1136221,61.6,pipelined table service and fold; worst paths in the fold add stage
 r04,3fad386,placement,-0.753,-4.614,not run,not run,not run,46513,1133771,61.6,fold adds without the format conversion; select fan-out and the 30-bit add remain
 r05,44efe6c,placement,-0.319,-1.674,not run,not run,not run,46642,1135227,61.6,one forwarding select flop per record word; placed target of -0.43 ns met
+r06,44efe6c,global route (trial; detailed route stopped in its 2nd iteration),-0.098 at tree (placement parasitics),-0.467 at tree,+0.030 at tree,154 then 0,not run,46642,1218564,64.1,tree with balanced levels and buffers 200 um apart; global routing overflow at the middle band's east end removed by lower Metal3 and Metal5 reserves
+r07,bc2712b,GDS and full signoff,-3.196 (signoff; func slow),-1391 (signoff),-0.226 (signoff; fast),0,0 router violations; kit deck 0,50202,1239896,64.5,first full pass of the frozen RTL; misses gather in PE1 whose wires cross the T1 macro row; 2697 hold cells
+r08,bc2712b,timing ECO on the routed r07 database; stopped in detailed routing (DRT-1010),-0.632 after repair (own extraction),-115.0 after repair (own extraction),-0.057 after repair (own extraction),not run,not run,50202,not recorded,not recorded,sizing and hold repair on extracted wires; incremental global route restored broken wires from guides

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 # Setup keeps 50 ps over the extracted figure and hold 30 ps, for the change
 # from this extraction to sign-off's maximum and minimum RC.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach inst [$block getInsts] {
