@@ -83,6 +83,11 @@ length 5.17 m, 567,835 vias.
 Own checks
 ==========
 
+``make signoff`` ended with 5 of its 7 steps passing: gds, signoff-sky130
+(SIGNOFF OPEN), check-scan, check-clock-skew and check-floorplan-final.
+signoff-ccl failed because its misses were not yet listed, and
+check-four-state-final failed.
+
 On the final database and netlist of this run::
 
    scan shift: every chain passes            (flush and random pattern, lengths 1,225 x7 and 258)
@@ -91,9 +96,10 @@ On the final database and netlist of this run::
    no shape on TopMetal2 or TopVia2 in final.gds, 0 found
    FOUR-STATE FAIL: no end within 100 us, 10102 unknown or missing outputs so far
 
-The four-state simulation fails from the tree stage on (the netlists of
-cts.odb and global_route.odb of this run fail the same way), while the RTL
-passes, so routing is not the cause; it is listed open with what is known.
+The four-state simulation fails on every netlist of this run, the
+synthesized one included (synth.v, cts.odb and global_route.odb fail the
+same way), while the RTL passes, so the back end is not the cause; it is
+listed open with what is known.
 
 Diagnosis
 =========
