@@ -76,3 +76,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.48
 max = 1.52
+
+# Outline frozen at RTL freeze: 2,254.56 x 1,504.44 um from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3390000
+max = 3393000
