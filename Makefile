@@ -96,6 +96,17 @@ $(BUILD)/reports/floorplan_check.txt: $(BUILD)/global_place.odb tests/floorplan_
 	FLOORPLAN_DB=$(BUILD)/global_place.odb $(OPENROAD) tests/floorplan_check.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $@.log > $@
 
+# Post-synthesis slack of the IHP netlist (for the port note) and cells per unit
+.PHONY: synth-timing unit-sizes
+synth-timing: $(BUILD)/synth.v
+	$(OPENROAD) flow/ccl/synth_timing.tcl > $(LOGS)/synth_timing.log 2>&1 || { tail -20 $(LOGS)/synth_timing.log; exit 1; }
+	cat $(BUILD)/reports/synth_timing.summary
+
+unit-sizes: $(BUILD)/synth.inputs
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/unit_sizes.tcl > $(LOGS)/unit_sizes.log 2>&1 || { tail -20 $(LOGS)/unit_sizes.log; exit 1; }
+	cat $(BUILD)/reports/unit_sizes.txt
+
 # Continuous integration: the flow through global placement and its checks
 ci-flow: $(BUILD)/global_place.odb
 	$(OPENROAD) flow/ccl/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/ci_checks.log; exit 1; }
@@ -205,7 +216,7 @@ check-floorplan-final:
 
 # Sign-off: the IHP level to GDS, the full signoff runs at both levels and the
 # project's own checks on the final layout
-SIGNOFF_STEPS = gds signoff-ccl signoff-sky130 check-scan check-four-state-final check-clock-skew check-floorplan-final
+SIGNOFF_STEPS = gds synth-timing signoff-ccl signoff-sky130 check-scan check-four-state-final check-clock-skew check-floorplan-final
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -532,7 +532,7 @@ Sizes
 =====
 
 The requirements ask for about 31,000 standard-cell instances and nine SRAM
-macros, flat. The estimate by unit:
+macros, flat. Before the RTL was written we estimated the units as follows.
 
 ===========================================  ===========================  ==========  ================================
 Unit                                         Module                       Cells each  Total
@@ -548,13 +548,78 @@ after synthesis                              ``ccl_top``                        
 hold cells, reset and scan enable trees                                               about 4,000 more after placement
 ===========================================  ===========================  ==========  ================================
 
-The first synthesis (run r01) gave 36,357 cells without ABC's buffers. The
-pipelined table service and fold that bring the end of frame within budget
-raised it to 46,513 (run r04): each table controller grew by about 1,800
-cells of record pipeline and the merge unit by about 5,500 cells of walk
-state. The frozen RTL synthesizes to 50,202 cells, or 47,155 without ABC's buffers (run
-r07), about 50% over the requirements' 31,000 cells, and the queue depth
-cannot recover that. Flops: 8,833, all on the scan chains.
+The estimate was corrected at the RTL freeze. The table below gives the
+size of the frozen RTL per unit, and it replaces the estimate from now on.
+The figures come from ``flow/unit_sizes.tcl``, which repeats the synthesis of
+``make synth`` with the same library, settings and ABC script, keeps one more
+module boundary (``ccl_fold``) and sorts the cells of the flat netlist by the
+instance path of their unit. ``yosys -c flow/unit_sizes.tcl`` prints the
+table and writes it to ``build/ccl/reports/unit_sizes.txt``. Cells are
+counted without the buffers that ABC leaves, because the scan step removes
+them, and the area is the area after scan, with every flop at the size of its
+scan twin. The RTL is that of run r07.
+
+=================================  ===========  ========  ======  =====  ==========================
+Unit                               Estimate     Measured  Each    Flops  Area after scan (um2)
+=================================  ===========  ========  ======  =====  ==========================
+tap front end, 4                   800          867       217     184    19,793
+labelling PE with merge queue, 4   9,200        10,447    2,612   2,468  233,513
+table controller, 4                10,000       20,717    5,179   3,652  406,935
+merge unit, four engines           5,500        9,545             1,509  174,074
+crossbar                           with the     2,023             8      29,718
+                                   merge unit
+fold control                       with the     170               32     3,282
+                                   merge unit
+output formatter                   1,500        899               198    18,457
+register file and crossings        1,500        1,232             490    41,705
+line and frame sequencer           500          921               288    25,106
+top level                                       362               4      4,042
+total                              29,000       47,183            8,833  956,625
+=================================  ===========  ========  ======  =====  ==========================
+
+The extra boundary costs 28 cells. The flat netlist of run r07 has 47,155
+cells without ABC's buffers (50,202 with them and the nine macros) and
+955,980 um2 of cells after scan, which sized the outline.
+
+The table controllers account for most of the growth, about 10,700 cells.
+The plan drew each as one read-modify-write port that the crossbar shares.
+The frozen controller also runs crossbar operations down their own
+three-stage pipeline behind a two-entry request queue, gathers the fold's
+additions into one root in a pending write, adds whole folded records with
+the carries of the sums held apart, and forwards the newest copy of a label
+from the update buffer or from the pending write. Each table therefore holds
+a record three times over (read capture, update buffer and pending write),
+beside the addend, the crossbar stage data, two 79-bit queue entries and an
+80-bit response, about 910 flops in all. With the four walks per engine
+below, this pipelined table service brought the fold of 1,020 labels from
+22,466 to 5,804 cycles (run r03).
+
+The merge unit, crossbar and fold control came out at more than twice the
+estimate, about 6,200 cells more. Each engine keeps four walks in flight
+with their state, streams the scan reads of passes 2 and 3, and holds a
+64-bit addition behind its write lane. The crossbar, which moves 64-bit
+words between four engines and four tables, is 2,023 of these cells.
+
+The PEs grew by about 1,250 cells, although the merge queue went from the
+planned 16 entries down to 10, which saved about 1,000 cells (run record
+"Merge queue depth"). Beside its queue of about 190 flops, each PE holds the
+row-buffer read three columns ahead (73 flops), the late write-back that
+lets a run adopt an upper label within eight columns (77 flops), the update
+registers, and the border labels with the holding register for the border
+merge. The sequencer, at nearly twice its estimate, holds the
+malformed-input rules, the frame settings that it freezes and carries to the
+fold, and the summary counters (short and long lines, discarded beats and a
+32-bit stall count). The formatter and the register file came in under their
+estimates. The top level holds the two reset synchronizers, the tie cells
+and the glue between the units, which the estimate did not list.
+
+The total is about 52% over the requirements' 31,000 cells, and the queue
+depth, already at 10, cannot recover that, so the cell count stands among
+the open items. The back end also adds more than the 4,000 cells estimated.
+The final netlist of run r07 has 73,111 cells, among them 2,697 hold cells,
+417 clock buffers, 185 antenna diodes and 8,514 tie cells. The locked
+``cells`` value of the IHP level (62,000, twice the requirements' figure) is
+the bound of the size check, not the planned size.
 
 Outline
 =======
