@@ -224,5 +224,8 @@ signoff:
 signoff-ccl: gds
 	signoff run signoff/ccl.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccl
 
+# The sky130 reference is a synthesized netlist: its function and logic are
+# judged, and make sky130 reports its post-synthesis slack
 signoff-sky130: sky130
-	signoff run signoff/ccl_sky130.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccl_sky130
+	cat $(SKY130_BUILD)/reports/timing.summary
+	signoff run signoff/ccl_sky130.toml --only function,logic -j $(SIGNOFF_JOBS) --out build/signoff/ccl_sky130
