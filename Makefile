@@ -229,3 +229,57 @@ signoff-ccl: gds
 signoff-sky130: sky130
 	cat $(SKY130_BUILD)/reports/timing.summary
 	signoff run signoff/ccl_sky130.toml --only function,logic -j $(SIGNOFF_JOBS) --out build/signoff/ccl_sky130
+
+# Hand-off views
+# Written from the final database into build/ccl/views. Every timing model is
+# written in a session of its own corner and mode, and the check then holds the
+# abstract to the outline and the port table and each model to the block's
+# own timing at its corner.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift
+VIEW_SCRIPTS = flow/ccl/views.tcl flow/ccl/view_corners.tcl flow/ccl/setup.tcl flow/lib.tcl
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ccl_top_$(corner).spef)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ccl_top_$(mode)_$(corner).lib))
+VIEW_FILES = $(VIEWS)/ccl_top.gds $(VIEWS)/ccl_top.lef $(VIEWS)/ccl_top.v $(VIEWS)/ccl_top_power.v \
+  $(VIEW_SPEFS) $(VIEWS)/ccl_top_func.sdc $(VIEWS)/ccl_top_shift.sdc $(VIEW_MODELS)
+
+.PHONY: views
+views: $(VIEWS)/check.txt
+
+$(BUILD)/final.spef: $(BUILD)/final.odb
+
+$(VIEWS)/ccl_top.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ccl_top.lef $(VIEWS)/ccl_top.v $(VIEWS)/ccl_top_power.v &: $(FINAL_DB) $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
+	VIEWS_STEP=layout $(OPENROAD) flow/ccl/views.tcl > $(VIEWS)/layout.log 2>&1 || { tail -20 $(VIEWS)/layout.log; exit 1; }
+
+$(VIEWS)/ccl_top_%.spef: $(BUILD)/final.spef $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
+	VIEWS_STEP=parasitics VIEWS_CORNER=$* $(OPENROAD) flow/ccl/views.tcl > $(VIEWS)/parasitics_$*.log 2>&1 || { tail -20 $(VIEWS)/parasitics_$*.log; exit 1; }
+
+$(VIEWS)/ccl_top_%.sdc: $(FINAL_DB) constraints/ccl_%.sdc $(VIEWS)/ccl_top_slow_1p08V_125C.spef $(VIEWS)/ccl_top_fast_1p32V_m40C.spef $(VIEW_SCRIPTS)
+	VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/ccl/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+
+define view_model
+$(VIEWS)/ccl_top_$(1)_%.lib: $(FINAL_DB) constraints/ccl_$(1).sdc $(VIEWS)/ccl_top_%.spef $(VIEW_SCRIPTS)
+	VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$$* $$(OPENROAD) flow/ccl/views.tcl > $(VIEWS)/model_$(1)_$$*.log 2>&1 || { tail -20 $(VIEWS)/model_$(1)_$$*.log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_model,$(mode))))
+
+# The check's logs stay beside the views, and check.txt is written only when
+# every step passed.
+$(VIEWS)/check.txt: $(VIEW_FILES) tests/views_check.tcl
+	@rm -f $@; status=0; \
+	VIEWS_CHECK=layout $(OPENROAD) tests/views_check.tcl > $(VIEWS)/check_layout.log 2>&1 || status=1; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEWS_CHECK=timing VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(OPENROAD) tests/views_check.tcl \
+	    > $(VIEWS)/check_$${mode}_$$corner.log 2>&1 || status=1; \
+	done; done; \
+	grep -h -E "^(PASS|FAIL|NOTE|views check)|^Error" $(VIEWS)/check_layout.log \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_$(mode)_$(corner).log)) > $@.log; \
+	cat $@.log; \
+	if [ $$status -eq 0 ]; then mv $@.log $@; else exit 1; fi
