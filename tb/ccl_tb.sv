@@ -264,7 +264,7 @@ module ccl_tb;
 
   // Record sink and scoreboard
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_NEVER} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_NEVER, READY_SUMMARY_HELD} ready_mode_t;
 
   typedef struct {
     logic [127:0] summary;
@@ -275,6 +275,8 @@ module ccl_tb;
   ready_mode_t ready_mode = READY_ALWAYS;
   logic sink_ready = 1'b1;
   int sink_stall = 0;
+  bit ready_once = 1'b0;
+  realtime summary_taken_at = 0.0;
 
   logic [127:0] staged_regions[$];
   logic [127:0] expected_regions[$];
@@ -356,6 +358,7 @@ module ccl_tb;
         fail($sformatf("frame %0d: summary record differs", frames_received));
       end
       if (cycle - last_in_cycle > fold_cycles_max) fold_cycles_max = cycle - last_in_cycle;
+      summary_taken_at = $realtime;
       received_summaries.push_back(record);
       frames_received = frames_received + 1;
       void'(expected_frames.pop_front());
@@ -383,6 +386,14 @@ module ccl_tb;
       READY_ALWAYS: return 1'b1;
       READY_NEVER: return 1'b0;
       READY_RANDOM: return next_random(sink_random) % 100 < 60;
+      READY_SUMMARY_HELD: begin
+        // The last beat of a summary waits for a single ready that the test places.
+        if (ready_once) begin
+          ready_once = 1'b0;
+          return 1'b1;
+        end
+        return !(record_open && record_user);
+      end
       default: begin
         if (sink_stall > 0) begin
           sink_stall = sink_stall - 1;
@@ -450,6 +461,7 @@ module ccl_tb;
   logic [31:0] apb_result_data[int];
   bit apb_result_error[int];
   bit apb_result_aborted[int];
+  realtime apb_result_time[int];
 
   logic apb_sel_next = 1'b0;
   logic apb_enable_next = 1'b0;
@@ -458,6 +470,7 @@ module ccl_tb;
     apb_result_data[apb_done] = data;
     apb_result_error[apb_done] = error;
     apb_result_aborted[apb_done] = aborted;
+    apb_result_time[apb_done] = $realtime;
     apb_done = apb_done + 1;
   endtask
 
@@ -553,6 +566,16 @@ module ccl_tb;
     apb_result_data.delete(id);
     apb_result_error.delete(id);
     apb_result_aborted.delete(id);
+    apb_result_time.delete(id);
+  endtask
+
+  task automatic apb_read_timed(input int id, output logic [31:0] data, output realtime completed);
+    bit error;
+    bit aborted;
+    while (apb_done <= id) @(posedge apb_clk);
+    completed = apb_result_time[id];
+    apb_wait(id, data, error, aborted);
+    if (error || aborted) fail($sformatf("timed APB read %0d failed", id));
   endtask
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -1068,6 +1091,83 @@ module ccl_tb;
     if (data[31:2] != 0 || !data[0]) fail($sformatf("STATUS reads %h while configured", data));
   endtask
 
+  // Status copy age
+  // A new core value needs a later clk edge to be held and two apb_clk flops for the acknowledge, and the
+  // read data flop loads with apb_pready, so a read that completes within one clk and three apb_clk
+  // periods of a summary's last beat must still return the old FRAME_COUNT.
+  task automatic check_status_copy_age(input settings_t settings);
+    int ids[$];
+    logic [31:0] data;
+    logic [31:0] old_count;
+    realtime first_done;
+    realtime edge_time;
+    realtime completed;
+    realtime earliest;
+    realtime candidate;
+    realtime chosen;
+    real slack;
+    real best_slack;
+    real limit_ns;
+    real spacing;
+    int frames_before;
+    bit tight;
+
+    ready_mode = READY_SUMMARY_HELD;
+    random_boxes(int'(settings.frame_lines));
+    queue_box_frame(int'(settings.frame_lines), 0, settings);
+    while (!(m_axis_tvalid && m_axis_tuser && m_axis_tlast)) @(posedge clk);
+    frames_before = frames_received;
+    old_count = 32'(16'(frames_received));
+
+    // Read train, 60 ns apart
+    for (int index = 0; index < 8; index++) ids.push_back(apb_post(1'b0, ADDRESS_FRAME_COUNT, 32'h0));
+    while (apb_done <= ids[0]) @(posedge apb_clk);
+    first_done = apb_result_time[ids[0]];
+    @(posedge clk);
+    edge_time = $realtime;
+
+    // Summary edge
+    // Of the reads 4 to 7, the one whose earliest covered clk edge lies closest to its limit sets the edge.
+    limit_ns = clk_period_ns + 3.0 * APB_PERIOD_NS;
+    chosen = 0.0;
+    best_slack = clk_period_ns;
+    for (int index = 4; index < 8; index++) begin
+      earliest = first_done + real'(index) * 3.0 * APB_PERIOD_NS - limit_ns;
+      candidate = edge_time + $ceil((earliest + 0.05 - edge_time) / clk_period_ns) * clk_period_ns;
+      slack = candidate - earliest;
+      if (chosen == 0.0 || slack < best_slack) begin
+        chosen = candidate;
+        best_slack = slack;
+      end
+    end
+    while ($realtime + 2.5 * clk_period_ns < chosen) @(posedge clk);
+    #0.1;
+    ready_once = 1'b1;
+    while (frames_received == frames_before) @(posedge clk);
+
+    tight = 1'b0;
+    foreach (ids[index]) begin
+      apb_read_timed(ids[index], data, completed);
+      spacing = completed - first_done - real'(index) * 3.0 * APB_PERIOD_NS;
+      if (spacing > 0.1 || spacing < -0.1) begin
+        fail($sformatf("FRAME_COUNT read %0d completed at %0.1f ns, not back to back", index, completed));
+      end
+      if (completed - summary_taken_at <= limit_ns) begin
+        if (completed - summary_taken_at > limit_ns - APB_PERIOD_NS) tight = 1'b1;
+        if (data != old_count) begin
+          fail($sformatf("FRAME_COUNT reads %0d %0.1f ns after the summary was sent, before a status copy can carry it",
+                         data, completed - summary_taken_at));
+        end
+      end
+    end
+    if (!tight) fail($sformatf("no FRAME_COUNT read completed in the last apb_clk period before %0.1f ns", limit_ns));
+
+    // Copy within 0.5 us
+    #500.0;
+    apb_expect(ADDRESS_FRAME_COUNT, 32'(16'(frames_received)));
+    ready_mode = READY_STALLS;
+  endtask
+
   task automatic run_register_test();
     logic [11:0] writable[4];
     logic [31:0] patterns[$];
@@ -1132,6 +1232,11 @@ module ccl_tb;
     while (expected_frames.size() > 0) check_illegal_accesses(SETTINGS_TWO);
     wait_stream_done();
     poller_enabled = 1'b0;
+
+    // Status copy timing, one-line frames
+    program_settings(SETTINGS_ONE);
+    #(CROSSING_SETTLE_NS);
+    for (int trial = 0; trial < 16; trial++) check_status_copy_age(SETTINGS_ONE);
   endtask
 
   // Reset test

@@ -22,14 +22,15 @@ with it: die 2,254.56 x 1,504.44 um (3.392 mm2, aspect 1.499), sized at 56%
 starting utilization from the frozen RTL's synthesis in run r07.
 
 Figures are from run r07: `make signoff` on a clean checkout of commit
-bc2712b (flow and RTL), at 8 threads. The block is **not signed off**:
-the full `signoff run` of run r07 fails on setup and hold, slew and
-load, clock slew, and the comparison of the final netlist with the RTL, and
-the control mutants stay one short of their bar. Every miss is listed in
-`signoff/pending` with its figure and cause. A first timing ECO on the routed
-database of r07 (run r08, `flow/ccl/eco.tcl`, not yet a stage of make)
-brought the flow's own setup figure from -2.47 to -0.63 ns by sizing, but
-stopped in detailed routing, so no routed result or sign-off came of it.
+bc2712b (flow and RTL), at 8 threads. The block is **not signed off**: the
+full `signoff run` of run r07 fails on setup and hold, slew and load, clock
+slew, and the comparison of the final netlist with the RTL, and the control
+mutants stay one short of their bar. A bench test of the status copy's
+timing has since brought the control mutants to their bar. Every miss is
+listed in `signoff/pending` with its figure and cause. A first timing ECO on
+the routed database of r07 (run r08, `flow/ccl/eco.tcl`, not yet a stage of
+make) brought the flow's own setup figure from -2.47 to -0.63 ns by sizing,
+but stopped in detailed routing, so no routed result or sign-off came of it.
 
 | Target | Required | Measured (run r07) | State |
 |---|---|---|---|
@@ -50,7 +51,7 @@ stopped in detailed routing, so no routed result or sign-off came of it.
 | End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 5,804 | closed |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 7,365 in a trial case | open |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | closed |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 13 of 20 | open |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 13 of 20; 14 of 20 control after r07 with the status copy test (`signoff run --only mutants`) | closed |
 | Final netlist against the RTL (`signoff rtl`) | proved or matched | 318 of 9,099 registers differ (registers removed or merged by synthesis) | open |
 | sky130 reference | passes the bench; size and slack recorded | bench and gate-level simulation pass, 48,955 cells, post-synthesis WNS +3.405 ns at ss_100C_1v60 (estimate, typical-only SRAM models) | closed (SIGNOFF OPEN) |
 
@@ -66,11 +67,10 @@ clean checkout.
 
 Open, each listed in `signoff/pending` with its figure and cause: setup and
 hold, slew and load, clock slew, the RTL comparison, the four-state
-simulation of the final netlist, the control mutants,
-the cell count, the fold of several regions rooted in one table, the record
-file of sign-off figures, and the locked planned size of 62,000 cells, which
-is twice the requirements' figure. The causes and next steps are in
-`runs/r07_first_full_pass.rst`.
+simulation of the final netlist, the cell count, the fold of several regions
+rooted in one table, the record file of sign-off figures, and the locked
+planned size of 62,000 cells, which is twice the requirements' figure. The
+causes and next steps are in `runs/r07_first_full_pass.rst`.
 
 The sky130 reference stops at synthesis. Its `signoff run` judges the RTL and
 the netlist (design, bench, coverage, mutants, size, gate-level simulation
