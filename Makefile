@@ -10,7 +10,7 @@ STAMP = flow/stamp.sh
 
 BUILD = build/ccl
 LOGS = $(BUILD)/logs
-COMMON = flow/lib.tcl flow/ccl/setup.tcl constraints/ccl_func.sdc
+COMMON = flow/lib.tcl flow/ccl/setup.tcl flow/ccl/parasitics.tcl constraints/ccl_func.sdc
 RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef

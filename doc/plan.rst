@@ -652,17 +652,17 @@ Floorplan
 .. code-block:: text
 
                           north: APB pins
-   +-----------------------------------------+-----------------+
-   | T0a  N   pins down   T0b  N   pins down |  register file, |
-   | channel A: PE0 above, PE1 below         |  crossings      |
-   | T1a  FS  pins up     T1b  FS  pins up   |                 |
-   |                                         |  merge unit,    |
-   | taps, sequencer, row buffer (N)         |  crossbar       |
-   |                                         |                 |
-   | T2a  N   pins down   T2b  N   pins down |  formatter,     |
-   | channel C: PE2 above, PE3 below         |  output slice   |
-   | T3a  FS  pins up     T3b  FS  pins up   |                 |
-   +-----------------------------------------+-----------------+
+   +--------------------------------------------+------------+
+   | T0a  N   pins down   T0b  N   pins down    |            |
+   | region pe0: PE0 and table controller 0     |  register  |
+   | region pe1: PE1 and table controller 1     |  file,     |
+   | T1a  FS  pins up     T1b  FS  pins up      |  merge     |
+   | taps, sequencer  [row buffer N, pins down] |  unit,     |
+   | T2a  N   pins down   T2b  N   pins down    |  crossbar, |
+   | region pe2: PE2 and table controller 2     |  formatter |
+   | region pe3: PE3 and table controller 3     |            |
+   | T3a  FS  pins up     T3b  FS  pins up      |            |
+   +--------------------------------------------+------------+
                 south: clk, rst_n, test_mode, scan pins
 
    west edge: pixel pins by the taps      east edge: record pins by the slice
@@ -671,25 +671,76 @@ Row Tk holds the two table macros of PE k, ``u_word_a`` to the west and
 ``u_word_b`` to the east. A macro has all its signal pins on one long edge,
 the south edge in orientation N. Rows T0 and T3 sit on the north and south
 core edges with their pins facing inward, T1 faces up and T2 faces down. So
-each channel is lined with pins on both sides, and T1 and T2 turn their
-backs to the middle band. Each PE is placed in its channel next to its own
-macros, which keeps the update path short.
+each channel is lined with pins on both sides. The macro rows start 40 um
+from the west edge, with 30 um between the two macros of a row and a 10 um
+halo around every macro.
 
-The macro rows start at the west edge, with 30 um between the two macros of
-a row and a 20 um halo around every macro. The column east of the rows,
-about 500 um wide, holds the merge unit and crossbar, which meet channels A
-and C directly. Each table controller's crossbar port sits at the east end
-of its channel, next to the parent bytes in word B. The crossbar carries
-64-bit words, so a record takes two beats. The wiring between the macro pin
-edges and the crossbar is the known congestion risk, and by the estimate the
-east column is only about 30% full.
+The first full pass (run r07) showed that the channels were sized for the
+first estimate. The frozen netlist is about 30% larger per PE, and PE1's
+cells spread across row T1 into the middle band, where every worst setup,
+hold, slew and load item of that run sat. The floorplan below is derived
+from the measured areas instead. Cells are counted by unit from the frozen
+netlist after scan, with each logic cell given to the units whose registers
+or macro inputs it feeds:
 
-The middle band, about 300 um high, holds the taps and the sequencer next to
-the west pins, and the row buffer east of them. The row buffer's labels and
-the taps' bits reach the channels through one register stage, over rows T1
-and T2 or past their west ends, and the FIFOs absorb the extra cycle of
-stall latency. By the estimate each channel is about 270 um high inside the
-halos and holds about 9,600 cells at about 50% density.
+==========================================  =========  ===========  =============
+Unit                                        Cells      After scan   Expected in
+                                                       (um2)        routed block
+==========================================  =========  ===========  =============
+PE k with merge queue and table controller  7,520 to   158,000 to   about 210,000
+(each of four)                              7,840      163,000
+merge engines and merge control             about      197,000      about 256,000
+                                            10,200
+register file, crossings, formatter         about      64,000       about 83,000
+                                            3,000
+taps and sequencer                          about      45,000       about 58,000
+                                            1,800
+==========================================  =========  ===========  =============
+
+The expected figure applies the growth from scan netlist to routed block
+seen in r07 (956,000 to 1,240,000 um2, a factor of 1.30), which counts tie
+cells, hold cells, clock buffers and repair buffers.
+
+Rows T1 and T2 close in on the row buffer. T1's back lies 10 um above the
+row buffer, and T2's back 40 um below its pin edge, which leaves room for the
+row buffer's pin-edge flops and the wires to the four PEs. The middle stack
+(T1, row buffer, T2) is 507 um high, and the two channels share what is
+left, 367 um each between the pin edges. Each channel holds two regions, one
+along each of its pin edges, split at the channel's middle line. A region
+runs from the west edge of the core 100 um past the east end of the macro
+rows, where the table controller's crossbar port meets the merge unit.
+
+=========  ============================  ==============  =============  ===========
+Region     Holds                         Size (um)       Cells at       Routed
+                                                         placement      (expected)
+=========  ============================  ==============  =============  ===========
+pe0, pe1   PE k and table controller k   1,739 x 181     50 to 52%      66 to 67%
+pe2, pe3   PE k and table controller k   1,739 x 184     51%            66%
+=========  ============================  ==============  =============  ===========
+
+The regions are placement regions of the database, made by the floorplan
+script. Flops and clock gates carry their unit in their names. A logic cell
+joins PE k when every register or macro input that it feeds belongs to PE
+k, so the crossbar and the logic shared between units stay free. The row
+buffer's pin-edge flops also stay free, because they belong beside the row
+buffer. Cells that repair or the clock tree add later inside a region join
+its group before each legalization.
+
+The middle band holds the taps and the sequencer next to the west pins,
+with the row buffer in the middle. The row buffer's labels and the taps'
+bits reach the regions through one register stage, over rows T1 and T2 or
+past their west ends, and the FIFOs absorb the extra cycle of stall latency.
+The column east of the rows, 595 um wide less the regions' 100 um, holds the
+merge unit and crossbar, the register file with the crossings under the APB
+pins, and the formatter by the record pins, at about 45% of its area. Where
+the middle band opens into the east column, the merge engines meet the
+band's wires: with the regions reaching 150 um east and a placement density
+of 0.80, global routing overflowed there by 296 (run r10), so the regions
+reach 100 um and the density is 0.70.
+
+The floorplan check in the landing checks and the final layout check fail
+when a PE's flops (other than the row buffer's pin-edge flops) lie on both
+sides of a macro row, and print each region's density.
 
 =====  ========================================================  ====
 Edge   Ports                                                     Pins

@@ -13,7 +13,7 @@ proc read_platform {} {
 proc read_constraints {{mode func}} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc constraints/ccl_$mode.sdc
-  source $::platform_dir/setRC.tcl
+  source flow/ccl/parasitics.tcl
 }
 
 proc load_stage {stage {mode func}} {
@@ -95,3 +95,86 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}[lmap name $chained { get_cells $name }]
   }
 }
+
+# Clock arrival at a register or macro, from a hold check at one of its inputs.
+# With scan_en held low a pin-edge flop has no other check before its macro is
+# clocked, so the caller releases the mode's case analysis first.
+proc clock_arrival {inst_name corner} {
+  set pins [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"]
+  foreach path_end [find_timing_paths -to $pins -path_delay min -corner $corner -group_path_count 100 -endpoint_path_count 1] {
+    if {[$path_end is_check] && ![$path_end is_path_delay] && ![$path_end is_gated_clock]} {
+      return [sta::time_sta_ui [$path_end target_clk_delay]]
+    }
+  }
+  return ""
+}
+
+# Registers on a macro's pins: the flops that its read data reach and the
+# flops whose outputs reach its inputs, through any logic
+proc macro_registers {inst} {
+  set registers {}
+  set work {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lappend work [list $net [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]]
+  }
+  array set seen {}
+  while {[llength $work]} {
+    lassign [lindex $work end] net direction
+    set work [lreplace $work end end]
+    if {[info exists seen([$net getId],$direction)] || [$net getITermCount] > 64} continue
+    set seen([$net getId],$direction) 1
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+      if {$direction eq "forward" && ![$other isInputSignal]} continue
+      if {$direction eq "backward" && ![$other isOutputSignal]} continue
+      if {[regexp {^sg13g2_s?dfr} [[$cell getMaster] getName]]} {
+        dict set registers [$cell getName] 1
+        continue
+      }
+      foreach next [$cell getITerms] {
+        set next_net [$next getNet]
+        if {$next_net eq "NULL" || [$next_net getSigType] ne "SIGNAL"} continue
+        if {($direction eq "forward") == [$next isOutputSignal]} { lappend work [list $next_net $direction] }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc macro_register_arrival {inst {corner slow}} {
+  set sum 0.0
+  set count 0
+  foreach name [macro_registers $inst] {
+    set arrival [clock_arrival $name $corner]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Each macro's clock arrival against the mean of its own registers'
+proc report_macro_clocks {stage} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set report [open $::build/reports/$stage.macro_clock.rpt w]
+  puts $report [format "%-48s %-5s %9s %9s %9s" macro corner macro_ns regs_ns advance]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach corner $::corners {
+      set macro [clock_arrival [$inst getName] $corner]
+      set registers [macro_register_arrival $inst $corner]
+      if {$macro eq "" || $registers eq ""} {
+        puts $report [format "%-48s %-5s no timing check found" [$inst getName] $corner]
+        continue
+      }
+      puts $report [format "%-48s %-5s %9.3f %9.3f %9.3f" [$inst getName] $corner $macro $registers [expr {$registers - $macro}]]
+    }
+  }
+  close $report
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  puts [exec cat $::build/reports/$stage.macro_clock.rpt]
+}
+

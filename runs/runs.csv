@@ -7,3 +7,5 @@ r05,44efe6c,placement,-0.319,-1.674,not run,not run,not run,46642,1135227,61.6,o
 r06,44efe6c,global route (trial; detailed route stopped in its 2nd iteration),-0.098 at tree (placement parasitics),-0.467 at tree,+0.030 at tree,154 then 0,not run,46642,1218564,64.1,tree with balanced levels and buffers 200 um apart; global routing overflow at the middle band's east end removed by lower Metal3 and Metal5 reserves
 r07,bc2712b,GDS and full signoff,-3.196 (signoff; func slow),-1391 (signoff),-0.226 (signoff; fast),0,0 router violations; kit deck 0,50202,1239896,64.5,first full pass of the frozen RTL; misses gather in PE1 whose wires cross the T1 macro row; 2697 hold cells
 r08,bc2712b,timing ECO on the routed r07 database; stopped in detailed routing (DRT-1010),-0.632 after repair (own extraction),-115.0 after repair (own extraction),-0.057 after repair (own extraction),not run,not run,50202,not recorded,not recorded,sizing and hold repair on extracted wires; incremental global route restored broken wires from guides
+r09,bc2712b,timing sessions on the r07 databases (no new stage),-3.160 at global route with fitted wire values (was -0.896),not recorded,-0.209 at global route with fitted wire values,not run,not run,50202,not recorded,not recorded,flow against sign-off on its 100 worst endpoints; own extraction equals sign-off's once scaled by 1.12; platform wire values fitted again
+r10,bc2712b,global route (trial; stopped on overflow),-1.295 at tree (fitted wire values),-60.9 at tree,+0.030 at tree,296,not run,50202,1166066,62.3,PE regions and middle stack; macro clock branch; tie cells shared (8514 to 1636); 831 hold cells; overflow where the middle band meets the east column

@@ -125,6 +125,10 @@ judge [expr {[$top_metal2 getRoutingLevel] > [[$tech findLayer $top_routing_laye
   "signal layers $signal_layers end at $top_routing_layer"
 judge [expr {[$block findTrackGrid $top_metal2] eq "NULL"}] "no routing tracks on TopMetal2"
 
+# Unit regions
+source tests/unit_regions.tcl
+check_unit_regions
+
 # Scan flops
 set plain {}
 foreach register [all_registers -edge_triggered -cells] {

@@ -1,4 +1,4 @@
-# Scan chains and top layers of the final layout (FLOORPLAN_DB, default the final database)
+# Scan chains, unit regions and top layers of the final layout (FLOORPLAN_DB, default the final database)
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
@@ -219,6 +219,10 @@ foreach master [dict keys $masters] {
 set shapes [expr {$wire_shapes + $special_shapes + $pin_shapes + $obstruction_shapes + $master_shapes}]
 judge [expr {$shapes == 0}] "no shape on TopMetal2, $shapes found (signal $wire_shapes, special $special_shapes,\
  pins $pin_shapes, obstructions $obstruction_shapes, cell masters $master_shapes)"
+
+# Unit regions
+source tests/unit_regions.tcl
+check_unit_regions
 
 if {$failures} {
   puts "final layout check: $failures failures on $database"

@@ -5,15 +5,30 @@ source flow/lib.tcl
 load_stage place
 set_routing_layers -signal $signal_layers
 
-# Tree
+# Macro clock pins
+# The macros are taken off the clock net while the register tree is built, and
+# hung on it again below, early by the advance that the plan derives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      if {[$iterm getNet] eq "NULL"} continue
+      lappend macro_clock_pins [list $inst $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Register tree
 # The kit's Liberty limits every output to a fanout of 8, clock buffers too, so
-# leaf clusters hold 8 sinks at most. The macros get a tree of their own that is
-# not delayed to match the registers: clocked early, they keep their long input
-# hold and gain time on the read path. Buffers 200 um apart and balanced levels
+# leaf clusters hold 8 sinks at most. Buffers 200 um apart and balanced levels
 # took the deepest register from 3.7 to 3.2 ns of insertion at the slow corner.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 400 \
   -distance_between_buffers 200 -balance_levels -delay_buffer_derate 0 -apply_ndr none
 repair_clock_nets
 
@@ -56,17 +71,155 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# Macro branch
+# Each macro gets a buffer of its own beside its clock pin, driven from the
+# register tree at the point whose slow-corner arrival lies closest to the mean
+# arrival of the macro's own registers less the advance. Tree nets already at
+# the fanout limit are not used.
+report_worst_slack -max > /dev/null
+proc on_free_trunk {net} {
+  # True when only buffers lie between the clock port and the net's driver
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} { return 0 }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+}
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 7} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![on_free_trunk $net]} continue
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} continue
+  lassign [$driver getAvgXY] found x y
+  lappend taps [list $net [sta::time_sta_ui [$path arrival]] $x $y]
+}
+puts "cts: [llength $taps] tree nets with room for a macro branch"
+
+proc closest_tap {taps target x0 y0} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    if {[$net getITermCount] > 8} continue
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + $distance * $::macro_branch_delay_per_um}]
+    if {$cost < $best_cost} { set best_cost $cost; set best $tap }
+  }
+  return $best
+}
+
+set macro_buffer_count 0
+set branches {}
+unset_case_analysis [get_ports {test_mode scan_en}]
+foreach inst [lsort -unique [lmap item $macro_clock_pins { lindex $item 0 }]] {
+  set registers_arrival [macro_register_arrival $inst]
+  set target [expr {$registers_arrival - $macro_clock_advance - $macro_buffer_delay}]
+  set pins [lmap item [lsearch -all -inline -index 0 $macro_clock_pins $inst] { lindex $item 1 }]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 1e9
+  lassign [closest_tap $taps $target $pin_x $pin_y] tap_net tap_arrival
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "macro_clock_buffer_$macro_buffer_count"]
+  set branch [odb::dbNet_create $block "macro_clock_net_$macro_buffer_count"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm X] connect $branch
+  foreach pin $pins { $pin connect $branch }
+  $buffer setLocation $pin_x [expr {$pin_y}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s (arrival %.3f ns, target %.3f ns)" [$inst getName] [$tap_net getName] $tap_arrival $target]
+  lappend branches [list $inst $buffer $registers_arrival $tap_net $tap_arrival $pin_x $pin_y 0 ""]
+  incr macro_buffer_count
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The branch's own wire and load are only estimated above. Three rounds
+# measure each macro's advance and move its buffer to a tap that corrects the
+# error, and each buffer ends on the tap that came closest.
+proc measure_branches {branches} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set measured {}
+  foreach branch $branches {
+    lassign $branch inst buffer registers_arrival tap_net tap_arrival x y best_error best_net
+    set arrival [clock_arrival [$inst getName] slow]
+    if {$arrival eq ""} {
+      puts "cts: no clock arrival found at [$inst getName] on [$tap_net getName]"
+      set error 1e3
+    } else {
+      set error [expr {$registers_arrival - $arrival - $::macro_clock_advance}]
+    }
+    if {$best_net eq "" || abs($error) < abs($best_error)} {
+      set best_error $error
+      set best_net $tap_net
+    }
+    lappend measured [list $inst $buffer $registers_arrival $tap_net $tap_arrival $x $y $best_error $best_net $error]
+  }
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  return $measured
+}
+proc move_branch {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  set updated {}
+  foreach branch [measure_branches $branches] {
+    lassign $branch inst buffer registers_arrival tap_net tap_arrival x y best_error best_net error
+    if {abs($error) > 0.1 && abs($error) < 1e3} {
+      set tap [closest_tap $taps [expr {$tap_arrival + $error}] $x $y]
+      if {$tap ne ""} {
+        lassign $tap tap_net tap_arrival
+        move_branch $buffer $tap_net
+        incr moved
+      }
+    }
+    lappend updated [list $inst $buffer $registers_arrival $tap_net $tap_arrival $x $y $best_error $best_net]
+  }
+  set branches $updated
+  puts "cts: round $round moved $moved macro clock buffers"
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+set branches [lmap branch [measure_branches $branches] { lrange $branch 0 end-1 }]
+foreach branch $branches {
+  lassign $branch inst buffer registers_arrival tap_net tap_arrival x y best_error best_net
+  if {$tap_net ne $best_net} { move_branch $buffer $best_net }
+  puts [format "cts: %s on %s, advance off by %.3f ns" [$inst getName] [$best_net getName] $best_error]
+}
+estimate_parasitics -placement
+report_macro_clocks cts
 report_clock_latency > $build/reports/cts.latency.rpt
 
 # Repair
-# The scan data pins keep their hold checks with scan_en held low, so the hold
-# repair here also covers the shift paths between neighbouring flops.
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
-remove_rebuffer_chains
-estimate_parasitics -placement
-repair_timing -setup -sequence "sizeup,swap"
+# Rebuffer chains come out only where the first round left more than 0.2 ns.
+# After a round that came within 0.06 ns, taking them out put back 1.1 ns.
+if {[sta::worst_slack_cmd max] < -0.2e-9} {
+  remove_rebuffer_chains
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "sizeup,swap"
+}
+# Hold in both modes
+# The functional constraints hold scan_en low, which turns off the hold checks
+# at the scan data pins. They are released for the hold repair, so that the
+# shift paths between neighbouring flops are repaired at both corners too.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

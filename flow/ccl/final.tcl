@@ -23,5 +23,11 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, so the final report reads copies scaled the same way.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/final.spef > $build/final_$corner.spef
+  read_spef -corner $corner $build/final_$corner.spef
+}
 report_stage final 1

@@ -74,12 +74,22 @@ set core_y1 [expr {$my + $core_height}]
 set table [[ord::get_db] findMaster $table_master]
 set table_width [expr {[$table getWidth] / double($dbu)}]
 set table_height [expr {[$table getHeight] / double($dbu)}]
-set middle [expr {($core_y0 + $core_y1) / 2}]
+set row_buffer [[ord::get_db] findMaster $row_buffer_master]
+set row_buffer_height [expr {[$row_buffer getHeight] / double($dbu)}]
+
+# Rows T0 and T3 lie on the core's north and south edges. T1, the row buffer and
+# T2 form one stack in the middle, and the two channels share what is left.
+proc snap_up {value pitch origin} {
+  return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}]
+}
 set row_y(0) [snap [expr {$core_y1 - $table_height}] $row_height $core_y0]
 if {$row_y(0) + $table_height > $core_y1} { set row_y(0) [expr {$row_y(0) - $row_height}] }
-set row_y(1) [snap [expr {$middle + $middle_band / 2}] $row_height $core_y0]
-set row_y(2) [snap [expr {$middle - $middle_band / 2 - $table_height}] $row_height $core_y0]
 set row_y(3) $core_y0
+set stack [expr {2 * $table_height + $row_buffer_gap + $row_buffer_height + $row_buffer_pin_space}]
+set channel [expr {($row_y(0) - $core_y0 - $table_height - $stack) / 2}]
+set row_y(2) [snap [expr {$core_y0 + $table_height + $channel}] $row_height $core_y0]
+set row_buffer_y [snap_up [expr {$row_y(2) + $table_height + $row_buffer_pin_space}] $row_height $core_y0]
+set row_y(1) [snap_up [expr {$row_buffer_y + $row_buffer_height + $row_buffer_gap}] $row_height $core_y0]
 set facing_south {0 1 1 0 2 1 3 0}
 set word_x(a) [snap [expr {$core_x0 + $west_gap}] $site_width $core_x0]
 set word_x(b) [snap [expr {$word_x(a) + $table_width + $macro_gap}] $site_width $core_x0]
@@ -100,19 +110,14 @@ foreach inst [$block getInsts] {
 }
 
 # Row buffer
-# It sits in the middle band, centred under the table rows, with its pins facing
-# south. Its top keeps a halo from the back of row T1, so that the space below its
-# pin edge is left for the pin-edge flops.
+# It sits in the middle stack, centred under the table rows, with its pins facing
+# south, towards the space left above T2's back.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $row_buffer_master} continue
-  set master [$inst getMaster]
-  set width [expr {[$master getWidth] / double($dbu)}]
-  set height [expr {[$master getHeight] / double($dbu)}]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set x [snap [expr {($word_x(a) + $rows_east - $width) / 2}] $site_width $core_x0]
-  set y [snap [expr {$row_y(1) - $macro_halo - $height}] $row_height $core_y0]
-  if {$y + $height > $row_y(1) - $macro_halo} { set y [expr {$y - $row_height}] }
-  place_macro_at $inst $x $y R0
-  puts "macro [$inst getName] at [format %.2f $x] [format %.2f $y] R0"
+  place_macro_at $inst $x $row_buffer_y R0
+  puts "macro [$inst getName] at [format %.2f $x] [format %.2f $row_buffer_y] R0"
   incr placed
 }
 if {$placed != 9} { error "placed $placed macros, expected 9" }
@@ -122,6 +127,115 @@ puts [format "floorplan: east column %.1f um" [expr {$core_x1 - $rows_east}]]
 # IHP needs no well taps. Rows are cut under every macro and around it by the halo,
 # which keeps cells off the pin edges and out of the gaps between the words.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Unit regions
+# PE k with its table controller is held in the half of a channel that lies
+# along row Tk's pin edge, from the west edge to the crossbar side of the east
+# column. Flops and clock gates carry their unit in their names. A logic cell
+# joins PE k when every register or macro input that it feeds belongs to PE k.
+# The row buffer's pin-edge flops and the logic shared between units stay free.
+set pin_edge(0) $row_y(0)
+set pin_edge(1) [expr {$row_y(1) + $table_height}]
+set pin_edge(2) $row_y(2)
+set pin_edge(3) [expr {$row_y(3) + $table_height}]
+set channel_middle(0) [expr {($pin_edge(0) + $pin_edge(1)) / 2}]
+set channel_middle(2) [expr {($pin_edge(2) + $pin_edge(3)) / 2}]
+set region_box(0) [list $channel_middle(0) $pin_edge(0)]
+set region_box(1) [list $pin_edge(1) $channel_middle(0)]
+set region_box(2) [list $channel_middle(2) $pin_edge(2)]
+set region_box(3) [list $pin_edge(3) $channel_middle(2)]
+set region_x1 [expr {$rows_east + $region_east_reach}]
+
+proc unit_pe {name} {
+  if {[regexp {^u_pe\\?\[(\d)\\?\]\.} $name -> pe]} { return $pe }
+  return ""
+}
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^sg13g2_(s?dfr|dll|s?lgcp)} [$master getName]]}]
+}
+proc touches_row_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $::row_buffer_master} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Fan-in cones of every register and macro input
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set owner [unit_pe [$inst getName]]
+  if {[[$inst getMaster] getName] eq $row_buffer_master || ($owner ne "" && [touches_row_buffer $inst])} {
+    set owner "shared"
+  }
+  if {$owner eq ""} { set owner "shared" }
+  set register_owner([$inst getId]) $owner
+}
+foreach inst [$block getInsts] {
+  if {![info exists register_owner([$inst getId])]} continue
+  set owner $register_owner([$inst getId])
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  array unset visited
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set id [$driver getId]
+      if {[info exists register_owner($id)] || [info exists visited($id)]} continue
+      set visited($id) 1
+      if {![info exists cell_owner($id)]} {
+        set cell_owner($id) $owner
+      } elseif {$cell_owner($id) ne $owner} {
+        set cell_owner($id) "shared"
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+}
+
+for {set pe 0} {$pe < 4} {incr pe} {
+  lassign $region_box($pe) y0 y1
+  set region [odb::dbRegion_create $block "pe${pe}_region"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($region_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region "pe${pe}_group"]
+  set members($pe) 0
+  set member_area($pe) 0.0
+}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[info exists register_owner($id)]} {
+    set owner $register_owner($id)
+  } elseif {[info exists cell_owner($id)]} {
+    set owner $cell_owner($id)
+  } else {
+    continue
+  }
+  if {$owner eq "shared"} continue
+  [$block findGroup "pe${owner}_group"] addInst $inst
+  incr members($owner)
+  set member_area($owner) [expr {$member_area($owner) + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
+}
+for {set pe 0} {$pe < 4} {incr pe} {
+  lassign $region_box($pe) y0 y1
+  set area [expr {($region_x1 - $core_x0) * ($y1 - $y0)}]
+  puts [format "region pe%d: %.1f-%.1f x %.1f-%.1f um, %d cells, %.0f um2, %.1f%% of the region" \
+    $pe $core_x0 $region_x1 $y0 $y1 $members($pe) $member_area($pe) [expr {100 * $member_area($pe) / $area}]]
+}
 
 # Pins
 proc port_names {pattern} {

@@ -25,7 +25,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer"
+# Hold in both modes
+# The functional constraints hold scan_en low, which turns off the hold checks
+# at the scan data pins. They are released for the hold repair, so that the
+# shift paths between neighbouring flops are repaired at both corners too.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route.incremental.rpt
 estimate_parasitics -global_routing

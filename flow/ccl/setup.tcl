@@ -56,22 +56,39 @@ set core_margin 10.08
 # of macros: die 2,254.56 x 1,504.44 um.
 set core_width 2234.40
 set core_height 1481.76
-set macro_halo 20.0
+set macro_halo 10.0
 set west_gap 40.0
 set macro_gap 30.0
-set middle_band 340.0
+
+# Middle band and unit regions
+# Rows T1 and T2 close in on the row buffer: 10 um from T1's back to the row
+# buffer's top, and 40 um below its pin edge for the pin-edge flops and the
+# wires to the four PEs. Each PE region reaches 100 um into the east column,
+# where its table controller meets the crossbar.
+set row_buffer_gap 10.0
+set row_buffer_pin_space 40.0
+set region_east_reach 100.0
 
 # Routing
 set signal_layers Metal2-TopMetal1
 set top_routing_layer TopMetal1
 
 # Placement
-# Cells take about 40% of the area left between the macros. A target density of
-# 0.80 keeps each unit's cells close together: placed slack was 0.55 ns better
-# than at 0.70, and global routing still found no overflow.
-set place_density 0.80
+# The PE regions keep each unit's cells together, so the target density only
+# sets how tightly they pack inside their region and in the east column. At
+# 0.80 the east end of the middle band overflowed global routing by 296 (run
+# r10), where the merge engines meet the band's wires.
+set place_density 0.70
 
 # Clock tree and repair
 # Sign-off reads hold at 0.05 ns of uncertainty. The repair keeps 30 ps more, for
 # the change from placement estimates to extracted wires.
 set hold_margin 0.03
+
+# Macro clock branch
+# The macros are clocked 1.0 ns ahead of their registers at the slow corner, so
+# that the input hold of the macros (up to 1.09 ns on data at nominal slew) is
+# met without delay cells; the derivation is in the plan, section Clocks.
+set macro_clock_advance 1.0
+set macro_buffer_delay 0.15
+set macro_branch_delay_per_um 0.0001
