@@ -79,10 +79,10 @@ estimate_parasitics -placement
 # the fanout limit are not used.
 report_worst_slack -max > /dev/null
 proc on_free_trunk {net} {
-  # True when only buffers lie between the clock port and the net's driver
+  # True when only buffers lie between the clk port and the net's driver
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+    if {$driver eq "NULL"} { return [expr {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] clk] >= 0}] }
     set cell [$driver getInst]
     if {![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} { return 0 }
     set net [[$cell findITerm A] getNet]
@@ -136,7 +136,7 @@ foreach inst [lsort -unique [lmap item $macro_clock_pins { lindex $item 0 }]] {
   $buffer setLocation $pin_x [expr {$pin_y}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s (arrival %.3f ns, target %.3f ns)" [$inst getName] [$tap_net getName] $tap_arrival $target]
-  lappend branches [list $inst $buffer $registers_arrival $tap_net $tap_arrival $pin_x $pin_y 0 ""]
+  lappend branches [list $inst $buffer $registers_arrival $tap_net $tap_arrival $pin_x $pin_y]
   incr macro_buffer_count
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -144,62 +144,37 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The branch's own wire and load are only estimated above. Three rounds
+# The branch's own wire and load are only estimated above. Up to three rounds
 # measure each macro's advance and move its buffer to a tap that corrects the
-# error, and each buffer ends on the tap that came closest.
-proc measure_branches {branches} {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  set measured {}
-  foreach branch $branches {
-    lassign $branch inst buffer registers_arrival tap_net tap_arrival x y best_error best_net
-    set arrival [clock_arrival [$inst getName] slow]
-    if {$arrival eq ""} {
-      puts "cts: no clock arrival found at [$inst getName] on [$tap_net getName]"
-      set error 1e3
-    } else {
-      set error [expr {$registers_arrival - $arrival - $::macro_clock_advance}]
-    }
-    if {$best_net eq "" || abs($error) < abs($best_error)} {
-      set best_error $error
-      set best_net $tap_net
-    }
-    lappend measured [list $inst $buffer $registers_arrival $tap_net $tap_arrival $x $y $best_error $best_net $error]
-  }
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-  return $measured
-}
+# error by more than 0.1 ns.
 proc move_branch {buffer net} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
 }
-
 for {set round 0} {$round < 3} {incr round} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
   set moved 0
   set updated {}
-  foreach branch [measure_branches $branches] {
-    lassign $branch inst buffer registers_arrival tap_net tap_arrival x y best_error best_net error
-    if {abs($error) > 0.1 && abs($error) < 1e3} {
+  foreach branch $branches {
+    lassign $branch inst buffer registers_arrival tap_net tap_arrival x y
+    set arrival [clock_arrival [$inst getName] slow]
+    if {$arrival ne ""} {
+      set error [expr {$registers_arrival - $arrival - $macro_clock_advance}]
       set tap [closest_tap $taps [expr {$tap_arrival + $error}] $x $y]
-      if {$tap ne ""} {
+      if {abs($error) > 0.1 && $tap ne "" && [lindex $tap 0] ne $tap_net} {
         lassign $tap tap_net tap_arrival
         move_branch $buffer $tap_net
         incr moved
       }
     }
-    lappend updated [list $inst $buffer $registers_arrival $tap_net $tap_arrival $x $y $best_error $best_net]
+    lappend updated [list $inst $buffer $registers_arrival $tap_net $tap_arrival $x $y]
   }
   set branches $updated
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   puts "cts: round $round moved $moved macro clock buffers"
   if {!$moved} break
   estimate_parasitics -placement
 }
-set branches [lmap branch [measure_branches $branches] { lrange $branch 0 end-1 }]
-foreach branch $branches {
-  lassign $branch inst buffer registers_arrival tap_net tap_arrival x y best_error best_net
-  if {$tap_net ne $best_net} { move_branch $buffer $best_net }
-  puts [format "cts: %s on %s, advance off by %.3f ns" [$inst getName] [$best_net getName] $best_error]
-}
-estimate_parasitics -placement
 report_macro_clocks cts
 report_clock_latency > $build/reports/cts.latency.rpt
 
