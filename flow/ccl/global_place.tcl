@@ -6,9 +6,10 @@ load_stage pdn
 
 set_routing_layers -signal $signal_layers
 
-# Timing-driven placement buffers nets only to weigh them. Its changes are dropped,
-# so that this first placement holds exactly the synthesized and scan cells.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+# Wirelength-driven. The timing-driven mode's virtual buffering stopped the
+# placement of the frozen netlist at its first reweighting (RSZ-2008, wire step
+# options empty), with the fitted wire values and with the platform's alike.
+global_placement -density $place_density -pad_left 1 -pad_right 1
 
 # Unit groups
 # The PE regions hold their units through global placement. The legalizer's

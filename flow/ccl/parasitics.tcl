@@ -5,14 +5,13 @@
 # each layer, with the platform's extraction rules (see the run record r09).
 # Resistance is in ohm/um or ohm per cut, capacitance in fF/um. Metal1 carries no
 # routed signal wire in this block, so its values are the technology LEF's.
-# TopMetal1 keeps the LEF's values too: with its fitted 0.0128 ohm/um the
-# resizer's buffering found no wire step and stopped (RSZ-2008).
 set layer_rc {
   Metal1     0.844   0.069
   Metal2     0.440   0.151
   Metal3     0.445   0.190
   Metal4     0.441   0.185
   Metal5     0.442   0.209
+  TopMetal1  0.0128  0.126
 }
 set cut_resistance {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4}
 
