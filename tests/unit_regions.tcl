@@ -14,21 +14,23 @@ proc check_unit_regions {} {
   set rows [lsort -unique -integer -index 0 $rows]
   judge [expr {[llength $rows] == 4}] "four table rows found ([llength $rows])"
 
-  # Flops of each PE, less the row buffer's pin-edge flops, which sit beside
-  # the row buffer by design
+  # Flops of each PE, less the row buffer's interface registers, which sit
+  # beside the row buffer by design. Only flops within the macro rows' x span
+  # count, since east of the rows no macro lies between two bands.
+  set rows_east 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::table_master} { set rows_east [expr {max($rows_east, [[$inst getBBox] xMax])}] }
+    if {$master eq $::row_buffer_master} {
+      foreach name [macro_registers $inst] { set row_buffer_register($name) 1 }
+    }
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![regexp {^sg13g2_s?dfr} [$master getName]]} continue
     if {![regexp {^u_pe\\?\[(\d)\\?\]\.} [$inst getName] -> pe]} continue
-    set beside_row_buffer 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} continue
-      foreach other [$net getITerms] {
-        if {[[[$other getInst] getMaster] getName] eq $::row_buffer_master} { set beside_row_buffer 1 }
-      }
-    }
-    if {$beside_row_buffer} continue
+    if {[info exists row_buffer_register([$inst getName])]} continue
+    if {[lindex [$inst getLocation] 0] > $rows_east} continue
     lassign [$inst getLocation] x y
     set band 0
     foreach row $rows {
@@ -47,7 +49,7 @@ proc check_unit_regions {} {
 
   # Region densities
   set regions [$block getRegions]
-  judge [expr {[llength $regions] == 4}] "four PE regions in the database ([llength $regions])"
+  judge [expr {[llength $regions] == 5}] "four PE regions and the merge region in the database ([llength $regions])"
   foreach region $regions {
     set box [lindex [$region getBoundaries] 0]
     set area 0.0

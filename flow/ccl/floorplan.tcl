@@ -131,9 +131,12 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Unit regions
 # PE k with its table controller is held in the half of a channel that lies
 # along row Tk's pin edge, from the west edge to the crossbar side of the east
-# column. Flops and clock gates carry their unit in their names. A logic cell
-# joins PE k when every register or macro input that it feeds belongs to PE k.
-# The row buffer's pin-edge flops and the logic shared between units stay free.
+# column. The merge unit is held in the east column beside the PE regions,
+# clear of a strip along the east edge that the formatter and the register
+# file keep by their pins. Flops and clock gates carry their unit in their
+# names. A logic cell joins a unit when every register or macro input that it
+# feeds belongs to that unit. The crossbar's shared logic and the row buffer's
+# interface stay free.
 set pin_edge(0) $row_y(0)
 set pin_edge(1) [expr {$row_y(1) + $table_height}]
 set pin_edge(2) $row_y(2)
@@ -146,33 +149,32 @@ set region_box(2) [list $channel_middle(2) $pin_edge(2)]
 set region_box(3) [list $pin_edge(3) $channel_middle(2)]
 set region_x1 [expr {$rows_east + $region_east_reach}]
 
-proc unit_pe {name} {
-  if {[regexp {^u_pe\\?\[(\d)\\?\]\.} $name -> pe]} { return $pe }
-  return ""
+proc unit_of {name} {
+  if {[regexp {^u_pe\\?\[(\d)\\?\]\.} $name -> pe]} { return pe$pe }
+  if {[regexp {^u_merge\.} $name]} { return merge }
+  return shared
 }
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^sg13g2_(s?dfr|dll|s?lgcp)} [$master getName]]}]
 }
-proc touches_row_buffer {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} continue
-    foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getName] eq $::row_buffer_master} { return 1 }
-    }
+
+# The row buffer's interface: every register that its read data reach or that
+# reaches its inputs, through any logic
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $row_buffer_master} {
+    foreach name [macro_registers $inst] { set row_buffer_register($name) 1 }
   }
-  return 0
 }
+puts "floorplan: [array size row_buffer_register] registers on the row buffer's pins stay free"
 
 # Fan-in cones of every register and macro input
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
-  set owner [unit_pe [$inst getName]]
-  if {[[$inst getMaster] getName] eq $row_buffer_master || ($owner ne "" && [touches_row_buffer $inst])} {
+  set owner [unit_of [$inst getName]]
+  if {[[$inst getMaster] getName] eq $row_buffer_master || [info exists row_buffer_register([$inst getName])]} {
     set owner "shared"
   }
-  if {$owner eq ""} { set owner "shared" }
   set register_owner([$inst getId]) $owner
 }
 foreach inst [$block getInsts] {
@@ -205,15 +207,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+set region_box(merge) [list $region_x1 $core_y0 [expr {$core_x1 - $merge_region_east_margin}] $core_y1]
 for {set pe 0} {$pe < 4} {incr pe} {
   lassign $region_box($pe) y0 y1
-  set region [odb::dbRegion_create $block "pe${pe}_region"]
+  set region_box(pe$pe) [list $core_x0 $y0 $region_x1 $y1]
+}
+foreach unit {pe0 pe1 pe2 pe3 merge} {
+  lassign $region_box($unit) x0 y0 x1 y1
+  set region [odb::dbRegion_create $block "${unit}_region"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($region_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region "pe${pe}_group"]
-  set members($pe) 0
-  set member_area($pe) 0.0
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  odb::dbGroup_create $region "${unit}_group"
+  set members($unit) 0
+  set member_area($unit) 0.0
 }
 foreach inst [$block getInsts] {
   set id [$inst getId]
@@ -226,15 +233,15 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$owner eq "shared"} continue
-  [$block findGroup "pe${owner}_group"] addInst $inst
+  [$block findGroup "${owner}_group"] addInst $inst
   incr members($owner)
   set member_area($owner) [expr {$member_area($owner) + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
 }
-for {set pe 0} {$pe < 4} {incr pe} {
-  lassign $region_box($pe) y0 y1
-  set area [expr {($region_x1 - $core_x0) * ($y1 - $y0)}]
-  puts [format "region pe%d: %.1f-%.1f x %.1f-%.1f um, %d cells, %.0f um2, %.1f%% of the region" \
-    $pe $core_x0 $region_x1 $y0 $y1 $members($pe) $member_area($pe) [expr {100 * $member_area($pe) / $area}]]
+foreach unit {pe0 pe1 pe2 pe3 merge} {
+  lassign $region_box($unit) x0 y0 x1 y1
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "region %s: %.1f-%.1f x %.1f-%.1f um, %d cells, %.0f um2, %.1f%% of the region" \
+    $unit $x0 $x1 $y0 $y1 $members($unit) $member_area($unit) [expr {100 * $member_area($unit) / $area}]]
 }
 
 # Pins

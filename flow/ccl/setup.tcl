@@ -64,10 +64,12 @@ set macro_gap 30.0
 # Rows T1 and T2 close in on the row buffer: 10 um from T1's back to the row
 # buffer's top, and 40 um below its pin edge for the pin-edge flops and the
 # wires to the four PEs. Each PE region reaches 100 um into the east column,
-# where its table controller meets the crossbar.
+# where its table controller meets the crossbar. The merge unit's region keeps
+# 150 um from the east edge for the formatter and the register file.
 set row_buffer_gap 10.0
 set row_buffer_pin_space 40.0
 set region_east_reach 100.0
+set merge_region_east_margin 150.0
 
 # Routing
 set signal_layers Metal2-TopMetal1
@@ -86,9 +88,10 @@ set place_density 0.70
 set hold_margin 0.03
 
 # Macro clock branch
-# The macros are clocked 1.0 ns ahead of their registers at the slow corner, so
-# that the input hold of the macros (up to 1.09 ns on data at nominal slew) is
-# met without delay cells; the derivation is in the plan, section Clocks.
-set macro_clock_advance 1.0
+# The macros are clocked 0.7 ns ahead of their registers at the slow corner.
+# That covers the address pins' hold and most of the data pins', and leaves
+# the input paths, which have little slack at balanced clocks, 0.3 ns more than
+# a full advance would (the plan, section SRAM timing).
+set macro_clock_advance 0.7
 set macro_buffer_delay 0.15
 set macro_branch_delay_per_um 0.0001
