@@ -218,3 +218,79 @@ Bench runs named in the last column are runs of the top-level testbench.
      - serious
      - The fold writes the smaller ymin into the root.
      - boundary and random
+
+Floorplan at the RTL freeze
+===========================
+
+The first full pass (run r07) showed that the channels were sized for the
+first estimate, and the floorplan was derived again from the measured areas
+(the specification, section Floorplan). Before its first full run the new
+floorplan was reviewed in the same way, by a reader who had not written it,
+against the measured areas, the data flow and a trial placement and global
+route of it (run r10). Every fix below is in the floorplan and clock scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The crossbar's wires to the four regions meet beside the east ends of
+       T1 and T2 (x 1,500 to 1,800 um, y 499 to 1,011 um). The merge unit
+       does not stay in the east column: at placement 28,900 um2 of its
+       cells sit in the middle band east of the row buffer, while the east
+       column south of the band is 3.6% full. Global routing overflowed
+       there by 296, 200 of it on Metal5.
+     - high
+     - The merge unit gets a region of its own in the east column beside
+       the PE regions, clear of a 150 um strip along the east edge for the
+       formatter and the register file. The PE regions reach 100 um into
+       the column instead of 150, and placement runs at a density of 0.70.
+     - run r11, global route overflow
+   * - F2
+     - At placement with balanced clocks the worst input slack of each
+       table macro is between -0.05 and +0.45 ns. With the planned 1.0 ns
+       advance it falls to -1.05 ns (PE1 word A, ``A_WEN``), and 207 macro
+       inputs fail. Every macro input is a four-way port multiplexer, and
+       the two words of a row put their control pins 825 um apart.
+     - high
+     - The advance is 0.7 ns at slow. It covers the address pins' hold and
+       most of the data pins', and delay cells at the pins take the rest.
+       The port multiplexer is not moved, because the regions already keep
+       it along its row.
+     - run r11, macro clock report after the tree and after routing, and
+       setup at every macro pin in sign-off
+   * - F3
+     - The row buffer's read-capture flops sit behind a ``mux2`` (the kit
+       has no enable flop), so a rule that looks only at a flop's own nets
+       missed them and put them in the PE regions, up to 795 um from the
+       pins. ``B_DOUT[8]`` to ``[15]`` then load 70 to 100 fF against the
+       limit of 64 fF, and the 2P read keeps only 0.24 ns.
+     - medium
+     - The row buffer's interface is found through any logic, from its
+       outputs to the first registers and from its inputs back to the last,
+       and those registers and cells stay out of the regions.
+     - run r11, electrical and setup in sign-off
+   * - F4
+     - With the merge unit spilling into the middle band, local density
+       outside the regions passes 70% at placement: 93.5% in the strip
+       under the row buffer and 73.3% in the band east of it.
+     - medium
+     - The merge region of F1 takes the spill out of the band.
+     - run r11, the region densities that the final layout check prints
+   * - F5
+     - The groups are dissolved after global placement, so cells drift out
+       of their regions in later legalization (489 members after
+       placement, most within a few microns). Four ``rb_wr_data`` flops
+       behind repair buffers and three queue flops in the east column
+       failed the band check after placement.
+     - medium
+     - The band check skips the row buffer's interface registers (found as
+       in F3) and flops east of the macro rows, where no macro row lies
+       between two bands. The groups stay dissolved, because the
+       legalizer's group handling took over ten minutes a pass.
+     - the final layout check on run r11

@@ -404,8 +404,22 @@ governs. This concerns 1,170 pins: 136 address, data and mask pins on each
 from an earlier branch than the flops that drive them. The input paths can
 afford that advance, because their flops sit at the pin edge and their setup
 is negative or small, and the read paths gain it. Delay cells at the pin
-edge take the rest, with 2,000 cells in the budget. The advance and the
-number of delay cells come from the first routed run.
+edge take the rest, with 2,000 cells in the budget.
+
+The advance is 0.7 ns at slow. The clock tree script takes the macros off
+the clock net while it builds the register tree, then gives each macro a
+buffer beside its clock pin and hangs it on the point of the tree whose
+arrival is closest to the mean arrival of the macro's own registers less
+0.7 ns. Up to three rounds measure the result and move the buffer. The
+address pins need 0.63 ns and get all of it. The data and mask pins need
+0.77 ns, so delay cells take the last 0.07 ns plus the OCV of the branch. A
+full 1.0 ns would have spared those cells, but at balanced clocks the worst
+input slack of a table macro lies between -0.05 and +0.45 ns (run r10, on a
+trial placement), because every macro input is a four-way port multiplexer
+decided in the same cycle, and the input paths cannot give up more. At fast
+the tree is about half as deep, so the advance is about half too, against
+the 0.30 ns that the data pins need there. The tree and the final database
+report each macro's arrival against its registers'.
 
 Clocks
 ======
@@ -718,13 +732,22 @@ pe0, pe1   PE k and table controller k   1,739 x 181     50 to 52%      66 to 67
 pe2, pe3   PE k and table controller k   1,739 x 184     51%            66%
 =========  ============================  ==============  =============  ===========
 
+The merge unit has a region of its own in the east column, beside the PE
+regions and clear of a 150 um strip along the east edge, where the formatter
+sits by the record pins and the register file with the crossings by the APB
+pins. Without it the merge engines spilled into the middle band east of the
+row buffer and global routing overflowed there (run r10).
+
 The regions are placement regions of the database, made by the floorplan
 script. Flops and clock gates carry their unit in their names. A logic cell
-joins PE k when every register or macro input that it feeds belongs to PE
-k, so the crossbar and the logic shared between units stay free. The row
-buffer's pin-edge flops also stay free, because they belong beside the row
-buffer. Cells that repair or the clock tree add later inside a region join
-its group before each legalization.
+joins a unit when every register or macro input that it feeds belongs to
+that unit, so the crossbar and the logic shared between units stay free.
+The row buffer's interface also stays free: every register that its read
+data reach, or that reaches its inputs, through any logic (the read data
+pass a ``mux2`` before their capture flop, because the kit has no enable
+flop). The regions hold their units through global placement. The groups
+are then dissolved, because the legalizer's group handling took over ten
+minutes a pass, and later steps move cells only locally.
 
 The middle band holds the taps and the sequencer next to the west pins,
 with the row buffer in the middle. The row buffer's labels and the taps'
@@ -739,8 +762,9 @@ of 0.80, global routing overflowed there by 296 (run r10), so the regions
 reach 100 um and the density is 0.70.
 
 The floorplan check in the landing checks and the final layout check fail
-when a PE's flops (other than the row buffer's pin-edge flops) lie on both
-sides of a macro row, and print each region's density.
+when a PE's flops lie on both sides of a macro row, and print each region's
+density. They leave out the row buffer's interface and the flops east of
+the macro rows, where no macro row lies between two bands.
 
 =====  ========================================================  ====
 Edge   Ports                                                     Pins
