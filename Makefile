@@ -16,7 +16,7 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: power-sources synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions
+.PHONY: power-sources synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions ci-fold-budget
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -140,7 +140,8 @@ FORCE:
 # counts them, so one failure does not hide the rest
 SIGNOFF_JOBS ?= 8
 CI_LOG = build/ci
-CI_STEPS = ci-model ci-function ci-function-sky130 ci-flow ci-early ci-sky130-early ci-four-state ci-assertions
+CI_STEPS = ci-model ci-function ci-function-sky130 ci-flow ci-early ci-sky130-early ci-four-state ci-assertions \
+  ci-fold-budget
 
 define run_steps
 	@mkdir -p $(CI_LOG)
@@ -180,6 +181,10 @@ ci-four-state:
 ci-assertions:
 	tests/assertions/run.sh
 
+# The bench list is full at twelve runs, so the four_roots case runs here
+ci-fold-budget:
+	tests/fold_budget/run.sh
+
 # Checks of the final layout, outside the landing checks. Each writes its log
 # under build/ccl/checks and fails on any FAIL line or on a step that cannot run.
 CHECKS = $(BUILD)/checks
@@ -216,7 +221,8 @@ check-floorplan-final:
 
 # Sign-off: the IHP level to GDS, the full signoff runs at both levels and the
 # project's own checks on the final layout
-SIGNOFF_STEPS = gds synth-timing signoff-ccl signoff-sky130 check-scan check-four-state-final check-clock-skew check-floorplan-final
+SIGNOFF_STEPS = gds synth-timing signoff-ccl signoff-sky130 check-scan check-four-state-final check-clock-skew check-floorplan-final \
+  ci-fold-budget
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -146,12 +146,12 @@ Bench runs named in the last column are runs of the top-level testbench.
      - One region over all strips puts 3,800 or more serial accesses on one
        table at the fold, beyond a budget of 4,096 cycles.
      - minor
-     - Finds overlap, adds for one root are accumulated at its table, and
+     - Finds overlap, each engine gathers the adds bound for one root, and
        the budget is 6,144 cycles, with the measured figure in the
        specification.
-     - whole, printing the end-of-frame cycles (5,804 for one region of
-       1,020 labels). A trial frame of four regions rooted in one table
-       took 7,365 cycles and is listed as open.
+     - whole, printing the end-of-frame cycles (3,396 for one region of
+       1,020 labels), and four_roots in the fold budget test (3,327 for
+       four regions rooted in one table, 7,365 before the gather).
    * - B6
      - A 3% drop measured from the TopMetal2 feed points leaves nothing for
        the chip's own straps.

@@ -274,14 +274,10 @@ summary has left. A camera must leave at least 6,144 cycles (53.4 us at
 ``m_axis_tready`` held high. That is under ten line times.
 
 The bench's whole case, one region of 1,020 labels rooted in strip 0, folds
-in 5,804 cycles (50.5 us, run r07). A shorter gap loses nothing, because the
-next frame's first beat waits at the port. Back-pressure on ``m_axis``
-lengthens the fold by the cycles it holds.
-
-Four regions of 987 labels in all, rooted in one table, took 7,365 cycles
-(64.0 us) in a trial case, which is over the 6,144 cycles. That case is
-open. Until it is settled, a camera whose frames can hold such regions
-should leave 7,365 cycles.
+in 3,396 cycles (29.5 us), and four regions of 987 labels rooted in one
+table in 3,327 cycles (the fold budget test). A shorter gap loses nothing,
+because the next frame's first beat waits at the port. Back-pressure on
+``m_axis`` lengthens the fold by the cycles it holds.
 
 Open items
 ==========
@@ -329,10 +325,6 @@ Each item stands in ``signoff/pending`` with its figure and cause.
    * - locked planned size
      - The size check accepts up to 62,000 cells.
      - None.
-   * - fold of four roots
-     - 7,365 cycles against 6,144, in a trial case that is not yet in the
-       bench.
-     - See Frame blanking.
    * - sky130 reference
      - Built to its synthesized netlist only (47,978 instances), so its
        placement, macro, grid, routing, antenna, power, IR drop, DRC, LVS,

@@ -274,8 +274,10 @@ every allocated label of every strip.
    k.
 2. Each non-root record is converted the same way and added into its root.
    Area and sums add, xmin and ymin take the minimum, xmax and ymax the
-   maximum, and seed the OR. Adds bound for one root are accumulated at the
-   root's table. ymin needs the minimum because a region can start in a
+   maximum, and seed the OR. Each engine gathers the records of
+   consecutive labels bound for one root and sends one addition per word
+   when the root changes or its scan ends, so adds bound for different roots
+   no longer alternate at one table. ymin needs the minimum because a region can start in a
    strip whose labels have larger ids than the strip it reaches later.
 3. Each root, in increasing global id, goes to the formatter if it holds a
    seed pixel and its area is at least the frame's ``MIN_AREA``. Otherwise
@@ -298,14 +300,18 @@ all    with the summary                                     3,830
 =====  ===================================================  ==================
 
 The planned budget is 6,144 cycles (53.4 us), under ten line times. The
-bench run whole measures 5,804 cycles for this case (bench at commit
-0f3b29e and later). It is the frame blanking a camera must leave after a
-frame's last line so that the next frame's first beat does not wait.
+bench run whole measures 3,396 cycles for this case. It is the frame
+blanking a camera must leave after a frame's last line so that the next
+frame's first beat does not wait.
 
 One region is not the worst case. Four regions of 987 labels in all, rooted
-in the same table, took 7,365 cycles in a trial case, because adds bound for
-different roots alternate at that table and cannot be gathered. That case is
-over the budget and is listed as open.
+in the same table, took 7,365 cycles before the engines gathered their
+additions, because adds bound for different roots alternated at that table.
+That frame is the test case four_roots, which ``tests/fold_budget/run.sh``
+runs in the landing checks and in ``make signoff``, failing over 6,144
+cycles. It now folds in 3,327 cycles. The gather adds an input register per
+word ahead of each engine's adder and about 5,400 cells in all (55,615
+after synthesis).
 
 Output
 ======

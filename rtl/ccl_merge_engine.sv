@@ -2,11 +2,12 @@
 // find both roots with path halving and link the root with the larger global
 // id under the other by a conditional write at the table, starting the find
 // again when the target has stopped being a root. At the end of a frame the
-// slots flatten labels (pass 1), and a scan streams reads for the additions
-// (pass 2) and the report (pass 3). Reads and links go out on the read lane
-// and are answered, writes go out on the write lane and are posted. In pass 3
-// every engine scans its own strip, but an engine sends its records only
-// after the engines of the lower strips have finished.
+// slots flatten labels (pass 1), and a scan streams reads for the additions,
+// which are gathered per root (pass 2), and for the report (pass 3). Reads and
+// links go out on the read lane and are answered, writes go out on the write
+// lane and are posted. In pass 3 every engine scans its own strip, but an
+// engine sends its records only after the engines of the lower strips have
+// finished.
 
 module ccl_merge_engine
   import ccl_pkg::*;
@@ -92,7 +93,6 @@ module ccl_merge_engine
 
   // Scan
   logic [1:0]  scan_strip;
-  logic [1:0]  scan_last;
   logic [8:0]  scan_label;
   logic        scan_word;
   logic        scan_done;
@@ -114,10 +114,12 @@ module ccl_merge_engine
   logic [2:0]  other_count;
   logic [1:0]  other_table;
 
-  // Addition held behind the write lane
+  // Pass 2 gathering, and the word B addition held behind the write lane
+  logic        gather_valid;
+  logic [9:0]  gather_root;
+  folded_a_t   gather_a;
+  folded_b_t   gather_b;
   logic        hold_valid;
-  logic [2:0]  hold_op;
-  logic [9:0]  hold_label;
   logic [63:0] hold_data;
 
   // Report
@@ -152,20 +154,105 @@ module ccl_merge_engine
   assign response_a = folded_a_t'(stream_response.data);
   assign response_b = folded_b_t'(stream_response.data);
 
-  // Pass 2: every non-root word becomes an addition into its root
-  logic       add_response;
-  logic [2:0] add_op;
-  logic       add_to_write;
-  logic       add_to_hold;
-  logic       hold_to_write;
-  logic [2:0] add_used;
+  // Pass 2: the non-root records of consecutive labels with the same root
+  // are gathered, and the root gets one addition per word when a label with
+  // another root comes or the scan ends. Word A of the sum goes to the write
+  // lane and word B to the hold register, so a new root's word A that finds
+  // either busy is dropped and the scan goes back to its label. Each word is
+  // registered before it is added, to keep the adders off the crossbar wires.
+  logic        add_arrive;
+  logic        add_valid;
+  logic        add_word_b;
+  logic [9:0]  add_root;
+  logic [63:0] add_data;
+  folded_a_t   add_a;
+  folded_b_t   add_b;
+  logic        add_same;
+  logic        add_new_root;
+  logic        flush_due;
+  logic        flush_room;
+  logic        add_rewind;
+  logic        last_flush;
+  logic        add_flush;
+  logic        gather_load;
+  logic        hold_to_write;
+  folded_a_t   gathered_a;
+  folded_b_t   gathered_b;
+  logic [10:0] gather_xmax;
+  logic [10:0] add_xmax;
+  logic [10:0] gathered_xmax;
 
-  assign add_response = (job == JOB_ADD) & stream_take & ~stream_response.root;
-  assign add_op = stream_response.tag[0] ? XB_ADD_B : XB_ADD_A;
+  assign add_arrive = (job == JOB_ADD) & stream_take & ~stream_response.root & ~add_rewind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= add_arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_arrive) begin
+      add_word_b <= stream_response.tag[0];
+      add_root <= stream_response.parent;
+      add_data <= stream_response.data;
+    end
+  end
+
+  assign add_a = folded_a_t'(add_data);
+  assign add_b = folded_b_t'(add_data);
+  assign add_same = gather_valid & (add_root == gather_root);
+  assign add_new_root = add_valid & ~add_word_b & ~add_same;
+  assign flush_due = add_new_root & gather_valid;
+  assign flush_room = write_free & ~hold_valid;
+  assign add_rewind = flush_due & ~flush_room;
+  assign last_flush = (job == JOB_ADD) & scan_done & (stream_count == 3'd0) & ~add_valid & gather_valid & flush_room;
+  assign add_flush = (flush_due & flush_room) | last_flush;
+  assign gather_load = add_new_root & ~add_rewind;
   assign hold_to_write = hold_valid & write_free;
-  assign add_to_write = add_response & write_free & ~hold_valid;
-  assign add_to_hold = add_response & ~add_to_write;
-  assign add_used = stream_count + {2'd0, hold_valid} + {2'd0, write_valid};
+
+  assign gather_xmax = {gather_b.xmax_high, gather_b.xmax_low};
+  assign add_xmax = {add_b.xmax_high, add_b.xmax_low};
+  assign gathered_xmax = (add_xmax > gather_xmax) ? add_xmax : gather_xmax;
+
+  always_comb begin
+    gathered_a.xmin = (add_a.xmin < gather_a.xmin) ? add_a.xmin : gather_a.xmin;
+    gathered_a.sumx = gather_a.sumx + add_a.sumx;
+    gathered_a.area = gather_a.area + add_a.area;
+    gathered_b.ymax = (add_b.ymax > gather_b.ymax) ? add_b.ymax : gather_b.ymax;
+    gathered_b.sumy = gather_b.sumy + add_b.sumy;
+    gathered_b.spare = 1'b0;
+    gathered_b.seed = gather_b.seed | add_b.seed;
+    gathered_b.xmax_high = gathered_xmax[10];
+    gathered_b.folded = 1'b1;
+    gathered_b.ymin = (add_b.ymin < gather_b.ymin) ? add_b.ymin : gather_b.ymin;
+    gathered_b.xmax_low = gathered_xmax[9:0];
+  end
+
+  // Word B starts from the values that leave any record unchanged.
+  always_ff @(posedge clk) begin
+    if (gather_load) begin
+      gather_root <= add_root;
+      gather_a <= add_a;
+      gather_b <= '{ymax: '0, sumy: '0, spare: 1'b0, seed: 1'b0, xmax_high: 1'b0, folded: 1'b1,
+                    ymin: '1, xmax_low: '0};
+    end else if (add_valid & add_same & ~add_word_b) begin
+      gather_a <= gathered_a;
+    end else if (add_valid & add_same & add_word_b) begin
+      gather_b <= gathered_b;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_valid <= 1'b0;
+    end else if (gather_load) begin
+      gather_valid <= 1'b1;
+    end else if (last_flush) begin
+      gather_valid <= 1'b0;
+    end
+  end
 
   // Pass 3: a reportable root stops the scan while its word A is read
   logic report_b;
@@ -236,12 +323,11 @@ module ccl_merge_engine
     end
   end
 
-  // Pass 2 reads only as many words as the write lane and the held
-  // addition can take. Pass 3 stops scanning while a record waits for the
-  // formatter, and at a reportable root before its turn.
+  // Pass 3 stops scanning while a record waits for the formatter, and at a
+  // reportable root before its turn.
   always_comb begin
     if (job == JOB_ADD) begin
-      stream_allowed = (add_used < 3'd2);
+      stream_allowed = (stream_count < 3'd6);
     end else begin
       stream_allowed = ~rec_valid & ~(report_parked & ~report_turn) & (stream_count < 3'd6);
     end
@@ -267,7 +353,7 @@ module ccl_merge_engine
       if (slot_state[read_slot] == SLOT_LINK) begin
         next_read_op = XB_LINK;
       end
-    end else if (stream_active & scan_ready & stream_allowed & ~report_found & ~report_rewind
+    end else if (stream_active & scan_ready & stream_allowed & ~report_found & ~report_rewind & ~add_rewind
                  & ((stream_count == 3'd0) | (stream_table == scan_strip))) begin
       next_read_valid = 1'b1;
       stream_read_load = 1'b1;
@@ -325,7 +411,7 @@ module ccl_merge_engine
       end
     end
     slot_write_load = '0;
-    if (write_free & ~hold_valid & ~add_response & write_slot_found) begin
+    if (write_free & ~hold_valid & ~add_flush & write_slot_found) begin
       slot_write_load[write_slot] = 1'b1;
     end
   end
@@ -336,30 +422,29 @@ module ccl_merge_engine
       hold_valid <= 1'b0;
     end else begin
       if (write_free) begin
-        write_valid <= hold_valid | add_response | write_slot_found;
+        write_valid <= hold_valid | add_flush | write_slot_found;
       end
-      hold_valid <= add_to_hold | (hold_valid & ~hold_to_write);
+      hold_valid <= add_flush | (hold_valid & ~hold_to_write);
     end
   end
 
+  // The held word B follows word A of the same root on the write lane, so
+  // the label stays as it is.
   always_ff @(posedge clk) begin
     if (hold_to_write) begin
-      write_op <= hold_op;
-      write_label <= hold_label;
+      write_op <= XB_ADD_B;
       write_data <= hold_data;
-    end else if (add_to_write) begin
-      write_op <= add_op;
-      write_label <= stream_response.parent;
-      write_data <= stream_response.data;
+    end else if (add_flush) begin
+      write_op <= XB_ADD_A;
+      write_label <= gather_root;
+      write_data <= gather_a;
     end else if (|slot_write_load) begin
       write_op <= ((job == JOB_FLATTEN) & ~slot_step[write_slot]) ? XB_FOLD_ROOT : XB_WRITE_PARENT;
       write_label <= slot_node[write_slot];
       write_data <= {40'd0, slot_upper[write_slot], slot_cur[write_slot]};
     end
-    if (add_to_hold) begin
-      hold_op <= add_op;
-      hold_label <= stream_response.parent;
-      hold_data <= stream_response.data;
+    if (add_flush) begin
+      hold_data <= gather_b;
     end
   end
 
@@ -540,8 +625,12 @@ module ccl_merge_engine
     end
   end
 
+  // Unused slots read as zero, because the read lane loads the turn's slot
+  // even when it issues nothing.
   for (genvar s = FOLD_SLOTS; s < SLOTS; s++) begin : g_no_slot
     assign slot_state[s] = SLOT_IDLE;
+    assign slot_cur[s] = 10'd0;
+    assign slot_first[s] = 10'd0;
   end
 
   // Job, scan and stream control
@@ -561,7 +650,8 @@ module ccl_merge_engine
   always_comb begin
     case (job)
       JOB_FLATTEN: job_finished = scan_done & all_slots_idle & ~write_valid & ~read_valid;
-      JOB_ADD: job_finished = scan_done & (stream_count == 3'd0) & ~hold_valid & ~write_valid;
+      JOB_ADD: job_finished = scan_done & (stream_count == 3'd0) & ~add_valid & ~gather_valid & ~hold_valid
+                            & ~write_valid;
       JOB_REPORT: job_finished = scan_done & (stream_count == 3'd0) & ~report_busy;
       default: job_finished = 1'b0;
     endcase
@@ -617,12 +707,14 @@ module ccl_merge_engine
         discard_count <= discard_count - 3'd1;
       end else if (report_found | report_rewind) begin
         discard_count <= stream_count - 3'd1;
+      end else if (add_rewind) begin
+        discard_count <= stream_count - {2'd0, stream_valid};
       end
 
       // Scan end
-      if (report_found | report_rewind) begin
+      if (report_found | report_rewind | add_rewind) begin
         scan_done <= 1'b0;
-      end else if (~scan_done & scan_end & (scan_strip == scan_last)) begin
+      end else if (~scan_done & scan_end & (scan_strip == OWN)) begin
         scan_done <= 1'b1;
       end
 
@@ -663,21 +755,21 @@ module ccl_merge_engine
   always_ff @(posedge clk) begin
     if ((job == JOB_MERGE) & fold_start) begin
       scan_strip <= OWN;
-      scan_last <= OWN;
       scan_label <= 9'd1;
       scan_word <= 1'b0;
     end else if (report_found) begin
       scan_strip <= response_id[9:8];
       scan_label <= {1'b0, response_id[7:0]} + 9'd1;
-    end else if (report_rewind) begin
+    end else if (report_rewind | add_rewind) begin
       scan_strip <= response_id[9:8];
       scan_label <= {1'b0, response_id[7:0]};
+      scan_word <= 1'b0;
     end else if (flatten_take | (stream_read_load & ((job == JOB_REPORT) | scan_word))) begin
       scan_label <= scan_label + 9'd1;
       scan_word <= 1'b0;
     end else if (stream_read_load) begin
       scan_word <= 1'b1;
-    end else if (~scan_done & scan_end & (scan_strip != scan_last)) begin
+    end else if (~scan_done & scan_end & (scan_strip != OWN)) begin
       scan_strip <= scan_strip + 2'd1;
       scan_label <= 9'd1;
     end
@@ -689,11 +781,11 @@ module ccl_merge_engine
     // The label of the oldest outstanding scan read
     if (report_found) begin
       response_id <= response_id + 10'd1;
-    end else if (report_rewind) begin
+    end else if (report_rewind | add_rewind) begin
       response_id <= response_id;
     end else if (stream_read_load & (stream_count == 3'd0)) begin
       response_id <= scan_id;
-    end else if (report_b) begin
+    end else if (report_b | ((job == JOB_ADD) & stream_take & stream_response.tag[0])) begin
       response_id <= response_id + 10'd1;
     end
   end
@@ -712,7 +804,9 @@ module ccl_merge_engine
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(add_to_hold && hold_valid && !hold_to_write))
+      assert (!(add_valid && add_word_b && !add_same))
+        else $error("ccl_merge_engine %0d: word B of a label without its word A", ENGINE);
+      assert (!(add_flush && !flush_room))
         else $error("ccl_merge_engine %0d: addition lost", ENGINE);
       assert (!(own_valid && other_valid && stream_active))
         else $error("ccl_merge_engine %0d: two stream answers in one cycle", ENGINE);

@@ -10,16 +10,18 @@ module ccl_merge_queue #(
   input  logic       rst_n,
 
   input  logic       push,
-  input  logic [9:0] push_anchor,
-  input  logic [9:0] push_other,
+  input  logic [7:0] push_anchor,
+  input  logic [7:0] push_other,
+  input  logic       push_neighbor,
   input  logic       settling,
   input  logic       holding,
   output logic       full,
 
   input  logic       pop,
   output logic       head_valid,
-  output logic [9:0] head_anchor,
-  output logic [9:0] head_other,
+  output logic [7:0] head_anchor,
+  output logic [7:0] head_other,
+  output logic       head_neighbor,
 
   output logic       stall_request,
   output logic [5:0] high_water
@@ -35,7 +37,7 @@ module ccl_merge_queue #(
   // arrive once the stall is raised.
   localparam int IN_FLIGHT = 4;
 
-  logic [19:0]              storage [DEPTH];
+  logic [16:0]              storage [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
@@ -45,14 +47,18 @@ module ccl_merge_queue #(
   logic [COUNT_WIDTH+1:0]   committed;
 
   // Storage
+  // An entry keeps labels within their strips. The anchor is always in the
+  // PE's own strip and the other label in its own or the next one, so the
+  // strip bits are not stored.
   always_ff @(posedge storage_clk) begin
     if (push) begin
-      storage[write_pointer] <= {push_anchor, push_other};
+      storage[write_pointer] <= {push_anchor, push_neighbor, push_other};
     end
   end
 
-  assign head_anchor = storage[read_pointer][19:10];
-  assign head_other = storage[read_pointer][9:0];
+  assign head_anchor = storage[read_pointer][16:9];
+  assign head_neighbor = storage[read_pointer][8];
+  assign head_other = storage[read_pointer][7:0];
 
   // Pointers and fill
   assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);

@@ -125,8 +125,8 @@ module ccl_pe
 
   // Merges
   logic       inline_valid;
-  logic [9:0] inline_anchor;
-  logic [9:0] inline_other;
+  logic [7:0] inline_anchor;
+  logic [7:0] inline_other;
   logic [3:0] settle_count;
   logic       settling;
   logic [7:0] last_cur;
@@ -135,12 +135,15 @@ module ccl_pe
   logic [7:0] boundary_left;
   logic [7:0] boundary_right;
   logic       hold_valid;
-  logic [9:0] hold_anchor;
-  logic [9:0] hold_other;
+  logic [7:0] hold_anchor;
+  logic [7:0] hold_other;
   logic       hold_push;
   logic       queue_push;
-  logic [9:0] queue_anchor;
-  logic [9:0] queue_other;
+  logic [7:0] queue_anchor;
+  logic [7:0] queue_other;
+  logic [7:0] head_anchor;
+  logic [7:0] head_other;
+  logic       head_neighbor;
   logic       queue_full;
   logic       after_line_end;
 
@@ -277,6 +280,7 @@ module ccl_pe
   // because the next run can start two PE cycles later at the earliest.
   ccl_run_accumulator u_run_accumulator (
     .clk           (pipe_clk),
+    .rst_n         (rst_n),
     .run_first     (run_first),
     .run_continues (run_continues),
     .column        (column),
@@ -326,8 +330,8 @@ module ccl_pe
 
   always_ff @(posedge pipe_clk) begin
     if (merge_valid) begin
-      inline_anchor <= {STRIP_ID, merge_anchor};
-      inline_other <= {STRIP_ID, merge_other};
+      inline_anchor <= merge_anchor;
+      inline_other <= merge_other;
     end
   end
 
@@ -365,8 +369,8 @@ module ccl_pe
 
   always_ff @(posedge clk) begin
     if (settle_count == 4'd1) begin
-      hold_anchor <= {STRIP_ID, boundary_left};
-      hold_other <= {NEIGHBOR_ID, boundary_right};
+      hold_anchor <= boundary_left;
+      hold_other <= boundary_right;
     end
   end
 
@@ -387,16 +391,21 @@ module ccl_pe
     .push          (queue_push),
     .push_anchor   (queue_anchor),
     .push_other    (queue_other),
+    .push_neighbor (~inline_valid),
     .settling      (settling),
     .holding       (hold_valid),
     .full          (queue_full),
     .pop           (mq_pop),
     .head_valid    (mq_valid),
-    .head_anchor   (mq_anchor),
-    .head_other    (mq_other),
+    .head_anchor   (head_anchor),
+    .head_other    (head_other),
+    .head_neighbor (head_neighbor),
     .stall_request (stall_request),
     .high_water    (queue_high_water)
   );
+
+  assign mq_anchor = {STRIP_ID, head_anchor};
+  assign mq_other = {head_neighbor ? NEIGHBOR_ID : STRIP_ID, head_other};
 
   // Line done
   always_ff @(posedge pipe_clk or negedge rst_n) begin
@@ -452,7 +461,7 @@ module ccl_pe
         else $error("ccl_pe %0d: boundary merge overwritten before it was queued", STRIP);
       assert (!upd_valid || upd_label != 8'd0)
         else $error("ccl_pe %0d: update for label 0", STRIP);
-      assert (!inline_valid || (inline_anchor[7:0] != 8'd0 && inline_other[7:0] != 8'd0))
+      assert (!inline_valid || (inline_anchor != 8'd0 && inline_other != 8'd0))
         else $error("ccl_pe %0d: merge names label 0", STRIP);
     end
   end

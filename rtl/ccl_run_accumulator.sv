@@ -2,6 +2,7 @@
 
 module ccl_run_accumulator (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        run_first,
   input  logic        run_continues,
@@ -18,9 +19,22 @@ module ccl_run_accumulator (
   output logic [9:0]  run_line
 );
 
+  // The area is reset although a run's first pixel loads it. Synthesis
+  // folds the load of 1 and the increment into one gate on area[0] that also
+  // reads area[0], so an area that was never loaded stays unknown in a
+  // four-state netlist simulation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      area <= 10'd0;
+    end else if (run_first) begin
+      area <= 10'd1;
+    end else if (run_continues) begin
+      area <= area + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (run_first) begin
-      area <= 10'd1;
       sum_x <= 18'(column);
       sum_y <= 19'(line);
       x_min <= column;
@@ -28,7 +42,6 @@ module ccl_run_accumulator (
       seed_any <= seed;
       run_line <= line;
     end else if (run_continues) begin
-      area <= area + 10'd1;
       sum_x <= sum_x + 18'(column);
       sum_y <= sum_y + 19'(line);
       x_max <= column;

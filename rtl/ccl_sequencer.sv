@@ -77,7 +77,9 @@ module ccl_sequencer (
     FOLD
   } state_t;
 
-  state_t state;
+  // The state keeps this binary code in synthesis, so that the netlist has
+  // a partner for each of its bits.
+  (* fsm_encoding = "none" *) state_t state;
   state_t state_next;
 
   // Pin registers
@@ -159,6 +161,9 @@ module ccl_sequencer (
   logic       next_known;
   logic [3:0] next_fg;
 
+  // The current line is the count of lines finished in this frame, which
+  // the summary reports.
+  assign line = line_count[9:0];
   assign last_line = ({1'b0, line} + 11'd1) == frame_lines;
 
   // The PE needs the next column's foreground with each pixel. It is known
@@ -277,20 +282,17 @@ module ccl_sequencer (
     end
   end
 
-  // Column, line and the idle cycle after each line
+  // Column and the idle cycle after each line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       col <= '0;
-      line <= '0;
       gap <= 1'b0;
     end else begin
       gap <= line_end;
       if (start_frame) begin
         col <= 9'd1;
-        line <= '0;
       end else if (line_end) begin
         col <= '0;
-        line <= line + 10'd1;
       end else if (issue) begin
         col <= col + 9'd1;
       end

@@ -90,8 +90,6 @@ module ccl_table
   logic [7:0]     pending_label;
   logic [63:0]    pending_a;
   logic [63:0]    pending_b;
-  logic [7:0]     pending_enable_a;
-  logic [7:0]     pending_enable_b;
   logic           pending_carry_sumx;
   logic           pending_carry_area;
   logic           pending_carry_sumy;
@@ -243,8 +241,8 @@ module ccl_table
     memory_address = queue_head.label;
     memory_write_a = pending_settled_a;
     memory_write_b = pending_settled_b;
-    memory_byte_enable_a = pending_enable_a;
-    memory_byte_enable_b = pending_enable_b;
+    memory_byte_enable_a = pending_link ? 8'h00 : 8'hff;
+    memory_byte_enable_b = pending_link ? 8'h07 : 8'hff;
 
     if (update_read) begin
       memory_enable_a = 1'b1;
@@ -260,8 +258,8 @@ module ccl_table
       memory_byte_enable_a = 8'hff;
       memory_byte_enable_b = buffer_new ? 8'hff : 8'hf8;
     end else if (access_write) begin
-      memory_enable_a = (pending_enable_a != 8'h00);
-      memory_enable_b = (pending_enable_b != 8'h00);
+      memory_enable_a = ~pending_link;
+      memory_enable_b = 1'b1;
       memory_write = 1'b1;
       memory_address = pending_label;
     end else if (access_port) begin
@@ -641,13 +639,9 @@ module ccl_table
       pending_carry_sumx <= 1'b0;
       pending_carry_area <= 1'b0;
       pending_carry_sumy <= 1'b0;
-      pending_enable_a <= 8'hff;
-      pending_enable_b <= 8'hff;
       case (stage2_op)
         XB_LINK: begin
           pending_b <= {40'd0, stored_b[23:10], stage2_data[9:0]};
-          pending_enable_a <= 8'h00;
-          pending_enable_b <= 8'h07;
         end
         XB_FOLD_ROOT: begin
           if (!read_provisional_root) begin

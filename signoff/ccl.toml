@@ -85,8 +85,3 @@ reason = "test_mode bypasses ccl_reset_sync so that scan controls the resets fro
 what = "unread_input"
 names = ["apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the widest register (MIN_AREA) has 22 bits, and writes to the bits above are ignored"
-
-# Registers that synthesis removes, merges or renames
-[[retimed]]
-registers = ["line_count", "long_lines", "u_sequencer.line", "u_sequencer.state", "u_merge.g_engine*.u_engine.hold_op", "u_merge.g_engine*.u_engine.slot_cur*", "u_merge.g_engine*.u_engine.scan_last", "u_pe*.u_pe.hold_anchor", "u_pe*.u_pe.hold_other", "u_pe*.u_pe.inline_anchor", "u_pe*.u_pe.inline_other", "u_pe*.u_pe.u_merge_queue.storage*", "u_pe*.u_pe.u_table.pending_enable_a", "u_pe*.u_pe.u_table.pending_enable_b"]
-reason = "synthesis removes register bits that hold a constant once written (the strip bits of each merge queue entry, byte enables that updates never set), merges registers that always hold the same value, and names the sequencer's line counts after the nets they drive"

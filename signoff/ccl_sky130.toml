@@ -103,8 +103,3 @@ scheme = "other"
 from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses ccl_reset_sync, so each reset pin reaches the flops of its domain directly and the tester holds it inactive in this mode"
-
-# Registers that synthesis removes, merges or renames
-[[retimed]]
-registers = ["line_count", "long_lines", "u_sequencer.line", "u_sequencer.state", "u_merge.g_engine*.u_engine.hold_op", "u_merge.g_engine*.u_engine.slot_cur*", "u_merge.g_engine*.u_engine.scan_last", "u_pe*.u_pe.hold_anchor", "u_pe*.u_pe.hold_other", "u_pe*.u_pe.inline_anchor", "u_pe*.u_pe.inline_other", "u_pe*.u_pe.u_merge_queue.storage*", "u_pe*.u_pe.u_table.pending_enable_a", "u_pe*.u_pe.u_table.pending_enable_b"]
-reason = "synthesis removes register bits that hold a constant once written (the strip bits of each merge queue entry, byte enables that updates never set), merges registers that always hold the same value, and names the sequencer's line counts after the nets they drive"

@@ -621,6 +621,32 @@ def whole():
     return test
 
 
+@case
+def four_roots():
+    test = Case("four_roots", 1111,
+                "four regions of 987 labels in all with their roots in strip 0, for the end-of-frame budget")
+    test.configure(min_area=1, frame_lines=16)
+    lines = blank(16)
+    for strip in range(4):
+        low = strip * STRIP_WIDTH
+        for column in range(0, 490, 2):
+            bar(lines, low + column, 0, 9, BRIGHT if column % 64 == 0 else FOREGROUND)
+        span(lines, 10, low, low + 489)
+    span(lines, 10, 495, 511)
+    bar(lines, 1030, 11, 12)
+    span(lines, 12, 300, 1030)
+    bar(lines, 1545, 11, 14)
+    span(lines, 14, 200, 1545)
+
+    test.note(
+        "One frame: 245 teeth per strip on lines 0 to 9 join on line 10 into one region per strip. "
+        "The regions of strips 1, 2 and 3 reach strip 0 on lines 10, 12 and 14, so all four roots are "
+        "in strip 0. Each engine sends the additions of its own strip to that one table, where the "
+        "four roots take turns. The bench measures fold_cycles on this case with +test=whole.")
+    test.add_frame(lines)
+    return test
+
+
 # Output
 
 def count(number, word):
@@ -692,11 +718,17 @@ def write_case(test):
     return result
 
 
-def main():
+def main(names):
+    """Writes every case, or only the named ones, so that the files of the others stay as they are."""
+    tests = [build() for build in CASES]
+    unknown = set(names) - {test.name for test in tests}
+    if unknown:
+        raise SystemExit(f"no case named {' '.join(sorted(unknown))}")
     print(f"{'case':12} {'frames':>6} {'lines':>6} {'beats':>7} {'regions':>8} {'in kB':>6}")
     total = 0
-    for build in CASES:
-        test = build()
+    for test in tests:
+        if names and test.name not in names:
+            continue
         result = write_case(test)
         size = (HERE / f"{test.name}.in").stat().st_size
         total += size
@@ -708,4 +740,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv[1:]))
