@@ -18,7 +18,9 @@ proc microns {value} {
   return [[ord::get_db_block] dbuToMicrons $value]
 }
 
-# Utilization at the first placement
+# Outline and utilization at the first placement
+# The outline was sized at the RTL freeze for 56% at the first placement and
+# is frozen since. Later RTL changes move the utilization, which is printed.
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set filled 0
@@ -27,8 +29,11 @@ foreach inst [$block getInsts] {
   incr filled [expr {[$master getWidth] * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $filled / ([$core dx] * [$core dy])}]
-judge [expr {abs($utilization - 100 * $target_utilization) <= 1.0}] \
-  [format "utilization %.2f%% (target %.0f%% +-1)" $utilization [expr {100 * $target_utilization}]]
+set frozen [expr {abs([microns [$core dx]] - $core_width) < 0.01 && abs([microns [$core dy]] - $core_height) < 0.01}]
+judge $frozen [format "core %.2f x %.2f um, the frozen outline's %.2f x %.2f" \
+  [microns [$core dx]] [microns [$core dy]] $core_width $core_height]
+puts [format "utilization at the first placement %.2f%% (the outline was sized for %.0f%%)" \
+  $utilization [expr {100 * $target_utilization}]]
 
 # Die aspect
 set aspect [expr {double([$die dx]) / [$die dy]}]
