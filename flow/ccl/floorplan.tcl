@@ -168,6 +168,16 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [array size row_buffer_register] registers on the row buffer's pins stay free"
 
+# A cell that feeds both a PE and the merge unit is crossbar logic, and goes
+# with the merge unit into the east column. Without that it settled where the
+# middle band opens into the east column, and global routing overflowed
+# there (run r11).
+proc shared_owner {first second} {
+  if {"shared" in [list $first $second]} { return shared }
+  if {"merge" in [list $first $second] && [lsearch -glob [list $first $second] pe*] >= 0} { return merge }
+  return shared
+}
+
 # Fan-in cones of every register and macro input
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
@@ -198,7 +208,7 @@ foreach inst [$block getInsts] {
       if {![info exists cell_owner($id)]} {
         set cell_owner($id) $owner
       } elseif {$cell_owner($id) ne $owner} {
-        set cell_owner($id) "shared"
+        set cell_owner($id) [shared_owner $cell_owner($id) $owner]
       }
       foreach input [$driver getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }

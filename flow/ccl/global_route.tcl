@@ -8,13 +8,13 @@ set_routing_layers -signal $signal_layers
 
 # Routing resources
 # Pin access crowds Metal2, so it keeps the largest reserve. Metal3 and Metal5 are
-# the only horizontal layers, and at the east end of the middle band the crossbar
-# and the merge engines' wires need nearly all of them: with 50% held back on
-# Metal3 and 15% on Metal5 that strip overflowed by 154 (run r06), with 30% and
-# none it routed clean.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
+# the only horizontal layers, and where the middle band opens into the east
+# column the crossbar's and the band's wires need nearly all of them. With 65%
+# held back on Metal2, 30% on Metal3 and 10% on Metal4 that strip overflowed by
+# 127, with 55%, 20% and 5% by 62 (run r11).
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.1
 file delete -force $build/reports/global_route.congestion.rpt $build/reports/global_route.incremental.rpt
