@@ -9,3 +9,4 @@ r07,bc2712b,GDS and full signoff,-3.196 (signoff; func slow),-1391 (signoff),-0.
 r08,bc2712b,timing ECO on the routed r07 database; stopped in detailed routing (DRT-1010),-0.632 after repair (own extraction),-115.0 after repair (own extraction),-0.057 after repair (own extraction),not run,not run,50202,not recorded,not recorded,sizing and hold repair on extracted wires; incremental global route restored broken wires from guides
 r09,bc2712b,timing sessions on the r07 databases (no new stage),-3.160 at global route with fitted wire values (was -0.896),not recorded,-0.209 at global route with fitted wire values,not run,not run,50202,not recorded,not recorded,flow against sign-off on its 100 worst endpoints; own extraction equals sign-off's once scaled by 1.12; platform wire values fitted again
 r10,bc2712b,global route (trial; stopped on overflow),-1.295 at tree (fitted wire values),-60.9 at tree,+0.030 at tree,296,not run,50202,1166066,62.3,PE regions and middle stack; macro clock branch; tie cells shared (8514 to 1636); 831 hold cells; overflow where the middle band meets the east column
+r11,77478e9,global route (stopped on overflow),-1.288 at tree (fitted wire values),-11.7 at tree,+0.025 at tree,127 (62 with lower reserves),not run,50202,1200002,63.3,merge region; row buffer interface free; macro advance 0.36 to 1.24 ns; 726 hold cells; hold repair cost setup on the least advanced macro's data pins
