@@ -195,6 +195,11 @@ if {[sta::worst_slack_cmd max] < -0.2e-9} {
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# The hold cells at the least advanced macro's data pins took its write paths
+# from +0.002 to -1.288 ns (run r11), so a sizing round follows.
+estimate_parasitics -placement
+repair_timing -setup -sequence "sizeup,swap"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
