@@ -282,7 +282,12 @@ because the next frame's first beat waits at the port. Back-pressure on
 Open items
 ==========
 
-Each item stands in ``signoff/pending`` with its figure and cause.
+Each item stands in ``signoff/pending`` with its figure and cause. The
+views above come from run r07, the last routed database. The RTL has three
+fixes since (a reset on the run accumulator's area, constant register bits
+kept as constants, and the fold's gathered additions), and the floorplan
+and clock tree have been derived again, so the next routed run replaces
+every view.
 
 .. list-table::
    :header-rows: 1
@@ -303,34 +308,16 @@ Each item stands in ``signoff/pending`` with its figure and cause.
    * - clock-pin slew
      - 545 ps against 150 ps at typical on 8 of 8,833 pins (run r07).
      - Part of the same repair as setup.
-   * - final netlist against the RTL
-     - 318 of 9,099 registers' next states differ, from registers that
-       synthesis removes or merges (run r07).
-     - None while the netlist passes the bench. The gate-level simulation
-       and the equivalence of the final and synthesized netlists pass.
-   * - four-state simulation of the final netlist
-     - ``m_axis_tvalid`` turns unknown at 12.16 us, after the first fold
-       (run r07).
-     - A chip-level gate simulation can see the same unknown unless its
-       registers start from known values.
-   * - control mutants
-     - 13 of 20 caught, against 14.
-     - None. It measures the testbench.
+   * - global routing of the new floorplan
+     - 62 of overflow where the middle band opens into the east column
+       (run r11), so no routed database of the new floorplan yet.
+     - The pin positions of the new floorplan are those of r07.
+   * - final netlist against the RTL, and four-state simulation
+     - Both pass on the synthesized netlist of the current RTL; no final
+       netlist has been built from it yet. On r07's final netlist,
+       ``m_axis_tvalid`` turned unknown after the first fold.
+     - A chip-level gate simulation of r07's netlist can see that unknown
+       unless its registers start from known values.
    * - sign-off record
      - No recorded row yet.
      - None.
-   * - cell count
-     - 47,155 cells after synthesis against about 31,000 (run r07).
-     - None. The outline was sized from the measured count.
-   * - locked planned size
-     - The size check accepts up to 62,000 cells.
-     - None.
-   * - sky130 reference
-     - Built to its synthesized netlist only (47,978 instances), so its
-       placement, macro, grid, routing, antenna, power, IR drop, DRC, LVS,
-       extraction, slack, clock, electrical and constraint checks stand
-       open. Its slack after synthesis is +3.405 ns at ss_100C_1v60, an
-       estimate (run r07). Its control mutants (13 of 20 caught), its
-       comparison with the RTL (314 of 9,093 registers differ, run r07) and
-       its sign-off record are open as at the IHP level.
-     - None. The reference is not handed over.

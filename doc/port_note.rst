@@ -96,7 +96,12 @@ worst setup slack at sign-off, release run   **to be filled from the release    
 ===========================================  ===================================  ===================================
 
 Every figure is from run r07, the first full pass of the frozen RTL, unless
-the row says otherwise. The counts come from the synthesis statistics of
+the row says otherwise. The three RTL fixes made after r07 (a reset on the
+run accumulator's area, constant register bits, and the fold's gathered
+additions) raise the IHP netlist to 55,615 instances with the same
+post-synthesis slack of +1.200 ns, and change the sky130 netlist's
+post-synthesis slack to +2.860 ns (an estimate), both from ``make synth``,
+``make synth-timing`` and ``make sky130`` on that RTL. The counts come from the synthesis statistics of
 ``make synth`` and ``make sky130`` (``reports/synth_stat.txt`` of each
 build). Without the buffers that ABC leaves, which the scan step removes,
 the IHP netlist has 47,155 cells. The sky130 netlist keeps its buffers and

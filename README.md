@@ -18,18 +18,71 @@ the middle stack, the merge unit in the east column.*
 
 ## Status
 
-The block is **not signed off**. FIGURES_PARAGRAPH
+The block is **not signed off**. The last full sign-off is that of run r07
+(`make signoff` on a clean checkout of commit bc2712b, at 8 threads), and
+its misses are listed in `signoff/pending` with their figures and causes.
+Since then the floorplan has been derived again from the measured areas,
+the macros have their own early clock branch, tie cells are shared, the
+flow's wire values follow the extraction that sign-off uses, and three RTL
+fixes answer failing checks. Those changes have been taken to global
+routing so far (runs r10 to r12), where the opening between the middle band
+and the east column still overflows, so no routed database or sign-off has
+come from them yet.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
 synthesis in run r07. Three RTL changes have been made since, each for a
 failing check (see below), and no layout has yet been built from them.
 
-TARGETS_TABLE
+| Target | Required | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -3.196 ns, 1,765 of 18,843 endpoints, all worst paths in PE1 | r07, signoff | open |
+| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | WNS -0.226 ns at fast, 309 endpoints, scan data pins in PE1 | r07, signoff | open |
+| Slew, load, fanout | Liberty and SDC limits | 104 slew and 45 load misses at slow on long table and crossbar wires; fanout met | r07, signoff | open |
+| Clock-pin slew at typical | 150 ps | 545 ps on 8 of 8,833 pins (one PE1 leaf) | r07, signoff | open |
+| Port registers near the mean clock arrival | 2% of the period or 300 ps | met; own script: spread 0.21 to 0.26 ns on clk, 0.06 ns on apb_clk | r07 | closed |
+| Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.22% (2.7 mV) at 36.8 mW of workload power | r07, signoff | closed |
+| Routing, antennas, LVS, DRC (kit deck) | no violation | all pass (density not checked by the deck) | r07, signoff | closed |
+| Global routing of the new floorplan | no overflow | 127, then 62 with lower reserves, where the middle band opens into the east column | r11 | open |
+| Hold cells | 2,000 budget | 2,697 | r07 | open; 726 at the tree in r11 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r07 | closed |
+| Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,225 (x7) and 258 pass shift on the final netlist | r07 | closed |
+| No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL and the synthesized netlist of the current RTL pass; no final netlist of it yet (r07's failed) | own check | open |
+| Final netlist against the RTL (`signoff rtl`) | proved or matched | passes at both levels on the synthesized netlists of the current RTL; r07's final netlist differed in 318 of 9,099 registers | own runs, r07 | open until a final netlist |
+| Standard cells | about 31,000 (estimate, corrected) | 55,615 after synthesis of the current RTL; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
+| Tie cells | shared where the kit allows | 8,514 in r07, 1,664 after sharing within 40 um | r07, r11 | closed |
+| Outline | 3:2, 56% starting utilization, frozen | 2,254.56 x 1,504.44 um (aspect 1.499); 55.9% at the freeze, 58.7% with the current RTL | r07, CI | frozen |
+| PE regions | each PE between one pair of macro rows, about 70% routed | every PE in its region at placement; 50 to 52% of each region after scan | r11 | closed at placement |
+| Line rate (bench workload, `line_cycles`) | 640 cycles at most | 640.00 | bench | closed |
+| End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,396 | bench | closed |
+| End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,327 (7,365 before the gather) | fold budget test | closed |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | CI | closed |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30 and 16 of 20 control | CI run of commit 4a40af6 | closed |
+| sky130 reference | passes the bench; size and slack recorded | bench, gate-level simulation, rtl and mutants pass; post-synthesis WNS +2.860 ns at ss_100C_1v60 (estimate, typical-only SRAM models) | own runs | closed (function and logic) |
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Closed: the specification, the reference model, the RTL with its bench
+(all twelve runs pass on both kits, with every RTL assertion active), the
+fold budget, coverage and mutants, the RTL comparison and the four-state
+check on the synthesized netlist, the floorplan derived from the measured
+areas with its review, scan stitching, tie sharing, the hand-off views and
+their check (`make views`, on the r07 database), and, as of run r07,
+routing, antenna repair, fill, the GDS, DRC, LVS, IR drop, clock-domain
+crossings, equivalence of the final and synthesized netlists and the
+gate-level bench.
+
+Open, each in `signoff/pending` with its figure and cause: setup and hold,
+slew and load and clock slew (all from r07), global routing of the new
+floorplan, the RTL comparison and the four-state check on a final netlist
+of the current RTL, and the record file of sign-off figures. The ECO stage
+(`flow/ccl/eco.tcl`) has been made a stage of make but has only been run
+on the r07 database. Four control mutants survive, in cases the bench does not reach: a held
+border merge and a row-buffer member bit that are never reset (both cleared
+by the first cycle after any reset), the summary load condition (the
+sequencer stays in the fold until the previous summary has left), and a
+table clock enable held on while the table is idle. The next steps are in
+`runs/r11_regions_to_global_route.rst`.
 
 ### Size
 
