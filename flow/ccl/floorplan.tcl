@@ -168,13 +168,14 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [array size row_buffer_register] registers on the row buffer's pins stay free"
 
-# A cell that feeds both a PE and the merge unit is crossbar logic, and goes
-# with the merge unit into the east column. Without that it settled where the
-# middle band opens into the east column, and global routing overflowed
-# there (run r11).
-proc shared_owner {first second} {
-  if {"shared" in [list $first $second]} { return shared }
-  if {"merge" in [list $first $second] && [lsearch -glob [list $first $second] pe*] >= 0} { return merge }
+# A cell that feeds the merge unit and one or more PEs is crossbar logic, and
+# goes with the merge unit into the east column. Left free, it settled in the
+# middle band and where the band opens into the east column, and global
+# routing overflowed there (runs r11 and r12).
+proc cell_unit {owners} {
+  if {"shared" in $owners} { return shared }
+  if {"merge" in $owners} { return merge }
+  if {[llength $owners] == 1} { return [lindex $owners 0] }
   return shared
 }
 
@@ -205,11 +206,7 @@ foreach inst [$block getInsts] {
       set id [$driver getId]
       if {[info exists register_owner($id)] || [info exists visited($id)]} continue
       set visited($id) 1
-      if {![info exists cell_owner($id)]} {
-        set cell_owner($id) $owner
-      } elseif {$cell_owner($id) ne $owner} {
-        set cell_owner($id) [shared_owner $cell_owner($id) $owner]
-      }
+      dict set cell_owners($id) $owner 1
       foreach input [$driver getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
       }
@@ -237,8 +234,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   if {[info exists register_owner($id)]} {
     set owner $register_owner($id)
-  } elseif {[info exists cell_owner($id)]} {
-    set owner $cell_owner($id)
+  } elseif {[info exists cell_owners($id)]} {
+    set owner [cell_unit [dict keys $cell_owners($id)]]
   } else {
     continue
   }
