@@ -545,8 +545,9 @@ of a synchronizer. The stitching script splits the ``clk`` flops into seven
 vertical stripes of the die with equal flop counts. Each chain runs up the
 west half of its stripe and down the east half, so both its ends lie near the
 scan pins on the south edge, and it keeps the two stages of every
-synchronizer next to each other. The frozen RTL has 8,833 flops: chains 0 to
-6 hold 1,225 each and chain 7 holds 258 (run r07).
+synchronizer next to each other. The frozen RTL had 8,833 flops, in chains
+of 1,225 (0 to 6) and 258 (7) (run r07). With the RTL fixes made since, it
+has 9,617: chains 0 to 6 hold 1,337 each and chain 7 holds 258 (run r12).
 
 Sizes
 =====

@@ -10,3 +10,4 @@ r08,bc2712b,timing ECO on the routed r07 database; stopped in detailed routing (
 r09,bc2712b,timing sessions on the r07 databases (no new stage),-3.160 at global route with fitted wire values (was -0.896),not recorded,-0.209 at global route with fitted wire values,not run,not run,50202,not recorded,not recorded,flow against sign-off on its 100 worst endpoints; own extraction equals sign-off's once scaled by 1.12; platform wire values fitted again
 r10,bc2712b,global route (trial; stopped on overflow),-1.295 at tree (fitted wire values),-60.9 at tree,+0.030 at tree,296,not run,50202,1166066,62.3,PE regions and middle stack; macro clock branch; tie cells shared (8514 to 1636); 831 hold cells; overflow where the middle band meets the east column
 r11,77478e9,global route (stopped on overflow),-1.288 at tree (fitted wire values),-11.7 at tree,+0.025 at tree,127 (62 with lower reserves),not run,50202,1200002,63.3,merge region; row buffer interface free; macro advance 0.36 to 1.24 ns; 726 hold cells; hold repair cost setup on the least advanced macro's data pins
+r12,f7e5bce,global route (stopped on overflow),-0.399 at tree (fitted wire values),-1.4 at tree,+0.019 at tree,63,not run,55615,1306725,66.5,current RTL with its three fixes; sizing after hold repair; crossbar logic feeding several PEs left free and settled at the middle band's east end
