@@ -75,9 +75,9 @@ gate-level bench.
 Open, each in `signoff/pending` with its figure and cause: setup and hold,
 slew and load and clock slew (all from r07), global routing of the new
 floorplan, the RTL comparison and the four-state check on a final netlist
-of the current RTL, and the record file of sign-off figures. The ECO stage
-(`flow/ccl/eco.tcl`) has been made a stage of make but has only been run
-on the r07 database. Four control mutants survive, in cases the bench does not reach: a held
+of the current RTL, the ECO stage and the record file of sign-off figures.
+The ECO script (`flow/ccl/eco.tcl`) is not yet a stage of make: its last
+run on the r07 database (r08) stopped in detailed routing. Four control mutants survive, in cases the bench does not reach: a held
 border merge and a row-buffer member bit that are never reset (both cleared
 by the first cycle after any reset), the summary load condition (the
 sequencer stays in the fold until the previous summary has left), and a
@@ -124,9 +124,9 @@ read where they lie.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, signoff lock, design, bench, mutants and coverage at the IHP level and lock, design and bench at sky130, the flow through global placement with its checks, `signoff --early` at both levels, the four-state reset check, the bench with its assertions on, and the fold budget test |
-| `make signoff` | the IHP level from synthesis through the ECO stage to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
+| `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
 | `make sky130` | the sky130 reference netlist, its unplaced database and its post-synthesis timing |
 | `make synth-timing`, `make unit-sizes` | the IHP netlist's post-synthesis slack, and its cells and area per unit |
 | `make power-sources` | regenerates `signoff/ccl_power.toml`, the IR drop feed points, from the power grid |
