@@ -739,16 +739,21 @@ pe0, pe1   PE k and table controller k   1,739 x 181     50 to 52%      66 to 67
 pe2, pe3   PE k and table controller k   1,739 x 184     51%            66%
 =========  ============================  ==============  =============  ===========
 
-The merge unit has a region of its own in the east column, beside the PE
-regions and clear of a 150 um strip along the east edge, where the formatter
-sits by the record pins and the register file with the crossings by the APB
-pins. Without it the merge engines spilled into the middle band east of the
-row buffer and global routing overflowed there (run r10).
+The other units have regions too. The merge unit, with every cell that
+feeds both the merge unit and a PE (the crossbar logic), is held in the east
+column beside the PE regions, clear of a 150 um strip along the east edge.
+That strip holds the formatter by the record pins and the register file with
+the crossings by the APB pins. The sequencer and the taps are held in the
+middle band west of the row buffer, by the pixel pins. Left free, these
+units settled at their centre of gravity, in the middle band east of the row
+buffer and where the band opens into the east column between the east ends
+of T1 and T2, and global routing overflowed there (runs r10 to r12).
 
 The regions are placement regions of the database, made by the floorplan
 script. Flops and clock gates carry their unit in their names. A logic cell
 joins a unit when every register or macro input that it feeds belongs to
-that unit, so the crossbar and the logic shared between units stay free.
+that unit, or when it feeds the merge unit and PEs, and the logic shared
+otherwise stays free.
 The row buffer's interface also stays free: every register that its read
 data reach, or that reaches its inputs, through any logic (the read data
 pass a ``mux2`` before their capture flop, because the kit has no enable
@@ -760,13 +765,9 @@ The middle band holds the taps and the sequencer next to the west pins,
 with the row buffer in the middle. The row buffer's labels and the taps'
 bits reach the regions through one register stage, over rows T1 and T2 or
 past their west ends, and the FIFOs absorb the extra cycle of stall latency.
-The column east of the rows, 595 um wide less the regions' 100 um, holds the
-merge unit and crossbar, the register file with the crossings under the APB
-pins, and the formatter by the record pins, at about 45% of its area. Where
-the middle band opens into the east column, the merge engines meet the
-band's wires: with the regions reaching 150 um east and a placement density
-of 0.80, global routing overflowed there by 296 (run r10), so the regions
-reach 100 um and the density is 0.70.
+With the regions reaching 150 um east and a placement density of 0.80,
+global routing overflowed by 296 where the middle band opens into the east
+column (run r10), so the regions reach 100 um and the density is 0.70.
 
 The floorplan check in the landing checks and the final layout check fail
 when a PE's flops lie on both sides of a macro row, and print each region's
