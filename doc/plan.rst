@@ -743,11 +743,13 @@ The other units have regions too. The merge unit, with every cell that
 feeds both the merge unit and a PE (the crossbar logic), is held in the east
 column beside the PE regions, clear of a 150 um strip along the east edge.
 That strip holds the formatter by the record pins and the register file with
-the crossings by the APB pins. The sequencer and the taps are held in the
-middle band west of the row buffer, by the pixel pins. Left free, these
-units settled at their centre of gravity, in the middle band east of the row
-buffer and where the band opens into the east column between the east ends
-of T1 and T2, and global routing overflowed there (runs r10 to r12).
+the crossings by the APB pins. Left free, these units settled at their
+centre of gravity, where the middle band opens into the east column between
+the east ends of T1 and T2, and global routing overflowed there (runs r10
+to r12). The sequencer and the taps stay free. Held in the middle band west
+of the row buffer, they pushed the row buffer's interface logic out of the
+band, and PE0's read address paths to the row buffer reached -6.0 ns at
+placement (run r13).
 
 The regions are placement regions of the database, made by the floorplan
 script. Flops and clock gates carry their unit in their names. A logic cell
