@@ -739,17 +739,18 @@ pe0, pe1   PE k and table controller k   1,739 x 181     50 to 52%      66 to 67
 pe2, pe3   PE k and table controller k   1,739 x 184     51%            66%
 =========  ============================  ==============  =============  ===========
 
-The other units have regions too. The merge unit, with every cell that
-feeds both the merge unit and a PE (the crossbar logic), is held in the east
-column beside the PE regions, clear of a 150 um strip along the east edge.
-That strip holds the formatter by the record pins and the register file with
-the crossings by the APB pins. Left free, these units settled at their
-centre of gravity, where the middle band opens into the east column between
-the east ends of T1 and T2, and global routing overflowed there (runs r10
-to r12). The sequencer and the taps stay free. Held in the middle band west
-of the row buffer, they pushed the row buffer's interface logic out of the
-band, and PE0's read address paths to the row buffer reached -6.0 ns at
-placement (run r13).
+The merge unit has a region too. With every cell that feeds both the
+merge unit and a PE (the crossbar logic), it is held in the east column
+beside the PE regions, clear of a 150 um strip along the east edge, where
+the formatter sits by the record pins and the register file with the
+crossings by the APB pins. The other units stay free, and at their centre
+of gravity they fill the opening between the middle band and the east
+column, between the east ends of T1 and T2, where global routing still
+overflows (63 in run r12). A region for the sequencer and the taps west of
+the row buffer pushed the row buffer's interface logic out of the band
+(PE0's read address paths at -6.0 ns at placement, run r13), and one for
+the formatter, register file and crossings in the east strip made global
+placement diverge (run r14).
 
 The regions are placement regions of the database, made by the floorplan
 script. Flops and clock gates carry their unit in their names. A logic cell

@@ -12,3 +12,4 @@ r10,bc2712b,global route (trial; stopped on overflow),-1.295 at tree (fitted wir
 r11,77478e9,global route (stopped on overflow),-1.288 at tree (fitted wire values),-11.7 at tree,+0.025 at tree,127 (62 with lower reserves),not run,50202,1200002,63.3,merge region; row buffer interface free; macro advance 0.36 to 1.24 ns; 726 hold cells; hold repair cost setup on the least advanced macro's data pins
 r12,f7e5bce,global route (stopped on overflow),-0.399 at tree (fitted wire values),-1.4 at tree,+0.019 at tree,63,not run,55615,1306725,66.5,current RTL with its three fixes; sizing after hold repair; crossbar logic feeding several PEs left free and settled at the middle band's east end
 r13,570222e,placement (stopped),-6.983 at placement (ideal clocks),-848.9 at placement,-0.513 at placement,not run,not run,55615,1304098,66.5,band region for the sequencer and taps pushed the row buffer's interface logic out of the middle band
+r14,55e5ae1,global placement (diverged),not run,not run,not run,not run,not run,55615,not recorded,not recorded,region for the formatter register file and crossings in the east strip; GPL-0305 divergence; region taken out again

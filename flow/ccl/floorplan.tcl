@@ -131,16 +131,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Unit regions
 # PE k with its table controller is held in the half of a channel that lies
 # along row Tk's pin edge, from the west edge to the crossbar side of the east
-# column. The merge unit is held in the east column beside the PE regions, and
-# the formatter, the register file and the crossings in a strip along the east
-# edge by their pins. Left free, those units settled where the middle band
-# opens into the east column, and global routing overflowed there (runs r11
-# and r12). The sequencer and the taps stay free: held west of the row buffer,
-# they pushed the row buffer's interface logic out of the middle band, and
-# PE0's read address paths reached -6.0 ns at placement (run r13). Flops and
-# clock gates carry their unit in their names. A logic cell joins a unit when
-# every register or macro input that it feeds belongs to that unit. The row
-# buffer's interface stays free.
+# column. The merge unit and the crossbar logic are held in the east column
+# beside the PE regions, clear of a strip along the east edge that the
+# formatter and the register file keep by their pins. The other units stay
+# free: a region for the sequencer and taps strung out the row buffer's
+# interface logic (run r13), and one for the formatter, register file and
+# crossings made global placement diverge (run r14). Flops and clock gates
+# carry their unit in their names. A logic cell joins a unit when every
+# register or macro input that it feeds belongs to that unit, or when it
+# feeds the merge unit and PEs. The row buffer's interface stays free.
 set pin_edge(0) $row_y(0)
 set pin_edge(1) [expr {$row_y(1) + $table_height}]
 set pin_edge(2) $row_y(2)
@@ -156,7 +155,6 @@ set region_x1 [expr {$rows_east + $region_east_reach}]
 proc unit_of {name} {
   if {[regexp {^u_pe\\?\[(\d)\\?\]\.} $name -> pe]} { return pe$pe }
   if {[regexp {^u_merge\.} $name]} { return merge }
-  if {[regexp {^u_(format|regs|cdc|apb_reset_sync)} $name]} { return east }
   return shared
 }
 proc is_register {inst} {
@@ -220,12 +218,11 @@ foreach inst [$block getInsts] {
 }
 
 set region_box(merge) [list $region_x1 $core_y0 [expr {$core_x1 - $merge_region_east_margin}] $core_y1]
-set region_box(east) [list [expr {$core_x1 - $merge_region_east_margin}] $core_y0 $core_x1 $core_y1]
 for {set pe 0} {$pe < 4} {incr pe} {
   lassign $region_box($pe) y0 y1
   set region_box(pe$pe) [list $core_x0 $y0 $region_x1 $y1]
 }
-foreach unit {pe0 pe1 pe2 pe3 merge east} {
+foreach unit {pe0 pe1 pe2 pe3 merge} {
   lassign $region_box($unit) x0 y0 x1 y1
   set region [odb::dbRegion_create $block "${unit}_region"]
   $region setRegionType INCLUSIVE
@@ -250,7 +247,7 @@ foreach inst [$block getInsts] {
   incr members($owner)
   set member_area($owner) [expr {$member_area($owner) + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
 }
-foreach unit {pe0 pe1 pe2 pe3 merge east} {
+foreach unit {pe0 pe1 pe2 pe3 merge} {
   lassign $region_box($unit) x0 y0 x1 y1
   set area [expr {($x1 - $x0) * ($y1 - $y0)}]
   puts [format "region %s: %.1f-%.1f x %.1f-%.1f um, %d cells, %.0f um2, %.1f%% of the region" \
