@@ -10,9 +10,9 @@ repository ports the block from sky130 to IHP SG13G2 at 115 MHz, flat, with
 nine SRAM macros; the sky130 build stays a synthesized reference of the same
 RTL.
 
-![Placed block, run r11](runs/r11_place.png)
+![Placed block, run r12](runs/r12_place.png)
 
-*Placement of run r11: the eight table macros in four rows, each PE with its
+*Placement of run r12: the eight table macros in four rows, each PE with its
 table controller in a region along its own row's pin edge, the row buffer in
 the middle stack, the merge unit in the east column.*
 
@@ -25,9 +25,9 @@ Since then the floorplan has been derived again from the measured areas,
 the macros have their own early clock branch, tie cells are shared, the
 flow's wire values follow the extraction that sign-off uses, and three RTL
 fixes answer failing checks. Those changes have been taken to global
-routing so far (runs r10 to r12), where the opening between the middle band
-and the east column still overflows, so no routed database or sign-off has
-come from them yet.
+routing so far (runs r10 to r14, recorded in `runs/`), where the opening
+between the middle band and the east column still overflows (63 in run
+r12), so no routed database or sign-off has come from them yet.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -43,16 +43,16 @@ failing check (see below), and no layout has yet been built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps | met; own script: spread 0.21 to 0.26 ns on clk, 0.06 ns on apb_clk | r07 | closed |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.22% (2.7 mV) at 36.8 mW of workload power | r07, signoff | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass (density not checked by the deck) | r07, signoff | closed |
-| Global routing of the new floorplan | no overflow | 127, then 62 with lower reserves, where the middle band opens into the east column | r11 | open |
-| Hold cells | 2,000 budget | 2,697 | r07 | open; 726 at the tree in r11 |
+| Global routing of the new floorplan | no overflow | 63, where the middle band opens into the east column | r12 | open |
+| Hold cells | 2,000 budget | 2,697 in the final netlist; 651 at the tree of the new floorplan | r07, r12 | open until routed |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r07 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,225 (x7) and 258 pass shift on the final netlist | r07 | closed |
 | No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL and the synthesized netlist of the current RTL pass; no final netlist of it yet (r07's failed) | own check | open |
 | Final netlist against the RTL (`signoff rtl`) | proved or matched | passes at both levels on the synthesized netlists of the current RTL; r07's final netlist differed in 318 of 9,099 registers | own runs, r07 | open until a final netlist |
 | Standard cells | about 31,000 (estimate, corrected) | 55,615 after synthesis of the current RTL; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
-| Tie cells | shared where the kit allows | 8,514 in r07, 1,664 after sharing within 40 um | r07, r11 | closed |
+| Tie cells | shared where the kit allows | 8,514 in r07; 1,664 after sharing within 40 um (r11), 1,807 of 9,260 with the current RTL (r12) | r07, r11, r12 | closed |
 | Outline | 3:2, 56% starting utilization, frozen | 2,254.56 x 1,504.44 um (aspect 1.499); 55.9% at the freeze, 58.7% with the current RTL | r07, CI | frozen |
-| PE regions | each PE between one pair of macro rows, about 70% routed | every PE in its region at placement; 50 to 52% of each region after scan | r11 | closed at placement |
+| PE regions | each PE between one pair of macro rows, about 70% routed | every PE in its region at placement; 50 to 52% of each region after scan | r12 | closed at placement |
 | Line rate (bench workload, `line_cycles`) | 640 cycles at most | 640.00 | bench | closed |
 | End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,396 | bench | closed |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,327 (7,365 before the gather) | fold budget test | closed |
@@ -82,7 +82,7 @@ border merge and a row-buffer member bit that are never reset (both cleared
 by the first cycle after any reset), the summary load condition (the
 sequencer stays in the fold until the previous summary has left), and a
 table clock enable held on while the table is idle. The next steps are in
-`runs/r11_regions_to_global_route.rst`.
+`runs/r12_current_rtl_to_global_route.rst` and the records after it.
 
 ### Size
 
