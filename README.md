@@ -27,12 +27,14 @@ flow's wire values follow the extraction that sign-off uses, and three RTL
 fixes answer failing checks. Those changes have been taken to global
 routing so far (runs r10 to r14, recorded in `runs/`), where the opening
 between the middle band and the east column still overflows (63 in run
-r12), so no routed database or sign-off has come from them yet.
+r12, commit f7e5bce), so no routed database or sign-off has come from them
+yet.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
 synthesis in run r07. Three RTL changes have been made since, each for a
-failing check (see below), and no layout has yet been built from them.
+failing check, and they raise the first placement's utilization to 58.7%
+inside the frozen outline. No routed layout has yet been built from them.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -73,11 +75,14 @@ crossings, equivalence of the final and synthesized netlists and the
 gate-level bench.
 
 Open, each in `signoff/pending` with its figure and cause: setup and hold,
-slew and load and clock slew (all from r07), global routing of the new
-floorplan, the RTL comparison and the four-state check on a final netlist
-of the current RTL, the ECO stage and the record file of sign-off figures.
-The ECO script (`flow/ccl/eco.tcl`) is not yet a stage of make: its last
-run on the r07 database (r08) stopped in detailed routing. Four control mutants survive, in cases the bench does not reach: a held
+slew and load and clock slew (all from r07), the RTL comparison and the
+four-state check on a final netlist of the current RTL, and the record file
+of sign-off figures. Also open: global routing of the new floorplan, the
+convergence of the macro clock branch (advance 0.46 to 1.24 ns at slow
+against 0.7 in r12), and the ECO stage. The ECO script
+(`flow/ccl/eco.tcl`) is not yet a stage of make: its last run on the r07
+database (r08) stopped in detailed routing. Four control mutants survive,
+in cases the bench does not reach: a held
 border merge and a row-buffer member bit that are never reset (both cleared
 by the first cycle after any reset), the summary load condition (the
 sequencer stays in the fold until the previous summary has left), and a
