@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers
 # held back on Metal2, 30% on Metal3 and 10% on Metal4 that strip overflowed by
 # 127, with 55%, 20% and 5% by 62 (run r11).
 set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.1
