@@ -16,7 +16,7 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: power-sources synth floorplan place cts global_route route gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions ci-fold-budget
+.PHONY: power-sources synth floorplan place cts global_route route eco gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions ci-fold-budget
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -25,6 +25,7 @@ place: $(BUILD)/place.odb $(BUILD)/place.png $(BUILD)/reports/floorplan_check.tx
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 gds: $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/congestion.png
 
 # Stage inputs, by content
@@ -48,7 +49,9 @@ $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
-$(BUILD)/final.inputs: $(BUILD)/detail_route.odb FORCE
+$(BUILD)/eco.inputs: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) constraints/ccl_shift.sdc flow/ccl/eco.tcl $<
+$(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/final.tcl $<
 
 # Stages
@@ -60,8 +63,16 @@ $(BUILD)/%.odb: $(BUILD)/%.inputs
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/ccl/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 
+# The ECO extracts the routed block, then repairs the functional mode and then
+# scan shift, one session each
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	@mkdir -p $(LOGS)
+	for pass in start func shift; do \
+	  ECO_PASS=$$pass $(OPENROAD) flow/ccl/eco.tcl > $(LOGS)/eco_$$pass.log 2>&1 || { tail -20 $(LOGS)/eco_$$pass.log; exit 1; }; \
+	done
+
 $(BUILD)/place.def: $(BUILD)/place.odb
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 
 # GDS
 # The layout viewer's technology is made at run time from the platform's, with

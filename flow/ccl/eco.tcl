@@ -1,68 +1,320 @@
-# Timing ECO on the routed block
+# Timing and electrical ECO on the routed block
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage detail_route
+
+# Pass
+# A session holds one mode's constraints, so the functional pass repairs the
+# routed block and the shift pass its result. Extraction can rewrite a net's wires
+# with a diagonal step to a pin, which the detailed router refuses (DRT-1010).
+# So the start pass extracts the routed block in a session of its own, and every
+# pass saves its result before it extracts it for the next.
+set pass $::env(ECO_PASS)
+array set pass_input {start detail_route func detail_route shift eco_func}
+array set pass_output {start detail_route func eco_func shift eco}
+array set pass_mode {start func func func shift shift}
+set input $pass_input($pass)
+set output $pass_output($pass)
+set mode $pass_mode($pass)
+set reports $build/reports/eco.$mode
+load_stage $input $mode
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco_start.spef
-read_spef -corner slow $build/eco_start.spef
-read_spef -corner fast $build/eco_start.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Cells before the repair
-# Unchanged cells stay locked through legalization, so only new and resized
-# cells move. Every net on a cell that was added, resized or moved then loses
-# its wires and is routed again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc extract {database} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/$database.spef
 }
-
-# Repair
-# Setup keeps 50 ps over the extracted figure and hold 30 ps, for the change
-# from this extraction to sign-off's maximum and minimum RC.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin $hold_margin
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst isFixed]} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, so each corner reads a copy scaled the same way.
+proc read_corner_spefs {database} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::build/$database.spef > $::build/${database}_$corner.spef
+    read_spef -corner $corner $::build/${database}_$corner.spef
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {$pass eq "start"} {
+  extract $input
+  exit
+}
+read_corner_spefs $input
+remove_fillers
+
+# Setup, hold and electrical figures, one row for each corner
+proc corner_figures {database} {
+  set rows {}
+  foreach corner $::corners {
+    set row [list $database $corner]
+    foreach {check side} {-max_delay max -min_delay min} {
+      set worst [sta::worst_slack_scene $corner $side]
+      if {$worst > 1.0} {
+        error "eco: no $side path is timed at the $corner corner"
+      }
+      tee -quiet -variable text [list report_check_types -scenes $corner $check -violators -format end]
+      lappend row [sta::time_sta_ui $worst] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]] \
+        [regexp -all {VIOLATED} $text]
+    }
+    foreach check {-max_slew -max_capacitance -max_fanout} {
+      tee -quiet -variable text [list report_check_types -scenes $corner $check -violators]
+      lappend row [regexp -all {VIOLATED} $text]
+    }
+    lappend rows $row
+  }
+  return $rows
 }
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Detailed routing
+# The router can stop on a pin without an access point (DRT-1231), also on a net
+# that the ECO left alone. That net loses its wires too and routing starts again.
+proc route_changes {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {tee -variable log [list detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report]} message]} {
+      return [drt::detailed_route_num_drvs]
+    }
+    set nets {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
+      foreach word [regexp -all -inline {\S+} $line] {
+        set word [string trim $word ".,:;()'\""]
+        foreach name [list $word [string map {[ \\[ ] \\]} $word]] {
+          set iterm [$block findITerm $name]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+          set net [$block findNet $name]
+          if {$net ne "NULL"} { dict set nets [$net getName] $net }
+        }
+      }
+    }
+    if {![dict size $nets]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend ::unreachable [$net getName]
+    }
+    puts "eco: routing again after DRT-1231 on [dict size $nets] nets"
+  }
+  error "eco: detailed routing stopped on DRT-1231 three times"
+}
+
+set before [corner_figures $input]
+set misses 0
+foreach row $before {
+  lassign $row database corner setup_wns setup_tns setup_fails hold_wns hold_tns hold_fails slew cap fanout
+  incr misses [expr {$setup_fails + $hold_fails + $slew + $cap + $fanout}]
+}
+
+set unreachable {}
+if {$misses == 0} {
+  save_stage $output
+  file copy -force $build/$input.spef $build/$output.spef
+  set after {}
+  set summary [list "nothing to repair, $input.odb passed on unchanged"]
+} else {
+  # Cells and pins before the repair
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+
+  # Repair
+  # Sizing and pin swaps go first, while every net is routed, because the resizer
+  # then keeps a resized net's extracted parasitics. Nets added later are estimated
+  # from placement. No buffer is removed, since the incremental global router
+  # fails on a merged net whose route it restored from the guides (GRT-0703).
+  # Setup keeps 50 ps of margin for the change to sign-off's extraction.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+  est::set_parasitics_src placement
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Drivers still over a limit
+  # repair_design judges a net by its Steiner estimate, which can be far under the
+  # extracted load of a detoured wire. Such a net gets a buffer beside its driver,
+  # and a macro input over its slew limit gets one beside the macro.
+  set drive_buffer sg13g2_buf_4
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered {}
+  foreach corner $corners {
+    tee -quiet -variable text [list report_check_types -scenes $corner -max_slew -max_capacitance -violators]
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] && [get_property $pin direction] eq "input"} {
+        if {[dict exists $buffered $name]} continue
+        dict set buffered $name 1
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $drive_buffer -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name eco_macro_drive -net_name eco_macro_drive_net
+        continue
+      }
+      set dbnet [sta::sta_to_db_net $net]
+      if {[dict exists $buffered [$dbnet getName]]} continue
+      set driver ""
+      foreach iterm [$dbnet getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} continue
+      dict set buffered [$dbnet getName] 1
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -buffer_cell $drive_buffer -net $net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_drive -net_name eco_drive_net
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build/reports/eco.drc.rpt
+  puts "eco: [dict size $buffered] drivers buffered"
 
-save_stage eco
+  # Legalization of new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets with new, lost or swapped pins, or with a changed cell
+  set changed {}
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+      incr added
+    } elseif {[dict get $cells $name] eq $now} {
+      continue
+    } elseif {[lindex [dict get $cells $name] 0] ne [lindex $now 0]} {
+      incr resized
+    } else {
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]} {
+      dict set changed $name $net
+    }
+  }
+  set guides {}
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set guides [$net getName] [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+  }
+  puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $changed] nets routed again"
+
+  # Guides
+  # The incremental global route can take a net across a macro through the gaps
+  # between its Metal4 shapes, where the router then spends hours on a few hundred
+  # violations. So a changed net keeps the guides that it was routed in while each
+  # of its pins lies within 20 um of them, and the router extends them to the pins.
+  global_route -end_incremental
+  set reach [expr {20 * $dbu}]
+  set kept 0
+  dict for {name boxes} $guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![llength $boxes]} continue
+    set covered 1
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set near 0
+      foreach box $boxes {
+        lassign $box layer via x0 y0 x1 y1
+        set dx [expr {max(0, $x0 - [$pin xMax], [$pin xMin] - $x1)}]
+        set dy [expr {max(0, $y0 - [$pin yMax], [$pin yMin] - $y1)}]
+        if {$dx + $dy <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        set covered 0
+        break
+      }
+    }
+    if {!$covered} continue
+    $net clearGuides
+    foreach box $boxes {
+      lassign $box layer via x0 y0 x1 y1 congested term jumper
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
+    incr kept
+  }
+  puts "eco: $kept nets keep their guides"
+
+  # Routing
+  set violations [route_changes $reports.drc.rpt]
+
+  # Antennas
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $reports.antenna$round.rpt]} break
+    repair_antennas
+    set violations [route_changes $reports.drc$round.rpt]
+  }
+  if {$violations} {
+    error "eco: the router left $violations violations, so $output.odb is not written"
+  }
+  set antennas [check_antennas -report_file $reports.antenna.rpt]
+  save_stage $output
+
+  extract $output
+  read_corner_spefs $output
+  set after [corner_figures $output]
+  set summary [list "cells: $added added, $resized resized, $moved moved, $removed removed" \
+    "nets routed again: [dict size $changed], $kept of them in their own guides, and [llength $unreachable] after DRT-1231" \
+    "router violations: $violations" "antenna violations: $antennas"]
+}
+
+# Figures
+set report [open $reports.rpt w]
+puts $report "ECO in mode $mode on $input.odb, parasitics extracted from the routed wires at each corner"
+puts $report ""
+puts $report [format "%-14s %-6s %10s %10s %6s %10s %10s %6s %6s %6s %6s" database corner setup_wns setup_tns fails \
+  hold_wns hold_tns fails slew cap fanout]
+foreach row [concat $before $after] {
+  puts $report [format "%-14s %-6s %10.3f %10.3f %6d %10.3f %10.3f %6d %6d %6d %6d" {*}$row]
+}
+puts $report ""
+foreach line $summary {
+  puts $report $line
+}
+close $report
+report_stage eco.$mode 1

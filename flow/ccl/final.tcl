@@ -3,7 +3,7 @@
 source flow/ccl/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage detail_route
+load_stage eco
 
 # Fill
 # Fill cells only, no decap cells: the kit's decaps break rule M1.b once routed.
