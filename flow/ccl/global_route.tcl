@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.1
+set_global_routing_layer_adjustment TopMetal1 0.0
 file delete -force $build/reports/global_route.congestion.rpt $build/reports/global_route.incremental.rpt
 global_route -guide_file $build/global_route.guide -congestion_iterations 50 -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
