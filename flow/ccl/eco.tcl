@@ -68,27 +68,53 @@ proc corner_figures {database} {
 
 # Detailed routing
 # The router can stop on a pin without an access point (DRT-1231), also on a net
-# that the ECO left alone. That net loses its wires too and routing starts again.
+# that the ECO left alone, or end a few violations short after its last
+# iteration. The nets named in either case lose their wires and are routed
+# again, up to three attempts in all.
+proc violation_nets {drc_report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $drc_report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} { set net [$block findNet $name] }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+  close $file
+  return $nets
+}
+
 proc route_changes {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {tee -variable log [list detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report]} message]} {
-      return [drt::detailed_route_num_drvs]
-    }
-    set nets {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
-      foreach word [regexp -all -inline {\S+} $line] {
-        set word [string trim $word ".,:;()'\""]
-        foreach name [list $word [string map {[ \\[ ] \\]} $word]] {
-          set iterm [$block findITerm $name]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
-          set net [$block findNet $name]
-          if {$net ne "NULL"} { dict set nets [$net getName] $net }
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations == 0 || $attempt == 3} {
+        return $violations
+      }
+      set nets [violation_nets $drc_report]
+      if {![dict size $nets]} {
+        return $violations
+      }
+      set reason "$violations violations"
+    } else {
+      set nets {}
+      foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
+        foreach word [regexp -all -inline {\S+} $line] {
+          set word [string trim $word ".,:;()'\""]
+          foreach name [list $word [string map {[ \\[ ] \\]} $word]] {
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+            set net [$block findNet $name]
+            if {$net ne "NULL"} { dict set nets [$net getName] $net }
+          }
         }
       }
-    }
-    if {![dict size $nets]} {
-      error "eco: detailed routing stopped: $message"
+      if {![dict size $nets]} {
+        error "eco: detailed routing stopped: $message"
+      }
+      set reason DRT-1231
     }
     foreach net [dict values $nets] {
       if {[$net getWire] ne "NULL"} {
@@ -96,9 +122,9 @@ proc route_changes {drc_report} {
       }
       lappend ::unreachable [$net getName]
     }
-    puts "eco: routing again after DRT-1231 on [dict size $nets] nets"
+    puts "eco: routing [dict size $nets] nets again after $reason"
   }
-  error "eco: detailed routing stopped on DRT-1231 three times"
+  error "eco: detailed routing stopped on DRT-1231 in three attempts"
 }
 
 set before [corner_figures $input]
@@ -299,7 +325,7 @@ if {$misses == 0} {
   read_corner_spefs $output
   set after [corner_figures $output]
   set summary [list "cells: $added added, $resized resized, $moved moved, $removed removed" \
-    "nets routed again: [dict size $changed], $kept of them in their own guides, and [llength $unreachable] after DRT-1231" \
+    "nets routed again: [dict size $changed], $kept of them in their own guides, and [llength $unreachable] again after DRT-1231 or remaining violations" \
     "router violations: $violations" "antenna violations: $antennas"]
 }
 
