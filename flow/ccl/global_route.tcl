@@ -7,11 +7,12 @@ load_stage cts
 set_routing_layers -signal $signal_layers
 
 # Routing resources
-# Pin access crowds Metal2, so it keeps the largest reserve. Metal3 and Metal5 are
-# the only horizontal layers, and where the middle band opens into the east
-# column the crossbar's and the band's wires need nearly all of them. With 65%
-# held back on Metal2, 30% on Metal3 and 10% on Metal4 that strip overflowed by
-# 127, with 55%, 20% and 5% by 62 (run r11).
+# Pin access crowds Metal2, so it keeps the largest reserve. At 20% on Metal3 the
+# merge unit's densest gcells overflowed by one or two horizontal tracks (run
+# r15), and 10% gives each gcell about 1.5 more. TopMetal1 keeps no reserve: a
+# 7.2 um gcell has three of its tracks, 10% rounded them down to two, and over the
+# macro rows, where it is the only vertical layer, the router then took the nets
+# that cross T1 and T2 around the rows instead (727 against 401 detours, r15).
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.05
