@@ -35,8 +35,16 @@ meant to. Its figures after repair were not reached.
 A router that stopped a few violations short failed the stage. Since then
 the stage takes the nets named in the router's violation report, removes
 their wires and routes them again, as it does for DRT-1231, in up to three
-attempts before it gives up. The report's parsing was tried on a made-up
-report against r15's database (two signal nets and one escaped bus net
-found, the ground net and an obstruction left out), but the retry has not
-yet run in a real ECO, and the stage has not yet run on a routed database
-of the current RTL.
+attempts before it gives up. The report's parsing was tried first on a
+made-up report against r15's database (two signal nets and one escaped bus
+net found, the ground net and an obstruction left out). The functional
+pass was then run again on r07's routes with the retry. The router again
+ended its 64 iterations at 2 violations, the stage printed
+
+::
+
+   eco: routing 4 nets again after 2 violations
+
+and the second attempt started at 47 violations and was at 14 when this
+record was written, so whether the retry reaches zero is not yet known.
+The stage has not yet run on a routed database of the current RTL.

@@ -13,3 +13,5 @@ r11,77478e9,global route (stopped on overflow),-1.288 at tree (fitted wire value
 r12,f7e5bce,global route (stopped on overflow),-0.399 at tree (fitted wire values),-1.4 at tree,+0.019 at tree,63,not run,55615,1306725,66.5,current RTL with its three fixes; sizing after hold repair; crossbar logic feeding several PEs left free and settled at the middle band's east end
 r13,570222e,placement (stopped),-6.983 at placement (ideal clocks),-848.9 at placement,-0.513 at placement,not run,not run,55615,1304098,66.5,band region for the sequencer and taps pushed the row buffer's interface logic out of the middle band
 r14,55e5ae1,global placement (diverged),not run,not run,not run,not run,not run,55615,not recorded,not recorded,region for the formatter register file and crossings in the east strip; GPL-0305 divergence; region taken out again
+r15,b2feda5,detailed routing (not converged when stopped),-1.272 after the global route stage (fitted wire values),-115.3 after the global route stage,-0.148 after the global route stage,0 (93 with a 20% Metal3 reserve),about 2100 in the 11th iteration when stopped (2333 after the 10th),55615,1336213,67.4,routing reserves 10% on Metal3 and none on TopMetal1; 401 nets detour around the macro rows (727 with a 10% TopMetal1 reserve); 591 hold cells at the tree and 26 at global routing
+r16,bc2712b,ECO stage on r07's routed database (own extraction),-1.142 after the ECO in its first form (own extraction; was -2.471),-97.6 after the ECO (own extraction),+0.003 after the ECO (own extraction; was -0.267),not run,0 router violations (first form),50202,not recorded,not recorded,ECO stage as a make stage; the form with scaled parasitics repaired more (806 added and 1111 resized) and stopped in routing at 2 violations; the retry routed 4 nets again and was at 14 violations when stopped
