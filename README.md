@@ -18,17 +18,24 @@ the middle stack, the merge unit in the east column.*
 
 ## Status
 
-The block is **not signed off**. The last full sign-off is that of run r07
-(`make signoff` on a clean checkout of commit bc2712b, at 8 threads), and
-its misses are listed in `signoff/pending` with their figures and causes.
-Since then the floorplan has been derived again from the measured areas,
-the macros have their own early clock branch, tie cells are shared, the
-flow's wire values follow the extraction that sign-off uses, and three RTL
-fixes answer failing checks. Those changes have been taken to global
-routing so far (runs r10 to r14, recorded in `runs/`), where the opening
-between the middle band and the east column still overflows (63 in run
-r12, commit f7e5bce), so no routed database or sign-off has come from them
-yet.
+The block is **not signed off**, and release 1.0 has not been made. The
+last full sign-off is that of run r07 (`make signoff` on a clean checkout of
+commit bc2712b, at 8 threads), and its misses are listed in
+`signoff/pending` with their figures and causes. Since then the floorplan
+has been derived again from the measured areas, the macros have their own
+early clock branch, tie cells are shared, the flow's wire values follow the
+extraction that sign-off uses, three RTL fixes answer failing checks, and
+the ECO stage is part of make (`make eco`, between detailed routing and the
+final database).
+
+Run r15 (recorded in `runs/r15_second_full_pass.rst`) took the current RTL
+through global routing without overflow for the first time, with the
+routing reserves of commit b2feda5. Global routing there leaves 401 nets
+that detour around the macro rows, and setup after the global route stage
+is -1.272 ns at slow (fitted wire values). Its detailed routing did not
+converge before this commit landed (about 2,100 violations in its
+eleventh iteration), so no routed database, ECO result or sign-off has come from
+the current RTL yet, and every sign-off figure below is still r07's.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -45,8 +52,8 @@ inside the frozen outline. No routed layout has yet been built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps | met; own script: spread 0.21 to 0.26 ns on clk, 0.06 ns on apb_clk | r07 | closed |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.22% (2.7 mV) at 36.8 mW of workload power | r07, signoff | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass (density not checked by the deck) | r07, signoff | closed |
-| Global routing of the new floorplan | no overflow | 63, where the middle band opens into the east column | r12 | open |
-| Hold cells | 2,000 budget | 2,697 in the final netlist; 651 at the tree of the new floorplan | r07, r12 | open until routed |
+| Global routing of the new floorplan | no overflow | 0, with 401 nets detouring over 300 um around the macro rows | r15, commit b2feda5 | overflow closed, detours open |
+| Hold cells | 2,000 budget | 2,697 in r07's final netlist; 591 at the tree and 26 at global routing of the new floorplan | r07, r15 | open until routed |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r07 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,225 (x7) and 258 pass shift on the final netlist | r07 | closed |
 | No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL and the synthesized netlist of the current RTL pass; no final netlist of it yet (r07's failed) | own check | open |
@@ -77,17 +84,18 @@ gate-level bench.
 Open, each in `signoff/pending` with its figure and cause: setup and hold,
 slew and load and clock slew (all from r07), the RTL comparison and the
 four-state check on a final netlist of the current RTL, and the record file
-of sign-off figures. Also open: global routing of the new floorplan, the
-convergence of the macro clock branch (advance 0.46 to 1.24 ns at slow
-against 0.7 in r12), and the ECO stage. The ECO script
-(`flow/ccl/eco.tcl`) is not yet a stage of make: its last run on the r07
-database (r08) stopped in detailed routing. Four control mutants survive,
+of sign-off figures. Also open: the nets that detour around the macro rows
+at global routing (401 in run r15, from the logic at the middle band's east
+end that serves every PE), detailed routing and the ECO stage on the current
+RTL, and the convergence of the macro clock branch (advance 0.48 to 1.13 ns
+at slow against 0.7 in r15). The ECO stage (`make eco`) has run in full only
+in an earlier form, on r07's routes (run r16). Four control mutants survive,
 in cases the bench does not reach: a held
 border merge and a row-buffer member bit that are never reset (both cleared
 by the first cycle after any reset), the summary load condition (the
 sequencer stays in the fold until the previous summary has left), and a
 table clock enable held on while the table is idle. The next steps are in
-`runs/r12_current_rtl_to_global_route.rst` and the records after it.
+`runs/r15_second_full_pass.rst` and `runs/r16_eco_stage.rst`.
 
 ### Size
 
@@ -131,7 +139,7 @@ read where they lie.
 | `make ci` | the test command: model self-test, signoff lock, design, bench, mutants and coverage at the IHP level and lock, design and bench at sky130, the flow through global placement with its checks, `signoff --early` at both levels, the four-state reset check, the bench with its assertions on, and the fold budget test |
 | `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
 | `make sky130` | the sky130 reference netlist, its unplaced database and its post-synthesis timing |
 | `make synth-timing`, `make unit-sizes` | the IHP netlist's post-synthesis slack, and its cells and area per unit |
 | `make power-sources` | regenerates `signoff/ccl_power.toml`, the IR drop feed points, from the power grid |
