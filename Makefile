@@ -238,8 +238,10 @@ SIGNOFF_STEPS = gds synth-timing signoff-ccl signoff-sky130 check-scan check-fou
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
+# A release run passes SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 signoff-ccl: gds
-	signoff run signoff/ccl.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccl
+	signoff run signoff/ccl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ccl
 
 # The sky130 reference is a synthesized netlist: its function and logic are
 # judged, and make sky130 reports its post-synthesis slack

@@ -121,6 +121,25 @@ foreach inst [$block getInsts] {
   incr placed
 }
 if {$placed != 9} { error "placed $placed macros, expected 9" }
+
+# Middle band east of the row buffer
+# Nets from the merge unit in the east column to both channels, and from one
+# channel to the east column, have their Steiner trunks through the band's east
+# end. repair_design put its wire buffers on those trunks, about 900 of them
+# between the row buffer and the east end of the rows (run r15, place stage),
+# and each buffered net then had to cross T1 or T2 over word B, where TopMetal1
+# is the only vertical layer. A hard placement blockage keeps every cell out of
+# that part of the band, so the legalizer moves such buffers into the east
+# column, where all vertical layers are free, and the shared units settle in
+# the rest of the band.
+set row_buffer_x1 [expr {$x + $width}]
+set band_y0 [expr {$row_y(2) + $table_height}]
+set band_y1 $row_y(1)
+set band_block [odb::dbBlockage_create $block \
+  [expr {round(($row_buffer_x1 + $macro_halo) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+  [expr {round($rows_east * $dbu)}] [expr {round($band_y1 * $dbu)}]]
+puts [format "floorplan: placement blockage %.1f-%.1f x %.1f-%.1f um" \
+  [expr {$row_buffer_x1 + $macro_halo}] $rows_east $band_y0 $band_y1]
 puts [format "floorplan: east column %.1f um" [expr {$core_x1 - $rows_east}]]
 
 # Keep-outs
