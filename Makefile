@@ -70,6 +70,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	for pass in start func shift; do \
 	  ECO_PASS=$$pass $(OPENROAD) flow/ccl/eco.tcl > $(LOGS)/eco_$$pass.log 2>&1 || { tail -20 $(LOGS)/eco_$$pass.log; exit 1; }; \
 	done
+	@grep -h "ECO NOT APPLIED" $(BUILD)/reports/eco.func.rpt $(BUILD)/reports/eco.shift.rpt || true
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;

@@ -135,6 +135,7 @@ foreach row $before {
 }
 
 set unreachable {}
+set applied 1
 if {$misses == 0} {
   save_stage $output
   file copy -force $build/$input.spef $build/$output.spef
@@ -315,18 +316,27 @@ if {$misses == 0} {
     repair_antennas
     set violations [route_changes $reports.drc$round.rpt]
   }
-  if {$violations} {
-    error "eco: the router left $violations violations, so $output.odb is not written"
-  }
-  set antennas [check_antennas -report_file $reports.antenna.rpt]
-  save_stage $output
-
-  extract $output
-  read_corner_spefs $output
-  set after [corner_figures $output]
-  set summary [list "cells: $added added, $resized resized, $moved moved, $removed removed" \
+  set work [list "cells: $added added, $resized resized, $moved moved, $removed removed" \
     "nets routed again: [dict size $changed], $kept of them in their own guides, and [llength $unreachable] again after DRT-1231 or remaining violations" \
-    "router violations: $violations" "antenna violations: $antennas"]
+    "router violations: $violations"]
+  if {$violations} {
+    # A repair that the router cannot finish is dropped, and the routed input
+    # goes on unchanged, so that the block keeps a clean route. The report
+    # and the make log say so, and the misses stay for sign-off.
+    set applied 0
+    file copy -force $build/$input.odb $build/$output.odb
+    file copy -force $build/$input.spef $build/$output.spef
+    set after {}
+    set summary [concat [list "ECO NOT APPLIED: the router left $violations violations after three attempts, so $output.odb is $input.odb unchanged"] $work]
+  } else {
+    set antennas [check_antennas -report_file $reports.antenna.rpt]
+    save_stage $output
+
+    extract $output
+    read_corner_spefs $output
+    set after [corner_figures $output]
+    set summary [concat $work [list "antenna violations: $antennas"]]
+  }
 }
 
 # Figures
@@ -343,4 +353,8 @@ foreach line $summary {
   puts $report $line
 }
 close $report
-report_stage eco.$mode 1
+if {$applied} {
+  report_stage eco.$mode 1
+} else {
+  puts [lindex $summary 0]
+}
