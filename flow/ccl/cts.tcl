@@ -2,6 +2,7 @@
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
+source flow/ccl/repair.tcl
 load_stage place
 set_routing_layers -signal $signal_layers
 
@@ -180,14 +181,7 @@ report_clock_latency > $build/reports/cts.latency.rpt
 
 # Repair
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
-# Rebuffer chains come out only where the first round left more than 0.2 ns.
-# After a round that came within 0.06 ns, taking them out put back 1.1 ns.
-if {[sta::worst_slack_cmd max] < -0.2e-9} {
-  remove_rebuffer_chains
-  estimate_parasitics -placement
-  repair_timing -setup -sequence "sizeup,swap"
-}
+repair_setup_rounds
 # Hold in both modes
 # The functional constraints hold scan_en low, which turns off the hold checks
 # at the scan data pins. They are released for the hold repair, so that the

@@ -2,6 +2,7 @@
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
+source flow/ccl/repair.tcl
 load_stage stitch
 set_routing_layers -signal $signal_layers
 
@@ -69,14 +70,8 @@ estimate_parasitics -placement
 
 # Setup repair
 # repair_design builds its fanout trees from the smallest buffers, which leaves
-# slow chains on wide nets. A round of sizing and rebuffering takes them out.
-# Where it gives up, its rebuffer chains come out and a second round sizes only.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
-if {[sta::worst_slack_cmd max] < -0.2e-9} {
-  remove_rebuffer_chains
-  estimate_parasitics -placement
-  repair_timing -setup -sequence "sizeup,swap"
-}
+# slow chains on wide nets. Rounds of sizing and rebuffering take them out.
+repair_setup_rounds
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
