@@ -121,58 +121,12 @@ foreach inst [$block getInsts] {
   incr placed
 }
 if {$placed != 9} { error "placed $placed macros, expected 9" }
-set row_buffer_x1 [expr {$x + $width}]
-
 puts [format "floorplan: east column %.1f um" [expr {$core_x1 - $rows_east}]]
 
 # Keep-outs
 # IHP needs no well taps. Rows are cut under every macro and around it by the halo,
 # which keeps cells off the pin edges and out of the gaps between the words.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Middle band east of the row buffer
-# Nets from the merge unit in the east column to both channels, and from one
-# channel to the east column, have their Steiner trunks through the band's east
-# end. repair_design put its wire buffers on those trunks, about 900 of them
-# between the row buffer and the east end of the rows (run r15, place stage),
-# and each buffered net then had to cross T1 or T2 over word B, where TopMetal1
-# is the only vertical layer. That part of the band gets no rows, so the
-# legalizer moves such buffers into the east column, where all vertical layers
-# are free, and the shared units settle in the rest of the band. A placement
-# blockage would do the same, but global placement counts a blockage's area
-# into every unit region (GPL-0301 at 105% in PE0's region, run r17).
-proc cut_rows_in_box {block x0 y0 x1 y1} {
-  set cut 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-    set site [$row getSite]
-    set pitch [$row getSpacing]
-    set name [$row getName]
-    lassign [$row getOrigin] ox oy
-    set orient [$row getOrient]
-    set direction [$row getDirection]
-    set count [$row getSiteCount]
-    set west_sites [expr {max(0, ($x0 - $ox) / $pitch)}]
-    set east_start [expr {min($count, ($x1 - $ox + $pitch - 1) / $pitch)}]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_w $site $ox $oy $orient $direction $west_sites $pitch
-    }
-    if {$east_start < $count} {
-      odb::dbRow_create $block ${name}_e $site [expr {$ox + $east_start * $pitch}] $oy $orient $direction \
-        [expr {$count - $east_start}] $pitch
-    }
-    incr cut
-  }
-  return $cut
-}
-set band_x0 [expr {$row_buffer_x1 + $macro_halo}]
-set band_y0 [expr {$row_y(2) + $table_height}]
-set band_y1 $row_y(1)
-set cut [cut_rows_in_box $block [expr {round($band_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-  [expr {round($rows_east * $dbu)}] [expr {round($band_y1 * $dbu)}]]
-puts [format "floorplan: no rows in %.1f-%.1f x %.1f-%.1f um (%d rows cut)" $band_x0 $rows_east $band_y0 $band_y1 $cut]
 
 # Unit regions
 # PE k with its table controller is held in the half of a channel that lies

@@ -51,6 +51,83 @@ repair_tie_fanout -separation 5 [join $tie_high /]
 share_tie_cells [lindex $tie_low 0] 8 40.0
 share_tie_cells [lindex $tie_high 0] 8 40.0
 
+# Nets from the east column to both channels
+# A register in the east column (the merge unit's crossbar and fold side) that
+# drives loads in channel A and in channel C has its Steiner tree's trunk across
+# the middle band. repair_design put its wire buffers on that trunk, and every
+# such net then crossed T1 and T2, where TopMetal1 is the only vertical layer:
+# 328 of the 398 nets with loads in both channels come from the east column
+# (run r17, global placement), and at global routing 400 to 500 nets took
+# detours of up to 1.4 mm past the rows (runs r15 and r17). Each such net gets
+# one buffer for the loads north of the middle band and one for those south of
+# it, both in the east column beside the rows' east end, so that the driver's
+# net stays in the east column and each channel's net stays in its channel.
+proc split_east_nets {master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows_east 0
+  set tables {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq $::row_buffer_master} { set row_buffer [$inst getBBox] }
+    if {$name ne $::table_master} continue
+    lappend tables [$inst getBBox]
+    set rows_east [expr {max($rows_east, [[$inst getBBox] xMax])}]
+  }
+  # The middle band runs from T2's back to T1's back. Loads inside it stay on
+  # the driver's net, which reaches them along the band.
+  set band_low 0
+  set band_high 1e12
+  foreach box $tables {
+    if {[$box yMax] <= [$row_buffer yMin]} { set band_low [expr {max($band_low, [$box yMax])}] }
+    if {[$box yMin] >= [$row_buffer yMax]} { set band_high [expr {min($band_high, [$box yMin])}] }
+  }
+  set buffer_master [[ord::get_db] findMaster $master]
+  set buffer_x [expr {$rows_east + round(40 * $dbu)}]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver ""
+    set clock 0
+    set north {}
+    set south {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        set driver_x $x
+      } elseif {[$iterm isInputSignal] && $x < $rows_east} {
+        if {$y >= $band_high} { lappend north $iterm $y }
+        if {$y < $band_low} { lappend south $iterm $y }
+      }
+    }
+    if {$clock || $driver eq "" || $driver_x < $rows_east || ![llength $north] || ![llength $south]} continue
+    if {[string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
+    foreach side {north south} {
+      set loads [set $side]
+      set ys [lsort -integer [dict values $loads]]
+      set y [lindex $ys [expr {[llength $ys] / 2}]]
+      set buffer [odb::dbInst_create $block $buffer_master "split_${side}_$split"]
+      set out [odb::dbNet_create $block "split_${side}_${split}_net"]
+      foreach load [dict keys $loads] {
+        $load disconnect
+        $load connect $out
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $out }
+      }
+      $buffer setLocation $buffer_x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "split_east_nets: $split nets from the east column split at the rows' east end"
+}
+split_east_nets sg13g2_buf_4
+global_connect
+
 # Port buffers and electrical repair
 # The functional constraints hold test_mode and scan_en at 0, and buffer_ports and
 # repair_design then leave their trees alone. They are released for the repair and
