@@ -15,3 +15,6 @@ r13,570222e,placement (stopped),-6.983 at placement (ideal clocks),-848.9 at pla
 r14,55e5ae1,global placement (diverged),not run,not run,not run,not run,not run,55615,not recorded,not recorded,region for the formatter register file and crossings in the east strip; GPL-0305 divergence; region taken out again
 r15,b2feda5,detailed routing (not converged when stopped),-1.272 after the global route stage (fitted wire values),-115.3 after the global route stage,-0.148 after the global route stage,0 (93 with a 20% Metal3 reserve),about 2100 in the 11th iteration when stopped (2333 after the 10th),55615,1336213,67.4,routing reserves 10% on Metal3 and none on TopMetal1; 401 nets detour around the macro rows (727 with a 10% TopMetal1 reserve); 591 hold cells at the tree and 26 at global routing
 r16,bc2712b,ECO stage on r07's routed database (own extraction),-1.142 after the ECO in its first form (own extraction; was -2.471),-97.6 after the ECO (own extraction),+0.003 after the ECO (own extraction; was -0.267),not run,0 router violations (first form),50202,not recorded,not recorded,ECO stage as a make stage; the form with scaled parasitics repaired more (806 added and 1111 resized) and stopped in routing at 2 violations; the retry routed 4 nets again and was at 14 violations when stopped
+r17,3585904,global routing,-3.500 after the global route stage (fitted wire values),-338.8 after the global route stage,-0.305 after the global route stage,0,not run,55615,1342279,67.6,no rows in the band east of the row buffer (a placement blockage there stopped global placement with GPL-0301); 508 detours; setup -0.745 after placement and -1.032 after the tree
+r19,5ffd8e0,global routing,-7.073 after the global route stage (fitted wire values),-421.4 after the global route stage,-0.251 after the global route stage,0,not run,55615,1339568,67.5,r17's floorplan with the repair rounds (placement -0.052); 518 detours; taps and sequencer drifted apart (-0.939 after the tree)
+r20,795c7d0,detailed routing (stopped after iteration 3),-1.092 after the global route stage (fitted wire values),-43.6 after the global route stage,-0.059 after the global route stage,0 (41 with 65% on Metal2 and 15% on Metal4 and Metal5),8041 after iteration 3 (stopped),55615,1318002,66.9,nets from the east column split at the rows' east end (257); 296 detours; setup -0.086 after placement and -0.544 after the tree
