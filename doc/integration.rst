@@ -309,10 +309,11 @@ every view.
      - 545 ps against 150 ps at typical on 8 of 8,833 pins (run r07).
      - Part of the same repair as setup.
    * - global routing of the new floorplan
-     - No overflow in run r15, but 401 nets between the middle band and
-       the channels detour around the macro rows, and setup after the
-       global route stage is -1.272 ns at slow on estimated wires. No
-       routed database of the new floorplan yet.
+     - No overflow in run r20, but 296 nets, mostly between the middle
+       band and the channels, detour around the macro rows, and setup after
+       the global route stage is -1.092 ns at slow on estimated wires.
+       Detailed routing has not converged (runs r15, r20, r21a), so there
+       is no routed database of the new floorplan yet.
      - The pin positions of the new floorplan are those of r07.
    * - final netlist against the RTL, and four-state simulation
      - Both pass on the synthesized netlist of the current RTL; no final
