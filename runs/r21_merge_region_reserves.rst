@@ -80,8 +80,23 @@ sixth still took 11.8 minutes and removed only 11%, as in r15, so the run
 was stopped. Violations at the sixth iteration: shorts on Metal2 (334),
 Metal3 (220), Metal4 (520) and Metal5 (367), spacing on Metal2 (222).
 
-Next: r20's placement under r21a's reserves (run r22), judged at global
-routing, and the place of the remaining violations, which the router
-reports only at its end (a run with a few iterations and -output_drc).
+r22: r20's placement under r21a's reserves
+==========================================
+
+r20's clock tree database (commit 795c7d0, the merge region at 150 um)
+routed globally with 65%, 20% and 10% on Metal2 to Metal4, at 8 threads:
+0 overflow, wire length 8.15 m, Metal2 demand 126,673, 494 nets detouring
+by over 300 um, setup -1.774 ns (TNS -247.6 ns) and hold -0.395 ns after
+the stage, 73,954 cells. The worst paths run into the merge unit's
+``pass_done`` flops. Against r20 the reserves trade about 15% of Metal2
+demand for 200 more detours and 0.7 ns of setup. Its detailed routing was
+started at 14 threads: 52,133, 19,079, 17,347 and 4,494 violations after
+iterations 0 to 3 (about 40 min), as r21a; it was stopped there for the
+landing.
+
+Next: the place of the violations that remain after a few iterations,
+which the router reports only at its end (a run with -droute_end_iter of
+3 or 4 and -output_drc), and where the detours' nets could cross the rows
+on TopMetal1 instead.
 
 .. image:: r21_congestion.png

@@ -19,3 +19,4 @@ r17,3585904,global routing,-3.500 after the global route stage (fitted wire valu
 r19,5ffd8e0,global routing,-7.073 after the global route stage (fitted wire values),-421.4 after the global route stage,-0.251 after the global route stage,0,not run,55615,1339568,67.5,r17's floorplan with the repair rounds (placement -0.052); 518 detours; taps and sequencer drifted apart (-0.939 after the tree)
 r20,795c7d0,detailed routing (stopped after iteration 3),-1.092 after the global route stage (fitted wire values),-43.6 after the global route stage,-0.059 after the global route stage,0 (41 with 65% on Metal2 and 15% on Metal4 and Metal5),8041 after iteration 3 (stopped),55615,1318002,66.9,nets from the east column split at the rows' east end (257); 296 detours; setup -0.086 after placement and -0.544 after the tree
 r21,7b0642e with the merge region to 90 um from the east edge (not committed),detailed routing of r21a (stopped after iteration 6),-2.515 after the global route stage (r21a; r21b -7.297; r21c -2.360),-1998 (r21a; r21b -1062; r21c -2862),-0.191 (r21a; r21b -0.820; r21c +0.030),0 in r21a r21b and r21c,1944 after iteration 6 (r21a; stopped),55615,not recorded,not recorded,wider merge region (48% of its area after scan); reserves 65/20/10% (a) 65/30/10% (b) and 55/10/5% (c) on Metal2 to Metal4; 528 detours in r21a; wider region not kept
+r22,795c7d0 with 65/20/10% reserves on Metal2 to Metal4 (not committed),detailed routing (stopped after iteration 3),-1.774 after the global route stage (fitted wire values),-247.6 after the global route stage,-0.395 after the global route stage,0,4494 after iteration 3 (stopped),55615,not recorded,not recorded,r20's placement under r21a's reserves; 494 detours; Metal2 demand 126673 against 148679
