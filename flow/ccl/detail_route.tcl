@@ -6,9 +6,6 @@ set ::clock_tree_built 1
 load_stage global_route
 
 set_routing_layers -signal $signal_layers
-# A violation report after every iteration (detail_route.drc.rpt-N.rpt), so that
-# the places of the violations that remain can be read while the router runs;
-# flow/drc_map.py draws one.
 set route_options [list -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1]
 detailed_route {*}$route_options -output_drc $build/reports/detail_route.drc.rpt
 

@@ -7,17 +7,35 @@ load_stage cts
 set_routing_layers -signal $signal_layers
 
 # Routing resources
-# Pin access crowds Metal2, so it keeps the largest reserve. At 20% on Metal3 the
-# merge unit's densest gcells overflowed by one or two horizontal tracks (run
-# r15), and 10% gives each gcell about 1.5 more. TopMetal1 keeps no reserve: a
+# Pin access crowds Metal2, so it keeps the largest reserve. With 55%, 10% and
+# 5% on Metal2 to Metal4, detailed routing had 8,041 violations after its third
+# iteration and was stopped (run r20); with 65%, 20% and 10% it had 4,494 (r22),
+# for about 200 more nets around the macro rows and 0.7 ns of setup after this
+# stage. TopMetal1 keeps no reserve: a
 # 7.2 um gcell has three of its tracks, 10% rounded them down to two, and over the
 # macro rows, where it is the only vertical layer, the router then took the nets
 # that cross T1 and T2 around the rows instead (727 against 401 detours, r15).
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
+# Over the macros, Metal4 is left only in the gaps between the macros' own
+# Metal4 supply stripes, which the sram grid joins to Metal5 above. Nets that
+# crossed row T1's east end through those gaps left about 300 Metal4 shorts to
+# the supplies after the fourth iteration of detailed routing (run r22). Global
+# routing gets no Metal4 over a macro's inside, 8 um clear of its edges so that
+# the pin-edge gcells keep theirs. The detailed router still put Metal4 there
+# (231 violations after the fifth iteration, run r23), but r23 had 2,824
+# violations after the third iteration against r22's 4,494.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [list \
+    [expr {[$box xMin] / 1000.0 + 8}] [expr {[$box yMin] / 1000.0 + 8}] \
+    [expr {[$box xMax] / 1000.0 - 8}] [expr {[$box yMax] / 1000.0 - 8}]] \
+    -layer Metal4 -adjustment 1.0
+}
 file delete -force $build/reports/global_route.congestion.rpt $build/reports/global_route.incremental.rpt
 global_route -guide_file $build/global_route.guide -congestion_iterations 50 -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
