@@ -308,12 +308,13 @@ every view.
    * - clock-pin slew
      - 545 ps against 150 ps at typical on 8 of 8,833 pins (run r07).
      - Part of the same repair as setup.
-   * - global routing of the new floorplan
-     - No overflow in run r20, but 296 nets, mostly between the middle
-       band and the channels, detour around the macro rows, and setup after
-       the global route stage is -1.092 ns at slow on estimated wires.
-       Detailed routing has not converged (runs r15, r20, r21a), so there
-       is no routed database of the new floorplan yet.
+   * - routing of the new floorplan
+     - No global routing overflow in run r23, with 462 nets, mostly between
+       the middle band and the channels, detouring around the macro rows,
+       and setup after the global route stage at -2.465 ns at slow on
+       estimated wires. Detailed routing converged in r23 (0 violations
+       after its 42nd iteration), but its antenna pass had not ended, so
+       there is no saved routed database of the new floorplan yet.
      - The pin positions of the new floorplan are those of r07.
    * - final netlist against the RTL, and four-state simulation
      - Both pass on the synthesized netlist of the current RTL; no final

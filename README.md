@@ -28,21 +28,27 @@ extraction that sign-off uses, three RTL fixes answer failing checks, and
 the ECO stage is part of make (`make eco`, between detailed routing and the
 final database).
 
-Runs r15 to r21 (records in `runs/`) took the current RTL through global
-routing without overflow, but none has yet given a routed database:
-detailed routing has not converged in the time given to it. The best global
-route so far is run r20's, on commit 795c7d0: the nets that the merge unit
-drives into both channels are split at the rows' east end, so their trunks
-no longer cross the middle band, and 296 nets still detour around the macro
-rows (401 in r15), with setup after the global route stage at -1.092 ns
-(TNS -43.6 ns) at slow on fitted wire values. Its detailed routing stood at
-8,041 violations after the third iteration (r07 had 703) and was stopped.
-Higher routing reserves (65%, 20% and 10% on Metal2 to Metal4, run r21a)
-halved that count but still left 1,944 after the sixth iteration, with
-setup at -2.515 ns after global routing. No routed database, ECO result or
-sign-off has come from the current RTL yet, and every sign-off figure below
-is still r07's. The ECO stage now passes its routed input on unchanged, and
-says so, when the router cannot finish its changes.
+Runs r15 to r22 (records in `runs/`) took the current RTL through global
+routing without overflow, but detailed routing did not converge in them.
+Per-iteration violation reports (run r22, `runs/r23_violation_places.rst`)
+showed where it stalled: in the east column at row T1's height, where every
+vertical net between the middle band's east end and the north half crosses
+(full on Metal2, Metal4 and TopMetal1 in global routing), and in Metal4 over
+the macros, between their own supply stripes. With 65%, 20% and 10% reserves
+on Metal2 to Metal4 and no Metal4 for global routing over the macros'
+insides (now the flow's settings), the detailed routing of run r23 (r20's
+clock tree, commit 795c7d0 with the settings of commit 76840a2) reached **0
+violations after its 42nd iteration**, about 2.5 hours at 7 threads, the
+first converged routing of the current RTL. Its antenna repair then routed
+again, and that pass had not ended when these figures were taken (32
+violations after its fourth iteration), so no routed database has yet been
+saved. After the global route stage r23's setup was -2.465 ns (TNS -833 ns)
+and hold -0.233 ns at slow on fitted wire values (r20: -1.092 ns with the
+old settings, which did not route). No ECO result or sign-off has come from
+the current RTL yet, and every sign-off figure below is still r07's. Four
+attempts on the neck itself (less capacity there, no rows there, two
+placements around it; runs r25, r27 and r28) failed at global placement or
+global routing and are not kept.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -59,7 +65,7 @@ inside the frozen outline. No routed layout has yet been built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps | met; own script: spread 0.21 to 0.26 ns on clk, 0.06 ns on apb_clk | r07 | closed |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.22% (2.7 mV) at 36.8 mW of workload power | r07, signoff | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass (density not checked by the deck) | r07, signoff | closed |
-| Global routing of the new floorplan | no overflow | 0, with 296 nets detouring over 300 um around the macro rows; setup -1.092 ns after the stage (fitted wire values) | r20, commit 795c7d0 | overflow closed, detours open |
+| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um, setup -2.465 ns after the stage (fitted wire values); detailed routing 0 violations after iteration 42, antenna pass not ended | r23, commit 76840a2's settings | routing converged once; no routed database saved yet |
 | Hold cells | 2,000 budget | 2,697 in r07's final netlist; 591 at the tree and 26 at global routing of the new floorplan | r07, r15 | open until routed |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r07 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,225 (x7) and 258 pass shift on the final netlist | r07 | closed |
@@ -93,8 +99,9 @@ slew and load and clock slew (all from r07), the RTL comparison and the
 four-state check on a final netlist of the current RTL, and the record file
 of sign-off figures. Also open: the nets that detour around the macro rows
 at global routing (296 in run r20, mostly the sequencer's outputs to the
-PEs), detailed routing and the ECO stage on the current RTL (not converged
-in runs r15, r20 and r21a), and the convergence of the macro clock branch
+PEs), a saved routed database and the ECO stage on the current RTL
+(detailed routing converged in run r23, its antenna pass had not ended),
+and the convergence of the macro clock branch
 (advance 0.48 to 1.13 ns at slow against 0.7 in r15). The ECO stage (`make eco`) has run in full only
 in an earlier form, on r07's routes (run r16). Four control mutants survive,
 in cases the bench does not reach: a held
@@ -102,7 +109,7 @@ border merge and a row-buffer member bit that are never reset (both cleared
 by the first cycle after any reset), the summary load condition (the
 sequencer stays in the fold until the previous summary has left), and a
 table clock enable held on while the table is idle. The next steps are in
-`runs/r21_merge_region_reserves.rst` and `runs/r16_eco_stage.rst`.
+`runs/r23_violation_places.rst` and `runs/r16_eco_stage.rst`.
 
 ### Size
 
