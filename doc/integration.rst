@@ -312,9 +312,10 @@ every view.
      - No global routing overflow in run r23, with 462 nets, mostly between
        the middle band and the channels, detouring around the macro rows,
        and setup after the global route stage at -2.465 ns at slow on
-       estimated wires. Detailed routing converged in r23 (0 violations
-       after its 42nd iteration), but its antenna pass had not ended, so
-       there is no saved routed database of the new floorplan yet.
+       estimated wires. Detailed routing converged in r23 (0 router and 0
+       antenna violations); on the flow's own extraction setup is -2.212 ns
+       at slow. The ECO stage, final database and sign-off have not been
+       run on it yet.
      - The pin positions of the new floorplan are those of r07.
    * - final netlist against the RTL, and four-state simulation
      - Both pass on the synthesized netlist of the current RTL; no final

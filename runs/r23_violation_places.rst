@@ -1,5 +1,5 @@
 =====================================================================
-r23 to r28: where detailed routing stalls, and the east column's neck
+r23 to r29: where detailed routing stalled, and its first convergence
 =====================================================================
 
 All runs start from r20's synthesis and scan (commit 795c7d0, same content
@@ -116,7 +116,52 @@ stage at slow on fitted wire values (r20: -1.092 ns, -43.6 ns, -0.059 ns).
 The worst paths end at the formatter's ``buffer_word1`` flops and PE0's
 ``labels_used``.
 
-The flow now has r23's global routing settings. The next step is the Metal4
-obstruction over each macro's whole outline (run r29, started from r20's
-tree; the region adjustment's 8 um inset left the back edges open), then the
-ECO stage and sign-off on a converged database.
+Antenna repair and the routed database of r23
+==============================================
+
+After the main pass the antenna check found 30 nets. Each repair round put
+diodes in and routed again: 2,906, 397, 281, 58, 32, 32, 3, 3, 2, 2, 2,
+then 1 violation for 17 iterations and 0 after iteration 28; the second
+check found 1
+net (118, 16, 6, 0); the third found none, and the stage saved its
+database 3 hours 39 minutes after the stage started (7 threads): the
+first routed database of the current RTL, with 0 router violations and 0
+antenna violations.
+
+Extracted by the ECO stage's first pass (``ECO_PASS=start``, 14 threads) and
+timed by ``flow/ccl/routed_sta.tcl`` (both by hand, not through make), with
+the flow's own corner scaling:
+
+=====================  ============  ============
+Figure                 slow          fast
+=====================  ============  ============
+setup WNS              -2.212 ns     +3.228 ns
+setup TNS              -803.4 ns     0
+hold WNS               -0.171 ns     -0.184 ns
+hold TNS               -1.07 ns      -2.54 ns
+=====================  ============  ============
+
+The worst setup paths end at the formatter's ``buffer_word1`` flops
+(-2.21 ns), as after global routing. Sign-off's own extraction has not been
+run on it, and the ECO stage's repair passes, the final stage and sign-off
+have not been run on it yet.
+
+Run r29 took Metal4 out over each macro's whole outline with an obstruction
+instead (the region adjustment's 8 um inset left the back edges open), from
+r20's tree: setup -3.320 ns (TNS -308.7 ns) and hold -0.458 ns after the
+global route stage, 0 overflow; detailed routing 51,335, 18,344, 16,723,
+3,366 and 1,551 after iterations 0 to 4 (r23: 51,103, 18,299, 17,072, 2,824
+and 1,545), and was stopped there. It did not converge faster in
+its first iterations, and is not in the flow.
+
+The flow now has r23's settings, and r23's databases match its stamps. Next:
+the ECO stage, the final stage and sign-off on r23's routed database.
+
+.. image:: r23_route.png
+
+(r23's routed database: cell outlines, macros, and TopMetal1 in blue, the
+supply straps and the nets that cross rows T1 and T2 and the east column.)
+
+.. image:: r23_congestion.png
+
+(r23's global routing guides per 7.2 um cell, drawn by flow/congestion.py.)

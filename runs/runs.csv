@@ -20,8 +20,9 @@ r19,5ffd8e0,global routing,-7.073 after the global route stage (fitted wire valu
 r20,795c7d0,detailed routing (stopped after iteration 3),-1.092 after the global route stage (fitted wire values),-43.6 after the global route stage,-0.059 after the global route stage,0 (41 with 65% on Metal2 and 15% on Metal4 and Metal5),8041 after iteration 3 (stopped),55615,1318002,66.9,nets from the east column split at the rows' east end (257); 296 detours; setup -0.086 after placement and -0.544 after the tree
 r21,7b0642e with the merge region to 90 um from the east edge (not committed),detailed routing of r21a (stopped after iteration 6),-2.515 after the global route stage (r21a; r21b -7.297; r21c -2.360),-1998 (r21a; r21b -1062; r21c -2862),-0.191 (r21a; r21b -0.820; r21c +0.030),0 in r21a r21b and r21c,1944 after iteration 6 (r21a; stopped),55615,not recorded,not recorded,wider merge region (48% of its area after scan); reserves 65/20/10% (a) 65/30/10% (b) and 55/10/5% (c) on Metal2 to Metal4; 528 detours in r21a; wider region not kept
 r22,795c7d0 with 65/20/10% reserves on Metal2 to Metal4 (not committed),detailed routing (stopped after iteration 3),-1.774 after the global route stage (fitted wire values),-247.6 after the global route stage,-0.395 after the global route stage,0,4494 after iteration 3 (stopped),55615,not recorded,not recorded,r20's placement under r21a's reserves; 494 detours; Metal2 demand 126673 against 148679
-r23,795c7d0 with the global route settings of 76840a2,detailed routing converged (0 after iteration 42); antenna pass not ended when recorded,-2.465 after the global route stage (fitted wire values),-832.8 after the global route stage,-0.233 after the global route stage,0,0 after iteration 42 (main pass); 32 after the 4th iteration of the antenna pass,55615,1327691,67.2,r20's tree; 65/20/10% reserves and no Metal4 over the macros' insides in global routing; 462 detours; 2824 after iteration 3 against r22's 4494
+r23,795c7d0 with the global route settings of 76840a2,detailed routing with antenna repair (routed database saved; ECO not run),-2.212 after detailed routing (own extraction); -2.465 after the global route stage,-803.4 after detailed routing (own extraction),-0.184 at fast after detailed routing (own extraction); -0.171 at slow,0,0 (0 after iteration 42; antenna rounds to 0),55615,1327691,67.2,r20's tree; 65/20/10% reserves and no Metal4 over the macros' insides in global routing; 462 detours; 2824 after iteration 3 against r22's 4494
 r23b,795c7d0 with r23 settings and global padding of one site (not committed),global route (stopped),not recorded,not recorded,not recorded,not recorded,not run,55615,not recorded,not recorded,padding at the global route stage legalization moved cells up to 153 um (wire length +12%); incremental global route unfinished after 40 minutes
 r25,795c7d0 with r23 settings and a third of Metal2 to Metal5 held back in the neck (not committed),global route (failed on overflow),not recorded,not recorded,not recorded,7563,not run,55615,not recorded,not recorded,the neck at T1's height east of the rows has no spare capacity elsewhere; TopMetal1 demand fell
 r27,795c7d0 with no rows in the neck after global placement and the merge region to 90 um from the east edge (not committed),global route (failed on overflow),-1.495 after placement; -2.267 after the tree,-48.5 after placement; -96.8 after the tree,-0.534 after placement,1335,not run,55615,1281440 after placement,not recorded,rows cut before global placement: GPL-0305; first form (legalization only) -4.261 after placement; second form (incremental global placement of the 1908 neck cells) wire length 9.29 m
 r28,795c7d0 with no rows in the neck and a two-box merge region (not committed),global placement (diverged),not run,not run,not run,not run,not run,55615,not recorded,not recorded,global placement read the two-box region as its bounding box (GPL-0305)
+r29,795c7d0 with r23 settings and Metal4 obstructed over the macros (not committed),detailed routing (stopped after iteration 4),-3.320 after the global route stage (fitted wire values),-308.7 after the global route stage,-0.458 after the global route stage,0,1551 after iteration 4 (stopped),55615,not recorded,not recorded,r20's tree; r23 had 1545 after iteration 4

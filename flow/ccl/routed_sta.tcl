@@ -1,0 +1,17 @@
+# Setup and hold of the routed database on the flow's own extraction, read as
+# the ECO stage reads it (slow and fast corners scaled by 1.12 and 0.88). Run
+# from the repository after `ECO_PASS=start openroad flow/ccl/eco.tcl`, which
+# writes build/ccl/detail_route.spef:
+#   openroad -no_init -no_splash -exit flow/ccl/routed_sta.tcl
+source flow/ccl/setup.tcl
+source flow/lib.tcl
+set ::clock_tree_built 1
+load_stage detail_route func
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::build/detail_route.spef > $::build/detail_route_$corner.spef
+  read_spef -corner $corner $::build/detail_route_$corner.spef
+}
+foreach corner {slow fast} {
+  puts "ROUTED $corner setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]] tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]] htns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]"
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end

@@ -39,22 +39,25 @@ on Metal2 to Metal4 and no Metal4 for global routing over the macros'
 insides (now the flow's settings), the detailed routing of run r23 (r20's
 clock tree, commit 795c7d0 with the settings of commit 76840a2) reached **0
 violations after its 42nd iteration**, about 2.5 hours at 7 threads, the
-first converged routing of the current RTL. Its antenna repair then routed
-again, and that pass had not ended when these figures were taken (32
-violations after its fourth iteration), so no routed database has yet been
-saved. After the global route stage r23's setup was -2.465 ns (TNS -833 ns)
-and hold -0.233 ns at slow on fitted wire values (r20: -1.092 ns with the
-old settings, which did not route). No ECO result or sign-off has come from
-the current RTL yet, and every sign-off figure below is still r07's. Four
-attempts on the neck itself (less capacity there, no rows there, two
-placements around it; runs r25, r27 and r28) failed at global placement or
-global routing and are not kept.
+first converged routing of the current RTL. Its three antenna rounds
+routed again to 0 violations, and the stage saved the first routed database
+of the current RTL (0 router and 0 antenna violations, 3 h 39 min in all).
+On the flow's own extraction (the ECO stage's first pass and
+`flow/ccl/routed_sta.tcl`, run by hand) it has setup -2.212 ns (TNS -803 ns)
+at slow and hold -0.171 ns at slow and -0.184 ns at fast; after the global
+route stage it had -2.465 ns (r20, with the old settings that did not route:
+-1.092 ns). No ECO result, final database or sign-off has come
+from the current RTL yet, and every sign-off figure below is still r07's. Four
+attempts on the neck itself (cell padding, less capacity there, no rows
+there, a region around it; runs r23b, r25, r27 and r28) failed at
+placement, global placement or global routing and are not kept.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
 synthesis in run r07. Three RTL changes have been made since, each for a
 failing check, and they raise the first placement's utilization to 58.7%
-inside the frozen outline. No routed layout has yet been built from them.
+inside the frozen outline. Run r23's routed database is the first layout
+built from them.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -65,7 +68,7 @@ inside the frozen outline. No routed layout has yet been built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps | met; own script: spread 0.21 to 0.26 ns on clk, 0.06 ns on apb_clk | r07 | closed |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.22% (2.7 mV) at 36.8 mW of workload power | r07, signoff | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass (density not checked by the deck) | r07, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um, setup -2.465 ns after the stage (fitted wire values); detailed routing 0 violations after iteration 42, antenna pass not ended | r23, commit 76840a2's settings | routing converged once; no routed database saved yet |
+| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42, 0 after the antenna rounds; setup -2.212 ns and hold -0.184 ns on the flow's extraction | r23, commit 76840a2's settings | routed once; ECO and sign-off not yet run |
 | Hold cells | 2,000 budget | 2,697 in r07's final netlist; 591 at the tree and 26 at global routing of the new floorplan | r07, r15 | open until routed |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r07 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,225 (x7) and 258 pass shift on the final netlist | r07 | closed |
@@ -99,9 +102,8 @@ slew and load and clock slew (all from r07), the RTL comparison and the
 four-state check on a final netlist of the current RTL, and the record file
 of sign-off figures. Also open: the nets that detour around the macro rows
 at global routing (296 in run r20, mostly the sequencer's outputs to the
-PEs), a saved routed database and the ECO stage on the current RTL
-(detailed routing converged in run r23, its antenna pass had not ended),
-and the convergence of the macro clock branch
+PEs), the ECO stage, final database and sign-off on r23's routed database
+(the first of the current RTL), and the convergence of the macro clock branch
 (advance 0.48 to 1.13 ns at slow against 0.7 in r15). The ECO stage (`make eco`) has run in full only
 in an earlier form, on r07's routes (run r16). Four control mutants survive,
 in cases the bench does not reach: a held
