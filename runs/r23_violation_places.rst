@@ -154,8 +154,15 @@ global route stage, 0 overflow; detailed routing 51,335, 18,344, 16,723,
 and 1,545), and was stopped there. It did not converge faster in
 its first iterations, and is not in the flow.
 
-The flow now has r23's settings, and r23's databases match its stamps. Next:
-the ECO stage, the final stage and sign-off on r23's routed database.
+The flow now has r23's settings, and r23's databases match its stamps. The
+ECO stage (``make eco``, 7 threads) was then started on r23's routed
+database: its functional pass found 1,967 setup endpoints failing on the
+extracted wires, and its repair, on its own estimates before routing again,
+ended at -0.605 ns after sizing and +0.047 ns after buffering (184 cells
+added, 644 resized, 9 hold buffers). Its detailed routing of the 1,831
+changed nets had 12,077 violations after the first iteration and had not
+ended when this record was written, so there is no ECO result yet. Next:
+the ECO stage to its end, the final stage and sign-off on r23's database.
 
 .. image:: r23_route.png
 
