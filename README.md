@@ -19,38 +19,33 @@ the middle stack, the merge unit in the east column.*
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-last full sign-off is that of run r07 (`make signoff` on a clean checkout of
-commit bc2712b, at 8 threads), and its misses are listed in
-`signoff/pending` with their figures and causes. Since then the floorplan
-has been derived again from the measured areas, the macros have their own
-early clock branch, tie cells are shared, the flow's wire values follow the
-extraction that sign-off uses, three RTL fixes answer failing checks, and
-the ECO stage is part of make (`make eco`, between detailed routing and the
-final database).
+latest sign-off, and the first of the current RTL, is run r31 (record
+`runs/r31_signoff_of_r23.rst`): `make signoff` on commit 333910e's flow in a
+build seeded with run r23's cached databases (not a clean checkout), with the
+ECO stage not run, so that the final database is r23's routed database as
+detailed routing left it. Its verdict is SIGNOFF FAIL: 23 checks pass
+(among them routing, antenna, LVS, DRC, equivalence, gate-level simulation,
+crossings, power and coverage); `rtl` failed only because its open row had
+nothing left under it (the row is removed), `ir` failed on a feed point that
+the current grid no longer has (the feed points were generated again from
+the grid, and `signoff run --only ir` then passed at 0.148%); slack, clocks,
+electrical and the record file are open (`signoff/pending`). The sky130
+reference passes all ten of its judged checks. Of the project's own checks
+on the final layout, scan shift, four-state, floorplan and the fold budget
+pass, and the clock skew at the port registers fails (0.660 ns against
+0.300 ns at slow).
 
-Runs r15 to r22 (records in `runs/`) took the current RTL through global
-routing without overflow, but detailed routing did not converge in them.
-Per-iteration violation reports (run r22, `runs/r23_violation_places.rst`)
-showed where it stalled: in the east column at row T1's height, where every
-vertical net between the middle band's east end and the north half crosses
-(full on Metal2, Metal4 and TopMetal1 in global routing), and in Metal4 over
-the macros, between their own supply stripes. With 65%, 20% and 10% reserves
-on Metal2 to Metal4 and no Metal4 for global routing over the macros'
-insides (now the flow's settings), the detailed routing of run r23 (r20's
-clock tree, commit 795c7d0 with the settings of commit 76840a2) reached **0
-violations after its 42nd iteration**, about 2.5 hours at 7 threads, the
-first converged routing of the current RTL. Its three antenna rounds
-routed again to 0 violations, and the stage saved the first routed database
-of the current RTL (0 router and 0 antenna violations, 3 h 39 min in all).
-On the flow's own extraction (the ECO stage's first pass and
-`flow/ccl/routed_sta.tcl`, run by hand) it has setup -2.212 ns (TNS -803 ns)
-at slow and hold -0.171 ns at slow and -0.184 ns at fast; after the global
-route stage it had -2.465 ns (r20, with the old settings that did not route:
--1.092 ns). No ECO result, final database or sign-off has come
-from the current RTL yet, and every sign-off figure below is still r07's. Four
-attempts on the neck itself (cell padding, less capacity there, no rows
-there, a region around it; runs r23b, r25, r27 and r28) failed at
-placement, global placement or global routing and are not kept.
+Setup is -2.212 ns at slow (1,857 endpoints): the worst path is the four-PE
+sum of unlabeled runs into the formatter, whose first wire goes round row T1
+(641 fF), and most failing endpoints are the merge unit's crossbar wires
+between the east column and the tables. The ECO stage, run on r23's routes
+(run r30), repairs to -0.605 ns by sizing on the extracted wires, but its
+rerouting of the changed nets converges slowly (see r30), so no ECO result
+has reached sign-off. Run r23 (record `runs/r23_violation_places.rst`) was
+the first converged routing of the current RTL: 0 violations after
+iteration 42 of detailed routing, about 2.5 hours at 7 threads, with 65%,
+20% and 10% reserves on Metal2 to Metal4 and no Metal4 for global routing
+over the macros' insides.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -61,23 +56,23 @@ built from them.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -3.196 ns, 1,765 of 18,843 endpoints, all worst paths in PE1 | r07, signoff | open |
-| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | WNS -0.226 ns at fast, 309 endpoints, scan data pins in PE1 | r07, signoff | open |
-| Slew, load, fanout | Liberty and SDC limits | 104 slew and 45 load misses at slow on long table and crossbar wires; fanout met | r07, signoff | open |
-| Clock-pin slew at typical | 150 ps | 545 ps on 8 of 8,833 pins (one PE1 leaf) | r07, signoff | open |
-| Port registers near the mean clock arrival | 2% of the period or 300 ps | met; own script: spread 0.21 to 0.26 ns on clk, 0.06 ns on apb_clk | r07 | closed |
-| Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.22% (2.7 mV) at 36.8 mW of workload power | r07, signoff | closed |
-| Routing, antennas, LVS, DRC (kit deck) | no violation | all pass (density not checked by the deck) | r07, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42, 0 after the antenna rounds; setup -2.212 ns and hold -0.184 ns on the flow's extraction | r23, commit 76840a2's settings | routed once; ECO and sign-off not yet run |
-| Hold cells | 2,000 budget | 2,697 in r07's final netlist; 591 at the tree and 26 at global routing of the new floorplan | r07, r15 | open until routed |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r07 | closed |
-| Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,225 (x7) and 258 pass shift on the final netlist | r07 | closed |
-| No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL and the synthesized netlist of the current RTL pass; no final netlist of it yet (r07's failed) | own check | open |
-| Final netlist against the RTL (`signoff rtl`) | proved or matched | passes at both levels on the synthesized netlists of the current RTL; r07's final netlist differed in 318 of 9,099 registers | own runs, r07 | open until a final netlist |
+| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -2.212 ns, 1,857 of 20,411 endpoints (-803.4 ns in all); worst the four-PE sum into the formatter, most in the merge unit's crossbar wires | r31, signoff | open |
+| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | WNS -0.249 ns at slow (15 endpoints, m_axis_tready input), -0.184 ns at fast (40, scan data pins) | r31, signoff | open |
+| Slew, load, fanout | Liberty and SDC limits | 41 slew and 16 load misses at slow (worst 5.03 ns, 737.5 fF), on wires round the macro rows; fanout met | r31, signoff | open |
+| Clock-pin slew at typical | 150 ps | 823.8 ps on 13 of 9,617 pins (a PE0 leaf) | r31, signoff | open |
+| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.660 ns above the mean at slow (own script), 0.564 ns in signoff, at the register of s_axis_tready; apb_clk 0.215 ns | r31 | open |
+| Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r31, `signoff run --only ir` | closed |
+| Routing, antennas, LVS, DRC (kit deck) | no violation | all pass on r23's routed database (density not checked by the deck) | r31, signoff | closed |
+| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42, 0 after the antenna rounds | r23, commit 76840a2's settings | routed once; ECO not yet through |
+| Hold cells | 2,000 budget | 1,204 in the final netlist (no ECO) | r31 | met |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r31 | closed |
+| Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r31 | closed |
+| No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL, synthesized and final netlists pass | own check, r31 | closed |
+| Final netlist against the RTL (`signoff rtl`) | proved or matched | every compare point passes on the final netlist (30 of 31,473 rest on 20,000 random cycles); the check failed only on its stale open row, now removed | r31, signoff | closed |
 | Standard cells | about 31,000 (estimate, corrected) | 55,615 after synthesis of the current RTL; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
 | Tie cells | shared where the kit allows | 8,514 in r07; 1,664 after sharing within 40 um (r11), 1,807 of 9,260 with the current RTL (r12) | r07, r11, r12 | closed |
 | Outline | 3:2, 56% starting utilization, frozen | 2,254.56 x 1,504.44 um (aspect 1.499); 55.9% at the freeze, 58.7% with the current RTL | r07, CI | frozen |
-| PE regions | each PE between one pair of macro rows, about 70% routed | every PE in its region at placement; 50 to 52% of each region after scan | r12 | closed at placement |
+| PE regions | each PE between one pair of macro rows, about 70% routed | every PE's flops between one pair of rows; PE0 60.9%, PE1 67.1%, PE2 63.7%, PE3 62.7%, merge 70.4% of their regions in the final layout | r31 | closed |
 | Line rate (bench workload, `line_cycles`) | 640 cycles at most | 640.00 | bench | closed |
 | End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,396 | bench | closed |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,327 (7,365 before the gather) | fold budget test | closed |
@@ -89,29 +84,30 @@ built from them.
 
 Closed: the specification, the reference model, the RTL with its bench
 (all twelve runs pass on both kits, with every RTL assertion active), the
-fold budget, coverage and mutants, the RTL comparison and the four-state
-check on the synthesized netlist, the floorplan derived from the measured
+fold budget, coverage and mutants, the floorplan derived from the measured
 areas with its review, scan stitching, tie sharing, the hand-off views and
-their check (`make views`, on the r07 database), and, as of run r07,
-routing, antenna repair, fill, the GDS, DRC, LVS, IR drop, clock-domain
-crossings, equivalence of the final and synthesized netlists and the
-gate-level bench.
+their check (`make views`, last run on the r07 database), and, as of run
+r31 on the current RTL, routing, antennas, fill, the GDS, DRC, LVS, IR drop,
+clock-domain crossings, equivalence of the final and synthesized netlists,
+the gate-level bench, the RTL comparison and the four-state check on the
+final netlist, scan shift through every chain and the hold-cell budget.
 
 Open, each in `signoff/pending` with its figure and cause: setup and hold,
-slew and load and clock slew (all from r07), the RTL comparison and the
-four-state check on a final netlist of the current RTL, and the record file
-of sign-off figures. Also open: the nets that detour around the macro rows
-at global routing (296 in run r20, mostly the sequencer's outputs to the
-PEs), the ECO stage, final database and sign-off on r23's routed database
-(the first of the current RTL), and the convergence of the macro clock branch
-(advance 0.48 to 1.13 ns at slow against 0.7 in r15). The ECO stage (`make eco`) has run in full only
-in an earlier form, on r07's routes (run r16). Four control mutants survive,
-in cases the bench does not reach: a held
-border merge and a row-buffer member bit that are never reset (both cleared
-by the first cycle after any reset), the summary load condition (the
-sequencer stays in the fold until the previous summary has left), and a
-table clock enable held on while the table is idle. The next steps are in
-`runs/r23_violation_places.rst` and `runs/r16_eco_stage.rst`.
+slew and load, clock-pin slew and the port registers' clock skew (sign-off
+and the project's own check), and the record file of sign-off figures, all
+from run r31. Their common cause is the wires that go round the macro rows:
+the nets between the PEs, the merge unit and the formatter cross the east
+end of row T1 in a column that is full on every vertical layer, and repair
+before routing times them as if they went straight across. The ECO stage on
+r23's routes (run r30) shows the same place: its rerouting of the changed
+nets stalls there. Also open: the convergence of the macro clock branch
+(advance 0.48 to 1.13 ns at slow against 0.7 in r15). Four control mutants
+survive, in cases the bench does not reach: a held border merge and a
+row-buffer member bit that are never reset (both cleared by the first
+cycle after any reset), the summary load condition (the sequencer stays in
+the fold until the previous summary has left), and a table clock enable
+held on while the table is idle. The next steps are in
+`runs/r30_eco_on_r23.rst`.
 
 ### Size
 
