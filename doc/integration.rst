@@ -6,15 +6,16 @@ Baikal-CCL is a flat hard block for IHP SG13G2. It takes a line-scan image
 on a 32-bit AXI4-Stream at the west edge, sends one two-beat record per
 region on a 64-bit AXI4-Stream at the east edge, and is set up over APB at
 the north edge. Inside it holds nine SRAM macros and about 47,000 cells
-after synthesis, on an outline of 2,254.56 x 1,504.44 um, and it routes on
+after synthesis (55,615 with the current RTL), on an outline of 2,254.56 x 1,504.44 um, and it routes on
 Metal1 to TopMetal1 only. TopMetal2 above the block is left to the chip's
 power straps.
 
 What the block does at its ports and registers is in Baikal-CCL ports and
 registers. These notes give what the chip needs to place, power, clock,
-reset and test it. The views and figures are those of run r07, the first
-full pass of the frozen RTL. That run is not signed off, and the misses are
-listed at the end.
+reset and test it. The views and figures are those of run r31, the first
+sign-off of the current RTL (run r23's routed database, with the ECO stage
+not run), unless a figure names another run. That run is not signed off,
+and the misses are listed at the end.
 
 Views
 =====
@@ -61,7 +62,8 @@ south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,           20    Metal2  x
        ``scan_in[7:0]``, ``scan_out[7:0]``
 =====  ========================================================  ====  ======  ======================================
 
-The positions are those of the frozen floorplan, which run r07 kept. The
+The positions are those of the frozen floorplan, which runs r07 and r31
+kept. The
 floorplan script allows the west and east pins between y = 583.72 and
 922.32 um, beside the middle band, and the north and south pins between
 x = 1,668.96 and 2,244.48 um, above and below the east column. The LEF gives
@@ -84,8 +86,9 @@ VDD stripe centres         x = 67.88 + 75.6 k um (k = 0 to 28)
 VSS stripe centres         x = 30.08 + 75.6 k um (k = 0 to 29)
 =========================  ================================================
 
-Short ``VDD`` pieces at x = 17.42 um, which belong to the macro grid at the
-west end of the macro rows, take feed points too.
+Short pieces of the macro grid take feed points too: ``VDD`` at x = 17.42 um
+(the west end of the macro rows) and at x = 851.90 um, ``VSS`` at
+x = 847.34 um (between the west and east macros of each row).
 
 The chip feeds the block where its TopMetal2 straps cross the stripes. The
 block assumes horizontal straps, one ``VDD`` and one ``VSS`` strap in every
@@ -94,8 +97,8 @@ block assumes horizontal straps, one ``VDD`` and one ``VSS`` strap in every
 * ``VDD`` at y = 36.34 + 100 k um, for k = 0 to 14,
 * ``VSS`` at y = 86.34 + 100 k um, for k = 0 to 14.
 
-Each strap feeds every stripe of its net that it crosses, which gives 441
-feed points on ``VDD`` and 450 on ``VSS``. ``make power-sources`` writes
+Each strap feeds every stripe of its net that it crosses, which gives 445
+feed points on ``VDD`` and 457 on ``VSS``. ``make power-sources`` writes
 them into ``signoff/ccl_power.toml`` from the power grid, and the strap
 pitch and offsets stand at the head of ``flow/power_sources.tcl``. A chip
 with other straps needs the feed points written again and the drop read
@@ -107,7 +110,7 @@ apart where one of them is wider than 5 um. The straps above cross the
 whole block, so the rule always applies between a ``VDD`` strap and the
 ``VSS`` strap next to it, whose centres are 50 um apart. Two straps of equal
 width can therefore be at most 45 um wide. The block itself has no shape on
-TopMetal2 or TopVia2 (run r07, checked in the database and in the GDS).
+TopMetal2 or TopVia2 (run r31, checked in the database and in the GDS).
 
 Static IR drop
 --------------
@@ -117,16 +120,17 @@ block's own drop from the feed points above, with ideal supplies there, so
 the drop in the chip's grid down to the feed points adds to it.
 
 =====  ==================  ========
-Rail   Drop (run r07)      Limit
+Rail   Drop (run r31)      Limit
 =====  ==================  ========
-VDD    0.22% (2.68 mV)     3%
-VSS    0.06% (0.76 mV)     3%
+VDD    0.105% (1.26 mV)    3%
+VSS    0.148% (1.77 mV)    3%
 =====  ==================  ========
 
 The drop was read at the typical corner with the power of the bench's
-workload run, 36.8 mW in all (15.6 mW of it in the clock network and 5.2 mW
-in the macros). If the chip holds each rail within 3% from its bumps to the
-cells, its own grid may use up to 2.78% on ``VDD`` down to the feed points.
+workload run, 35.3 mW in all (``signoff run --only ir`` on r31's final
+database, with the feed points above). If the chip holds each rail within 3%
+from its bumps to the cells, its own grid may use up to 2.85% down to the
+feed points.
 
 Clocks
 ======
@@ -134,8 +138,8 @@ Clocks
 =============  ====================  ==================  =================================
 Clock          func                  shift               Insertion at slow, typ, fast (ns)
 =============  ====================  ==================  =================================
-``clk``        8.695 ns (115 MHz)    40 ns (25 MHz)      3.23, 2.05, 1.38
-``apb_clk``    20 ns (50 MHz)        40 ns (25 MHz)      0.86, 0.54, 0.36
+``clk``        8.695 ns (115 MHz)    40 ns (25 MHz)      3.01, not read, 1.41
+``apb_clk``    20 ns (50 MHz)        40 ns (25 MHz)      1.10, not read, 0.47
 =============  ====================  ==================  =================================
 
 The two clocks are asynchronous, in both modes, and the chip need not keep
@@ -143,9 +147,12 @@ any phase between them. The block crosses only a configuration bus, a
 status bus and the two resets between them, each through its own
 synchronizers. Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with
 5% OCV derate on cells and nets. The insertion figures are the mean clock
-arrival at the port registers in run r07. The port registers lie within
-0.32 ns of that mean on ``clk`` and 0.08 ns on ``apb_clk`` at slow (run
-r07). The tree inside keeps the kit's fanout limit of 8.
+arrival at the port registers in run r31, read by the project's clock-skew
+script at slow and fast (it does not read typical). On ``apb_clk`` the port
+registers lie within 0.22 ns of that mean at slow. On ``clk`` they do not
+yet: the register of ``s_axis_tready`` is clocked 0.66 ns after the mean at
+slow (0.44 ns at fast), against 0.3 ns allowed (an open item). The tree
+inside keeps the kit's fanout limit of 8.
 
 Port budgets
 ------------
@@ -283,11 +290,8 @@ Open items
 ==========
 
 Each item stands in ``signoff/pending`` with its figure and cause. The
-views above come from run r07, the last routed database. The RTL has three
-fixes since (a reset on the run accumulator's area, constant register bits
-kept as constants, and the fold's gathered additions), and the floorplan
-and clock tree have been derived again, so the next routed run replaces
-every view.
+views above come from run r31, whose final database is r23's routed
+database without the ECO stage; ``make views`` on it passed its 32 checks.
 
 .. list-table::
    :header-rows: 1
@@ -297,32 +301,34 @@ every view.
      - Figure
      - Meaning for the chip
    * - setup and hold
-     - Setup -3.196 ns in func at slow_1p08V_125C (1,765 of 18,843
-       endpoints), hold -0.226 ns at fast_1p32V_m40C (309 endpoints), the
-       same in shift (run r07).
+     - Setup -2.212 ns in func at slow_1p08V_125C (1,857 of 20,411
+       endpoints, worst the four-PE sum into the formatter, most in the
+       merge unit's crossbar wires); hold -0.249 ns at slow on the
+       ``m_axis_tready`` input and -0.184 ns at fast on scan data pins; the
+       same in shift (run r31).
      - The block does not yet close 115 MHz inside, which the port views do
-       not show.
+       not show. The hold miss at ``m_axis_tready`` is a path from that
+       input: until it is repaired, the chip must hold ``m_axis_tready``
+       0.25 ns longer after the clock edge than the port budget's minimum.
    * - slew and load
-     - 104 pins over the slew limit and 45 over 300 fF at slow (run r07).
+     - 41 pins over the slew limit and 16 outputs over 300 fF at slow
+       (run r31), on wires that go round the macro rows.
      - Part of the same repair as setup.
    * - clock-pin slew
-     - 545 ps against 150 ps at typical on 8 of 8,833 pins (run r07).
-     - Part of the same repair as setup.
-   * - routing of the new floorplan
-     - No global routing overflow in run r23, with 462 nets, mostly between
-       the middle band and the channels, detouring around the macro rows,
-       and setup after the global route stage at -2.465 ns at slow on
-       estimated wires. Detailed routing converged in r23 (0 router and 0
-       antenna violations); on the flow's own extraction setup is -2.212 ns
-       at slow. The ECO stage, final database and sign-off have not been
-       run on it yet.
-     - The pin positions of the new floorplan are those of r07.
-   * - final netlist against the RTL, and four-state simulation
-     - Both pass on the synthesized netlist of the current RTL; no final
-       netlist has been built from it yet. On r07's final netlist,
-       ``m_axis_tvalid`` turned unknown after the first fold.
-     - A chip-level gate simulation of r07's netlist can see that unknown
-       unless its registers start from known values.
+     - 823.8 ps against 150 ps at typical on 13 of 9,617 pins, a leaf in
+       PE0 (run r31).
+     - Inside the block.
+   * - port register skew on ``clk``
+     - The register of ``s_axis_tready`` is clocked 0.564 ns after the mean
+       at slow in sign-off (limit 0.5 ns) and 0.66 ns in the project's
+       check (limit 0.3 ns) (run r31).
+     - The ``s_axis_tready`` output leaves later than the Liberty model's
+       mean insertion suggests; the model's own arc for it is the figure to
+       use.
+   * - ECO stage
+     - On r23's routes its rerouting of the changed nets stalls in the
+       crowded band west of the merge region (run r30).
+     - None at the ports.
    * - sign-off record
      - No recorded row yet.
      - None.
