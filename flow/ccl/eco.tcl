@@ -88,7 +88,7 @@ proc violation_nets {drc_report} {
 proc route_changes {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {tee -variable log [list detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report]} message]} {
+    if {![catch {tee -variable log [list detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 -output_drc $drc_report]} message]} {
       set violations [drt::detailed_route_num_drvs]
       if {$violations == 0 || $attempt == 3} {
         return $violations
@@ -154,16 +154,37 @@ if {$misses == 0} {
   }
 
   # Repair
-  # Sizing and pin swaps go first, while every net is routed, because the resizer
-  # then keeps a resized net's extracted parasitics. Nets added later are estimated
-  # from placement. No buffer is removed, since the incremental global router
-  # fails on a merged net whose route it restored from the guides (GRT-0703).
-  # Setup keeps 50 ps of margin for the change to sign-off's extraction.
+  # Setup is repaired by sizing alone, while every net is routed, because the
+  # resizer then keeps a resized net's extracted parasitics; no pin is swapped and
+  # no buffer added for setup. With sizing, pin swaps and buffers, 1,831 nets were
+  # routed again and the router stalled in the band west of the merge region
+  # between rows T1 and T2, where r23's wires fill every vertical layer (1,482
+  # violations after nine iterations, run r30a). The cells in that band keep
+  # their size: with them left alone, the violations after the third iteration
+  # fell from 2,318 to 399 (r30d). Setup keeps 50 ps of margin for the change to
+  # sign-off's extraction. Electrical and hold repair follow, on placement
+  # estimates for the nets they add. No buffer is removed, since the incremental
+  # global router fails on a merged net whose route it restored from the guides
+  # (GRT-0703).
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap v {1600 650 2000 1150} {expr {round($v * $dbu)}}] x0 y0 x1 y1
+  set kept_size {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      $inst setDoNotTouch 1
+      lappend kept_size $inst
+    }
+  }
+  puts "eco: [llength $kept_size] cells in the band west of the merge region keep their size"
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_pin_swap
+  foreach inst $kept_size {
+    $inst setDoNotTouch 0
+  }
   est::set_parasitics_src placement
   repair_design
-  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $hold_margin
 
   # Drivers still over a limit
@@ -171,7 +192,6 @@ if {$misses == 0} {
   # extracted load of a detoured wire. Such a net gets a buffer beside its driver,
   # and a macro input over its slew limit gets one beside the macro.
   set drive_buffer sg13g2_buf_4
-  set dbu [$block getDbUnitsPerMicron]
   set buffered {}
   foreach corner $corners {
     tee -quiet -variable text [list report_check_types -scenes $corner -max_slew -max_capacitance -violators]

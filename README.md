@@ -38,10 +38,15 @@ pass, and the clock skew at the port registers fails (0.660 ns against
 Setup is -2.212 ns at slow (1,857 endpoints): the worst path is the four-PE
 sum of unlabeled runs into the formatter, whose first wire goes round row T1
 (641 fF), and most failing endpoints are the merge unit's crossbar wires
-between the east column and the tables. The ECO stage, run on r23's routes
-(run r30), repairs to -0.605 ns by sizing on the extracted wires, but its
-rerouting of the changed nets converges slowly (see r30), so no ECO result
-has reached sign-off. Run r23 (record `runs/r23_violation_places.rst`) was
+between the east column and the tables. The ECO stage in its earlier form
+(sizing, pin swaps and buffers for setup) stalled in rerouting on r23's
+routes, in the band west of the merge region (run r30). It now repairs
+setup by sizing alone and leaves the cells of that band at their size; on
+r23's routes it then routed to 0 violations after 17 iterations (about an
+hour at 7 threads), and on its own extraction setup is -1.526 ns (TNS
+-259 ns, 819 endpoints) at slow, hold is met at both corners (+0.039 ns at
+slow, +0.032 ns at fast after the shift pass), with 1 load and no slew
+miss left at slow (run r30, form r30d). Run r23 (record `runs/r23_violation_places.rst`) was
 the first converged routing of the current RTL: 0 violations after
 iteration 42 of detailed routing, about 2.5 hours at 7 threads, with 65%,
 20% and 10% reserves on Metal2 to Metal4 and no Metal4 for global routing
