@@ -26,4 +26,5 @@ r25,795c7d0 with r23 settings and a third of Metal2 to Metal5 held back in the n
 r27,795c7d0 with no rows in the neck after global placement and the merge region to 90 um from the east edge (not committed),global route (failed on overflow),-1.495 after placement; -2.267 after the tree,-48.5 after placement; -96.8 after the tree,-0.534 after placement,1335,not run,55615,1281440 after placement,not recorded,rows cut before global placement: GPL-0305; first form (legalization only) -4.261 after placement; second form (incremental global placement of the 1908 neck cells) wire length 9.29 m
 r28,795c7d0 with no rows in the neck and a two-box merge region (not committed),global placement (diverged),not run,not run,not run,not run,not run,55615,not recorded,not recorded,global placement read the two-box region as its bounding box (GPL-0305)
 r29,795c7d0 with r23 settings and Metal4 obstructed over the macros (not committed),detailed routing (stopped after iteration 4),-3.320 after the global route stage (fitted wire values),-308.7 after the global route stage,-0.458 after the global route stage,0,1551 after iteration 4 (stopped),55615,not recorded,not recorded,r20's tree; r23 had 1545 after iteration 4
+r30,795c7d0 (r23's routed database; ECO forms of 333910e and c388a57),ECO stage (functional and shift passes of form r30d; others stopped),-1.526 after the ECO (own extraction; was -2.212),-259.4 after the ECO (own extraction; was -803.4),+0.032 at fast after the ECO (own extraction; was -0.184),0 (r23),0 router and 0 antenna violations after the ECO (r30d: 17 iterations then antenna rounds),55615,not recorded,not recorded,forms: r30a old form stalled (1482 after iteration 8); r30b reserves set again changed nothing; r30c no setup repair -1.565; r30d sizing with the band x 1600-2000 y 650-1150 kept 105 added 785 resized 1630 nets rerouted; r30e = r30d as committed (same repair and first three iterations)
 r31,795c7d0 (r23's databases; flow of 333910e; ECO not run),sign-off (make signoff on r23's routed database; not a clean checkout),-2.212 (signoff; 1857 of 20411 endpoints),-803.4 (signoff),-0.249 at slow; -0.184 at fast (signoff),0 (r23),0 (r23; signoff routing and drc pass),55606 (signoff synth_cells),1327900 (signoff cell_area),67.2,SIGNOFF FAIL: 23 passed; rtl failed on its stale open row only; ir failed on a stale feed point (passes at 0.148% with feed points from the current grid); slack clocks electrical record open; regions in the final layout PE0 60.9% PE1 67.1% PE2 63.7% PE3 62.7% merge 70.4%; 1204 hold cells
