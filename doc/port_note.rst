@@ -92,7 +92,8 @@ worst setup slack after synthesis, func      +1.200 ns                          
 worst setup slack after placement, func      -0.013 ns                            not placed
 worst setup slack at sign-off, func          -3.196 ns (run r07)                  not placed
 worst setup slack at sign-off, current RTL   -2.212 ns (run r31, r23's routes     not placed
-                                             without the ECO stage)
+                                             without the ECO stage); -1.523 ns
+                                             (run r32, after it)
 worst setup slack at sign-off, release run   **to be filled from the release      not placed
                                              run**
 ===========================================  ===================================  ===================================
@@ -121,8 +122,8 @@ slow_1p08V_125C. Its worst path is the row buffer's read into a PE's
 pin-edge flop. The placed figure is the flow's own (ideal clocks, placement
 parasitics, 0.26 ns uncertainty and 5% derate). At sign-off, with the clock
 tree and extracted wires, run r07 reads -3.196 ns on the same corner, which
-its run record explains, and run r31, the first sign-off of the current RTL,
-reads -2.212 ns. The release row stays empty until a run of ``make
+its run record explains; run r31, the first sign-off of the current RTL,
+reads -2.212 ns, and run r32, after the ECO stage, -1.523 ns. The release row stays empty until a run of ``make
 signoff`` on the released database gives it.
 
 The sky130 figures are estimates. Its cells are at ss_100C_1v60, but the

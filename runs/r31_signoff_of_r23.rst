@@ -57,21 +57,21 @@ with all ten of its judged checks passing (53,686 cells after synthesis).
 The project's own checks on the final layout, from the same ``make
 signoff``:
 
-=====================  ======  ==================================================================
-Check                  Result  Figures
-=====================  ======  ==================================================================
-gds                    PASS    streamed from the final DEF
-synth-timing           PASS    post-synthesis WNS +1.200 ns (ideal clocks)
-check-scan             PASS    chains 0 to 6 of 1,337 flops on clk, chain 7 of 258 on apb_clk
-check-four-state-final PASS    no control output unknown after reset on the final netlist
-check-clock-skew       FAIL    func, clk: port register latency 2.861 to 3.668 ns, mean 3.008,
-                               spread 0.660 ns at slow and 0.436 ns at fast (limit 0.300);
-                               latest ``u_sequencer.s_axis_tready``; apb_clk 0.215 ns (pass)
-check-floorplan-final  PASS    every PE's flops between one pair of macro rows; regions PE0
-                               60.9%, PE1 67.1%, PE2 63.7%, PE3 62.7%, merge 70.4% of their
-                               area; no TopMetal2 shape in the GDS
-ci-fold-budget         PASS    four roots fold in 3,327 cycles (budget 6,144)
-=====================  ======  ==================================================================
+=======================  ======  ==================================================================
+Check                    Result  Figures
+=======================  ======  ==================================================================
+gds                      PASS    streamed from the final DEF
+synth-timing             PASS    post-synthesis WNS +1.200 ns (ideal clocks)
+check-scan               PASS    chains 0 to 6 of 1,337 flops on clk, chain 7 of 258 on apb_clk
+check-four-state-final   PASS    no control output unknown after reset on the final netlist
+check-clock-skew         FAIL    func, clk: port register latency 2.861 to 3.668 ns, mean 3.008,
+                                 spread 0.660 ns at slow and 0.436 ns at fast (limit 0.300);
+                                 latest ``u_sequencer.s_axis_tready``; apb_clk 0.215 ns (pass)
+check-floorplan-final    PASS    every PE's flops between one pair of macro rows; regions PE0
+                                 60.9%, PE1 67.1%, PE2 63.7%, PE3 62.7%, merge 70.4% of their
+                                 area; no TopMetal2 shape in the GDS
+ci-fold-budget           PASS    four roots fold in 3,327 cycles (budget 6,144)
+=======================  ======  ==================================================================
 
 The final netlist holds 1,204 hold cells (``hold*`` instances), within the
 plan's budget of 2,000.

@@ -19,38 +19,47 @@ the middle stack, the merge unit in the east column.*
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off, and the first of the current RTL, is run r31 (record
-`runs/r31_signoff_of_r23.rst`): `make signoff` on commit 333910e's flow in a
-build seeded with run r23's cached databases (not a clean checkout), with the
-ECO stage not run, so that the final database is r23's routed database as
-detailed routing left it. Its verdict is SIGNOFF FAIL: 23 checks pass
-(among them routing, antenna, LVS, DRC, equivalence, gate-level simulation,
-crossings, power and coverage); `rtl` failed only because its open row had
-nothing left under it (the row is removed), `ir` failed on a feed point that
-the current grid no longer has (the feed points were generated again from
-the grid, and `signoff run --only ir` then passed at 0.148%); slack, clocks,
-electrical and the record file are open (`signoff/pending`). The sky130
-reference passes all ten of its judged checks. Of the project's own checks
-on the final layout, scan shift, four-state, floorplan and the fold budget
-pass, and the clock skew at the port registers fails (0.660 ns against
-0.300 ns at slow).
+latest sign-off is run r32 (record `runs/r32_signoff_after_eco.rst`):
+`make signoff` on run r23's routed database after the ECO stage (form
+r30d, the stage's form since commit c388a57), in a build seeded with r23's
+cached databases, not a clean checkout. Its verdict is SIGNOFF FAIL with
+23 checks passing, among them routing (0 violations), antenna, LVS, DRC,
+equivalence, gate-level simulation, crossings, power and coverage. Three
+failed on stale project files only, fixed since: `electrical` and `rtl`
+had nothing left under their open rows (both rows removed: no slew, load
+or fanout miss, and every RTL compare point passes), and `ir` read a feed
+point of the old grid (generated again; `signoff run --only ir` passes at
+0.148%). Open: slack, clocks and the record file (`signoff/pending`). The
+sky130 reference passes all ten of its judged checks. Of the project's own
+checks on the final layout, scan shift, four-state, floorplan and the fold
+budget pass, and the clock skew at the port registers fails (0.657 ns
+against 0.300 ns at slow).
 
-Setup is -2.212 ns at slow (1,857 endpoints): the worst path is the four-PE
-sum of unlabeled runs into the formatter, whose first wire goes round row T1
-(641 fF), and most failing endpoints are the merge unit's crossbar wires
-between the east column and the tables. The ECO stage in its earlier form
-(sizing, pin swaps and buffers for setup) stalled in rerouting on r23's
-routes, in the band west of the merge region (run r30). It now repairs
-setup by sizing alone and leaves the cells of that band at their size; on
-r23's routes it then routed to 0 violations after 17 iterations (about an
-hour at 7 threads), and on its own extraction setup is -1.526 ns (TNS
--259 ns, 819 endpoints) at slow, hold is met at both corners (+0.039 ns at
-slow, +0.032 ns at fast after the shift pass), with 1 load and no slew
-miss left at slow (run r30, form r30d). Run r23 (record `runs/r23_violation_places.rst`) was
+Setup is -1.523 ns at slow (820 endpoints, TNS -259 ns; before the ECO
+-2.212 ns, 1,857 endpoints, run r31), and hold misses at one endpoint
+(the `m_axis_tready` input, -0.248 ns at slow). The remaining setup paths
+are the wires between row T1's pin edge and the east column (the PEs'
+crossbar ports to the merge engines, and the four-PE sum to the formatter).
+They run through the band west of the merge region at T1's height, where
+every vertical layer is full: they detour, and the ECO stage leaves that
+band's cells at their size, because sizing them there stalled its
+rerouting (run r30). Run r23 (record `runs/r23_violation_places.rst`) was
 the first converged routing of the current RTL: 0 violations after
-iteration 42 of detailed routing, about 2.5 hours at 7 threads, with 65%,
-20% and 10% reserves on Metal2 to Metal4 and no Metal4 for global routing
-over the macros' insides.
+iteration 42 of detailed routing, about 2.5 hours at 7 threads.
+
+A clean-checkout `make signoff`, which release 1.0 needs, takes about 7
+hours with the current flow. From measured stage times (runs r23, r30, r32 and
+a clean run r33 at 6 threads to global routing in 32 minutes), about 0.5 h
+to global routing, 3.6 h of detailed routing with its antenna rounds at 7
+threads, 1.5 to 2 h for the ECO stage and about 1 h for sign-off. Most of
+the routing and ECO time is spent in the same band. A
+clean run also does not repeat r23's databases: r33's global route stage
+repaired to 74,648 cells and -1.997 ns where r23 had 74,072 and -2.465 ns,
+and its detailed routing started at 37,685 and 18,892 violations (r23:
+36,688 and 18,295), so r23's convergence is not yet shown for it. Its
+placement and clock tree summaries equal r23's; why the global route
+stage's repair differs (6 threads against 7, or r23's tree database carried
+over from run r20) has not been traced.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -61,23 +70,23 @@ built from them.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -2.212 ns, 1,857 of 20,411 endpoints (-803.4 ns in all); worst the four-PE sum into the formatter, most in the merge unit's crossbar wires | r31, signoff | open |
-| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | WNS -0.249 ns at slow (15 endpoints, m_axis_tready input), -0.184 ns at fast (40, scan data pins) | r31, signoff | open |
-| Slew, load, fanout | Liberty and SDC limits | 41 slew and 16 load misses at slow (worst 5.03 ns, 737.5 fF), on wires round the macro rows; fanout met | r31, signoff | open |
-| Clock-pin slew at typical | 150 ps | 823.8 ps on 13 of 9,617 pins (a PE0 leaf) | r31, signoff | open |
-| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.660 ns above the mean at slow (own script), 0.564 ns in signoff, at the register of s_axis_tready; apb_clk 0.215 ns | r31 | open |
-| Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r31, `signoff run --only ir` | closed |
-| Routing, antennas, LVS, DRC (kit deck) | no violation | all pass on r23's routed database (density not checked by the deck) | r31, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42, 0 after the antenna rounds | r23, commit 76840a2's settings | routed once; ECO not yet through |
-| Hold cells | 2,000 budget | 1,204 in the final netlist (no ECO) | r31 | met |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r31 | closed |
-| Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r31 | closed |
-| No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL, synthesized and final netlists pass | own check, r31 | closed |
-| Final netlist against the RTL (`signoff rtl`) | proved or matched | every compare point passes on the final netlist (30 of 31,473 rest on 20,000 random cycles); the check failed only on its stale open row, now removed | r31, signoff | closed |
+| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.523 ns, 820 of 20,411 endpoints (-258.8 ns in all), after the ECO (r31 without it: -2.212 ns, 1,857); worst the PEs' crossbar responses into the merge engines and the four-PE sum into the formatter; +2.402 ns at typical | r32, signoff | open |
+| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | one endpoint: m_axis_tready to frame_done, -0.248 ns at slow, -0.140 ns at fast (r31: 15 to 40 endpoints a corner) | r32, signoff | open |
+| Slew, load, fanout | Liberty and SDC limits | none over at any corner (r31 without the ECO: 41 slew and 16 load misses at slow) | r32, signoff | closed |
+| Clock-pin slew at typical | 150 ps | 823.8 ps on 13 of 9,617 pins (a PE0 leaf) | r32, signoff | open |
+| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.657 ns above the mean at slow (own script), 0.565 ns in signoff, at the register of s_axis_tready; apb_clk 0.218 ns | r32 | open |
+| Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
+| Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
+| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42, 0 after the antenna rounds; the ECO's rerouting 0 after 17 iterations | r23, r30 | closed for r23's database; a clean run's routing not yet shown (r33) |
+| Hold cells | 2,000 budget | 1,289 in the final netlist | r32 | met |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
+| Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r32 | closed |
+| No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL, synthesized and final netlists pass | own check, r31, r32 | closed |
+| Final netlist against the RTL (`signoff rtl`) | proved or matched | every compare point passes on the final netlist (30 of 31,473 rest on 20,000 random cycles); the check failed only on its stale open row, now removed | r31, r32, signoff | closed |
 | Standard cells | about 31,000 (estimate, corrected) | 55,615 after synthesis of the current RTL; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
 | Tie cells | shared where the kit allows | 8,514 in r07; 1,664 after sharing within 40 um (r11), 1,807 of 9,260 with the current RTL (r12) | r07, r11, r12 | closed |
 | Outline | 3:2, 56% starting utilization, frozen | 2,254.56 x 1,504.44 um (aspect 1.499); 55.9% at the freeze, 58.7% with the current RTL | r07, CI | frozen |
-| PE regions | each PE between one pair of macro rows, about 70% routed | every PE's flops between one pair of rows; PE0 60.9%, PE1 67.1%, PE2 63.7%, PE3 62.7%, merge 70.4% of their regions in the final layout | r31 | closed |
+| PE regions | each PE between one pair of macro rows, about 70% routed | every PE's flops between one pair of rows; PE0 61.0%, PE1 67.4%, PE2 63.8%, PE3 62.8%, merge 71.6% of their regions in the final layout | r32 | closed |
 | Line rate (bench workload, `line_cycles`) | 640 cycles at most | 640.00 | bench | closed |
 | End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,396 | bench | closed |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,327 (7,365 before the gather) | fold budget test | closed |
@@ -91,28 +100,29 @@ Closed: the specification, the reference model, the RTL with its bench
 (all twelve runs pass on both kits, with every RTL assertion active), the
 fold budget, coverage and mutants, the floorplan derived from the measured
 areas with its review, scan stitching, tie sharing, the hand-off views and
-their check (`make views` on run r31's final database: 32 checks pass), and, as of run
-r31 on the current RTL, routing, antennas, fill, the GDS, DRC, LVS, IR drop,
+their check (`make views` on run r31's final database: 32 checks pass),
+and, as of run r32 on the current RTL after the ECO stage, routing,
+antennas, fill, the GDS, DRC, LVS, IR drop, slew, load and fanout,
 clock-domain crossings, equivalence of the final and synthesized netlists,
 the gate-level bench, the RTL comparison and the four-state check on the
 final netlist, scan shift through every chain and the hold-cell budget.
 
-Open, each in `signoff/pending` with its figure and cause: setup and hold,
-slew and load, clock-pin slew and the port registers' clock skew (sign-off
-and the project's own check), and the record file of sign-off figures, all
-from run r31. Their common cause is the wires that go round the macro rows:
-the nets between the PEs, the merge unit and the formatter cross the east
-end of row T1 in a column that is full on every vertical layer, and repair
-before routing times them as if they went straight across. The ECO stage on
-r23's routes (run r30) shows the same place: its rerouting of the changed
-nets stalls there. Also open: the convergence of the macro clock branch
-(advance 0.48 to 1.13 ns at slow against 0.7 in r15). Four control mutants
-survive, in cases the bench does not reach: a held border merge and a
-row-buffer member bit that are never reset (both cleared by the first
-cycle after any reset), the summary load condition (the sequencer stays in
-the fold until the previous summary has left), and a table clock enable
-held on while the table is idle. The next steps are in
-`runs/r30_eco_on_r23.rst`.
+Open, each in `signoff/pending` with its figure and cause, all from run
+r32: setup (-1.523 ns) and one hold endpoint, clock-pin slew and the port
+registers' clock skew (sign-off and the project's own check), and the
+record file of sign-off figures. The setup paths left run through the band
+west of the merge region at row T1's height, which is full on every
+vertical layer; relieving it in the floorplan is the next attempt, and it
+is also what the routing and ECO time of a clean run (about 7 hours in
+all) needs before release 1.0. Also open: the convergence of the macro
+clock branch (advance 0.48 to 1.13 ns at slow against 0.7 in r15), and
+whether a clean run's detailed routing converges as r23's did (run r33).
+Four control mutants survive, in cases the bench does not reach: a held
+border merge and a row-buffer member bit that are never reset (both cleared
+by the first cycle after any reset), the summary load condition (the
+sequencer stays in the fold until the previous summary has left), and a
+table clock enable held on while the table is idle. The records of runs
+r30 to r33 in `runs/` give the figures and next steps.
 
 ### Size
 
