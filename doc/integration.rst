@@ -290,7 +290,9 @@ because the next frame's first beat waits at the port. Back-pressure on
 Open items
 ==========
 
-Each item stands in ``signoff/pending`` with its figure and cause.
+Each item stands in ``signoff/pending`` with its figure and cause. The
+views above come from run r32's final database, on which ``make views``
+passed its 32 checks.
 
 .. list-table::
    :header-rows: 1

@@ -66,6 +66,11 @@ check-floorplan-final    PASS    regions PE0 61.0%, PE1 67.4%, PE2 63.8%, PE3 62
 ci-fold-budget           PASS    3,327 cycles (budget 6,144)
 =======================  ======  ==================================================================
 
+``make views`` on the same final database then passed its 32 checks (the
+abstract against the outline and the port table, and each Liberty model,
+at three corners and in both modes, within 20 ps or 5% of the block's own
+timing).
+
 The mean clock arrival at the port registers in sign-off: ``clk`` 3.169,
 2.049 and 1.403 ns, ``apb_clk`` 1.122, 0.698 and 0.456 ns at slow, typical
 and fast.

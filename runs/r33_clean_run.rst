@@ -53,7 +53,8 @@ as r23's, although its summary is), so the cause is either the thread count
 of the repair or a difference in r20's tree database that the summary does
 not show; it has not been traced.
 
-Detailed routing of r33's global route: 37,685 and 18,892 violations after
-iterations 0 and 1 (r23: 36,688 and 18,295). The run was still routing when
-this record was written; whether it converges, and how fast, is not known.
+Detailed routing of r33's global route: 37,685, 18,892 and 17,109
+violations after iterations 0 to 2 (r23: 36,688, 18,295 and 17,072), about
+10 minutes an iteration at 6 threads. It was stopped there to free the cores
+for the landing check; whether it converges, and how fast, is not known.
 A clean-checkout release run will route r33's global route, not r23's.

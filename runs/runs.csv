@@ -29,4 +29,4 @@ r29,795c7d0 with r23 settings and Metal4 obstructed over the macros (not committ
 r30,795c7d0 (r23's routed database; ECO forms of 333910e and c388a57),ECO stage (functional and shift passes of form r30d; others stopped),-1.526 after the ECO (own extraction; was -2.212),-259.4 after the ECO (own extraction; was -803.4),+0.032 at fast after the ECO (own extraction; was -0.184),0 (r23),0 router and 0 antenna violations after the ECO (r30d: 17 iterations then antenna rounds),55615,not recorded,not recorded,forms: r30a old form stalled (1482 after iteration 8); r30b reserves set again changed nothing; r30c no setup repair -1.565; r30d sizing with the band x 1600-2000 y 650-1150 kept 105 added 785 resized 1630 nets rerouted; r30e = r30d as committed (same repair and first three iterations)
 r31,795c7d0 (r23's databases; flow of 333910e; ECO not run),sign-off (make signoff on r23's routed database; not a clean checkout),-2.212 (signoff; 1857 of 20411 endpoints),-803.4 (signoff),-0.249 at slow; -0.184 at fast (signoff),0 (r23),0 (r23; signoff routing and drc pass),55606 (signoff synth_cells),1327900 (signoff cell_area),67.2,SIGNOFF FAIL: 23 passed; rtl failed on its stale open row only; ir failed on a stale feed point (passes at 0.148% with feed points from the current grid); slack clocks electrical record open; regions in the final layout PE0 60.9% PE1 67.1% PE2 63.7% PE3 62.7% merge 70.4%; 1204 hold cells
 r32,795c7d0 (r23's routed database after the ECO of form r30d),sign-off (make signoff after the ECO stage; not a clean checkout),-1.523 (signoff; 820 of 20411 endpoints),-258.8 (signoff),-0.248 at slow on one endpoint (m_axis_tready to frame_done; signoff),0 (r23),0 (signoff routing and drc pass),55606 (signoff synth_cells),1336347 (signoff cell_area),67.4,SIGNOFF FAIL: 23 passed; electrical and rtl failed only on their stale open rows and ir on a stale feed point (all three fixed in the project files); slack clocks record open; no slew load or fanout miss; 1289 hold cells; regions PE0 61.0% PE1 67.4% PE2 63.8% PE3 62.8% merge 71.6%
-r33,1c185fc (clean run; 6 threads),detailed routing (running at this record),-1.997 after the global route stage (fitted wire values; r23 -2.465),-182.4 after the global route stage,-0.572 after the global route stage,0,37685 and 18892 after iterations 0 and 1 (r23: 36688 and 18295),55615,1337102 after the global route stage,67.5,clean run to global routing in 32 minutes; placement and tree summaries equal r23's; the global route stage's repair differs from r23's (74648 cells against 74072)
+r33,1c185fc (clean run; 6 threads),detailed routing (stopped after iteration 2),-1.997 after the global route stage (fitted wire values; r23 -2.465),-182.4 after the global route stage,-0.572 after the global route stage,0,37685 18892 and 17109 after iterations 0 to 2 (r23: 36688 18295 and 17072),55615,1337102 after the global route stage,67.5,clean run to global routing in 32 minutes; placement and tree summaries equal r23's; the global route stage's repair differs from r23's (74648 cells against 74072)

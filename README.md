@@ -55,8 +55,9 @@ threads, 1.5 to 2 h for the ECO stage and about 1 h for sign-off. Most of
 the routing and ECO time is spent in the same band. A
 clean run also does not repeat r23's databases: r33's global route stage
 repaired to 74,648 cells and -1.997 ns where r23 had 74,072 and -2.465 ns,
-and its detailed routing started at 37,685 and 18,892 violations (r23:
-36,688 and 18,295), so r23's convergence is not yet shown for it. Its
+and its detailed routing had 37,685, 18,892 and 17,109 violations after
+iterations 0 to 2 (r23: 36,688, 18,295 and 17,072) when it was stopped, so
+r23's convergence is not yet shown for it. Its
 placement and clock tree summaries equal r23's; why the global route
 stage's repair differs (6 threads against 7, or r23's tree database carried
 over from run r20) has not been traced.
@@ -100,7 +101,7 @@ Closed: the specification, the reference model, the RTL with its bench
 (all twelve runs pass on both kits, with every RTL assertion active), the
 fold budget, coverage and mutants, the floorplan derived from the measured
 areas with its review, scan stitching, tie sharing, the hand-off views and
-their check (`make views` on run r31's final database: 32 checks pass),
+their check (`make views` on run r32's final database: 32 checks pass),
 and, as of run r32 on the current RTL after the ECO stage, routing,
 antennas, fill, the GDS, DRC, LVS, IR drop, slew, load and fanout,
 clock-domain crossings, equivalence of the final and synthesized netlists,
