@@ -22,7 +22,9 @@ The block is **not signed off**, and release 1.0 has not been made. The
 latest sign-off is run r32 (record `runs/r32_signoff_after_eco.rst`):
 `make signoff` on run r23's routed database after the ECO stage (form
 r30d, the stage's form since commit c388a57), in a build seeded with r23's
-cached databases, not a clean checkout. Its verdict is SIGNOFF FAIL with
+cached databases, not a clean checkout (r23: the RTL and flow of commit
+795c7d0 with the global route settings of commit 76840a2; sign-off steps of
+commit 333910e). Its verdict is SIGNOFF FAIL with
 23 checks passing, among them routing (0 violations), antenna, LVS, DRC,
 equivalence, gate-level simulation, crossings, power and coverage. Three
 failed on stale project files only, fixed since: `electrical` and `rtl`
