@@ -30,3 +30,4 @@ r30,795c7d0 (r23's routed database; ECO forms of 333910e and c388a57),ECO stage 
 r31,795c7d0 (r23's databases; flow of 333910e; ECO not run),sign-off (make signoff on r23's routed database; not a clean checkout),-2.212 (signoff; 1857 of 20411 endpoints),-803.4 (signoff),-0.249 at slow; -0.184 at fast (signoff),0 (r23),0 (r23; signoff routing and drc pass),55606 (signoff synth_cells),1327900 (signoff cell_area),67.2,SIGNOFF FAIL: 23 passed; rtl failed on its stale open row only; ir failed on a stale feed point (passes at 0.148% with feed points from the current grid); slack clocks electrical record open; regions in the final layout PE0 60.9% PE1 67.1% PE2 63.7% PE3 62.7% merge 70.4%; 1204 hold cells
 r32,795c7d0 (r23's routed database after the ECO of form r30d),sign-off (make signoff after the ECO stage; not a clean checkout),-1.523 (signoff; 820 of 20411 endpoints),-258.8 (signoff),-0.248 at slow on one endpoint (m_axis_tready to frame_done; signoff),0 (r23),0 (signoff routing and drc pass),55606 (signoff synth_cells),1336347 (signoff cell_area),67.4,SIGNOFF FAIL: 23 passed; electrical and rtl failed only on their stale open rows and ir on a stale feed point (all three fixed in the project files); slack clocks record open; no slew load or fanout miss; 1289 hold cells; regions PE0 61.0% PE1 67.4% PE2 63.8% PE3 62.8% merge 71.6%
 r33,1c185fc (clean run; 6 threads),detailed routing (stopped after iteration 2),-1.997 after the global route stage (fitted wire values; r23 -2.465),-182.4 after the global route stage,-0.572 after the global route stage,0,37685 18892 and 17109 after iterations 0 to 2 (r23: 36688 18295 and 17072),55615,1337102 after the global route stage,67.5,clean run to global routing in 32 minutes; placement and tree summaries equal r23's; the global route stage's repair differs from r23's (74648 cells against 74072)
+r35,7d8f396 with the clock branch and constraint-order changes (r23 placement; 3 threads),global route stage,-1.634 after the global route stage (fitted wire values; control at 3 threads -2.214),-234.4 after the global route stage (control -653.9),-0.487 after the global route stage (control -0.113),0,not run,55615,1335126 after the global route stage,67.4,macro branch behind a tap buffer; 62 registers on long upper-level clock nets buffered; constraints read after parasitics; port registers on re-routed global routes 3.083 to 3.796 ns at slow (mean of all registers 3.486); r35b (tree buffers moved across macro rows) -2.180 ns and not kept

@@ -65,13 +65,72 @@ proc split_clock_fanout {limit buffer_cell} {
 }
 
 split_clock_fanout 8 sg13g2_buf_8
+
+# Registers on long upper-level clock nets
+# The tree builder can hang a register directly on a net of an upper level,
+# whose sinks spread over hundreds of microns and across a macro row. The
+# routed wire then detours round the row, and the register's clock pin saw
+# 824 ps of slew at typical where the limit is 150 (run r32, a level-5 net of
+# 565 um from PE0's channel to PE3's). Such a register also misses the leaf
+# buffer that its peers pass, which puts it early. A net that drives other
+# tree buffers and spans more than the leaf diameter gets each of its
+# registers behind a buffer of its own, placed beside the register.
+proc buffer_exposed_registers {diameter buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set buffers 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_s?dfr|^sg13g2_dll} [$master getName]]} {
+        lappend registers $iterm
+      } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+        incr buffers
+      }
+    }
+    if {![llength $registers] || !$buffers || [llength $xs] < 2} continue
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$span <= $diameter} continue
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set inst [$iterm getInst]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "clkreg_${count}" -net_name "clkreg_net_${count}"
+      foreach new [$block getNets] {
+        if {[string match "clkreg_net_${count}*" [$new getName]]} { $new setSigType CLOCK }
+      }
+      puts [format "buffer_exposed_registers: %s on %s (span %.0f um)" [$inst getName] [$net getName] $span]
+      incr count
+    }
+  }
+  puts "buffer_exposed_registers: $count buffers"
+}
+buffer_exposed_registers 120 sg13g2_buf_8
 detailed_placement
 
 # Constraints with the built tree
 # Port budgets count from the mean clock arrival, which exists only now.
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, and the constraints pick that register once, when they are read.
+# Read before any parasitics, they picked one that the extracted wires clock
+# 0.6 ns late at slow, so that m_axis_tready's hold path read +0.38 ns where
+# sign-off, which picks with its extracted wires, reads -0.24 ns (run r32's
+# final database, both orders timed). So the parasitics come first.
 set ::clock_tree_built 1
-read_constraints func
 estimate_parasitics -placement
+read_constraints func
 
 # Macro branch
 # Each macro gets a buffer of its own beside its clock pin, driven from the
@@ -117,27 +176,42 @@ proc closest_tap {taps target x0 y0} {
   return $best
 }
 
+proc place_beside_driver {buffer net} {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 set macro_buffer_count 0
 set branches {}
 unset_case_analysis [get_ports {test_mode scan_en}]
 foreach inst [lsort -unique [lmap item $macro_clock_pins { lindex $item 0 }]] {
   set registers_arrival [macro_register_arrival $inst]
-  set target [expr {$registers_arrival - $macro_clock_advance - $macro_buffer_delay}]
+  set target [expr {$registers_arrival - $macro_clock_advance - 2 * $macro_buffer_delay}]
   set pins [lmap item [lsearch -all -inline -index 0 $macro_clock_pins $inst] { lindex $item 1 }]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set best ""
   set best_cost 1e9
   lassign [closest_tap $taps $target $pin_x $pin_y] tap_net tap_arrival
+  # Two buffers: one beside the tree net's driver, which keeps the branch's
+  # long wire off the tree net, and one beside the macro's clock pins. With the
+  # second alone, a branch of 947 um hung on a trunk net slowed every register
+  # below that net by up to 0.7 ns at slow (run r32).
+  set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "macro_clock_tap_$macro_buffer_count"]
+  set trunk [odb::dbNet_create $block "macro_clock_trunk_$macro_buffer_count"]
+  $trunk setSigType CLOCK
+  [$tap_buffer findITerm A] connect $tap_net
+  [$tap_buffer findITerm X] connect $trunk
+  place_beside_driver $tap_buffer $tap_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "macro_clock_buffer_$macro_buffer_count"]
   set branch [odb::dbNet_create $block "macro_clock_net_$macro_buffer_count"]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm A] connect $trunk
   [$buffer findITerm X] connect $branch
   foreach pin $pins { $pin connect $branch }
   $buffer setLocation $pin_x [expr {$pin_y}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s (arrival %.3f ns, target %.3f ns)" [$inst getName] [$tap_net getName] $tap_arrival $target]
-  lappend branches [list $inst $buffer $registers_arrival $tap_net $tap_arrival $pin_x $pin_y]
+  lappend branches [list $inst $tap_buffer $registers_arrival $tap_net $tap_arrival $pin_x $pin_y]
   incr macro_buffer_count
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -151,6 +225,7 @@ estimate_parasitics -placement
 proc move_branch {buffer net} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
+  place_beside_driver $buffer $net
 }
 for {set round 0} {$round < 3} {incr round} {
   unset_case_analysis [get_ports {test_mode scan_en}]

@@ -18,7 +18,10 @@ set input $pass_input($pass)
 set output $pass_output($pass)
 set mode $pass_mode($pass)
 set reports $build/reports/eco.$mode
-load_stage $input $mode
+# The constraints are read once the routed wires' parasitics are in, below.
+set_thread_count $threads
+read_platform
+read_db $build/$input.odb
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
@@ -41,6 +44,13 @@ if {$pass eq "start"} {
   exit
 }
 read_corner_spefs $input
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, and the constraints pick that register once, when they are read.
+# Read before the parasitics, they picked one that the extracted wires clock
+# 0.6 ns late at slow: m_axis_tready's hold path then read +0.38 ns where
+# sign-off, which picks with its extracted wires, reads -0.24 ns (run r32's
+# final database timed in both orders). So they come after the parasitics.
+read_constraints $mode
 remove_fillers
 
 # Setup, hold and electrical figures, one row for each corner

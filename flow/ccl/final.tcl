@@ -3,7 +3,11 @@
 source flow/ccl/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage eco
+# The constraints are read after the extraction below, for the reason given
+# in the ECO stage: the port budgets' reference register is picked then.
+set_thread_count $threads
+read_platform
+read_db $build/eco.odb
 
 # Fill
 # Fill cells only, no decap cells: the kit's decaps break rule M1.b once routed.
@@ -30,4 +34,5 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/final.spef > $build/final_$corner.spef
   read_spef -corner $corner $build/final_$corner.spef
 }
+read_constraints func
 report_stage final 1

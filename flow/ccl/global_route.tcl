@@ -3,7 +3,18 @@
 source flow/ccl/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage cts
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, and the constraints pick that register once, when they are read.
+# Read before any parasitics, they picked one that the extracted wires clock
+# 0.6 ns late at slow, so that m_axis_tready's hold path read +0.38 ns where
+# sign-off, which picks with its extracted wires, reads -0.24 ns (run r32's
+# final database, both orders timed). So the parasitics come first.
+set_thread_count $threads
+read_platform
+read_db $build/cts.odb
+source flow/ccl/parasitics.tcl
+estimate_parasitics -placement
+read_constraints func
 set_routing_layers -signal $signal_layers
 
 # Routing resources

@@ -6,11 +6,16 @@
 source flow/ccl/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage detail_route func
+set_thread_count $threads
+read_platform
+read_db $build/detail_route.odb
 foreach {corner scale} {slow 1.12 fast 0.88} {
   exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::build/detail_route.spef > $::build/detail_route_$corner.spef
   read_spef -corner $corner $::build/detail_route_$corner.spef
 }
+# After the parasitics, as in the ECO stage, so that the port budgets' reference
+# register is picked on the extracted wires
+read_constraints func
 foreach corner {slow fast} {
   puts "ROUTED $corner setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]] tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]] htns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]"
 }
