@@ -47,7 +47,7 @@ Changes (flow/ccl/cts.tcl, global_route.tcl, eco.tcl, final.tcl, routed_sta.tcl)
    the tree and global route stages, the extracted wires in the ECO stage
    and in the final report.
 
-Two further forms were tried and not kept:
+Three further forms were tried and not kept:
 
 * moving a port register more than 0.1 ns off the mean to a nearby leaf net
   with an earlier driver: no leaf had room under the fanout limit of 8,
@@ -55,7 +55,19 @@ Two further forms were tried and not kept:
 * r35b: moving each tree buffer whose sinks lie across a macro row to its
   sinks' centroid (34 buffers). On placement estimates the whole register
   tree came out 0.6 ns later; after global routing WNS was -2.180 ns and
-  the port registers spread further (below).
+  the port registers spread further (below);
+* r36: a chain of repeaters for each clock sink more than 300 um from its
+  driver, one beside the driver and one every 300 um on the straight line
+  (137 sinks, 361 buffers), on r35a's tree stage (its global route stage
+  still read the constraints first). The macros' advance came closer to the plan
+  (0.63 to 1.13 ns), but on placement estimates the port registers spread
+  0.738 ns, after the global route stage setup read -1.740 ns (TNS
+  -463.1 ns, hold -0.337 ns, 74,889 cells), and on re-run global routes the
+  port registers lay between 2.829 and 4.772 ns (``tap_data[16]``, 1.3 ns
+  after the mean), because the chains made the far leaves later than the
+  near ones that the tree builder had balanced them with. Its worst path
+  ran inside merge engine 0 through a chain of ten ``rebuffer`` cells that
+  the stage's setup repair had strung.
 
 Runs
 ====
@@ -112,6 +124,7 @@ r23        3.285     4.696     3.449   3.622   ``s_axis_tready``
 control    3.032     3.839     3.509   3.591   ``s_axis_tready``
 r35a       3.083     3.796     3.243   3.486   ``s_axis_tready``
 r35b       3.320     4.642     4.182   3.551   ``m_axis_tvalid``
+r36        2.829     4.772     3.451   3.467   ``tap_data[16]``
 =========  ========  ========  ======  ======  ==========================
 
 r35a puts the latest port register 0.31 ns after the all-register mean
@@ -141,6 +154,27 @@ and the gated tree's first level adds a 0.432 ns wire. The launching flop's
 output drives 487 fF with 3.06 ns of slew. The clock-gate tree's long
 unbuffered wires are the next item in this class; the tree builder leaves
 them because the gate tree has only ten sinks.
+
+r37: a slew margin in the electrical repair
+===========================================
+
+The launching flop of r35a's worst path drives a net whose two loads in the
+four-PE sum lie below row T1 while the flop and its other loads lie above it
+(``unlabeled_runs[23]`` in r37: the flop at y 1,030 um, two XOR gates at
+y 784 um). The placement estimate sees about 250 um and no need for a
+buffer; the global route goes round the row, and the flop's output reaches
+3 to 4 ns of slew at slow, over the Liberty limit of 2.5 ns, which the
+stage's ``repair_design`` does not mend because it rebuilds a net on its
+Steiner estimate. r37 ran r35a's flow with ``-slew_margin 50`` on every
+``repair_design`` of the placement, tree and global route stages, from r23's
+stitched database at 3 threads: 70,502 cells and -0.181 ns after
+placement (r23: 70,153, -0.086 ns), -0.177 ns (TNS -0.9 ns) after the tree,
+and -2.870 ns (TNS -197.2 ns, hold -0.244 ns, 74,582 cells) after the global
+route stage, where the same net still reached 4.08 ns of slew on 650 fF. The
+margin does not reach the detoured nets, so it was not kept. The ECO stage's
+buffering of detoured drivers, which judges the extracted load, is what
+mends them (20 drivers on r23's routes); the cause is the four-PE sum's place in the
+middle band, on the far side of the macro rows from two of the PEs.
 
 .. image:: r35_congestion.png
 
