@@ -120,12 +120,18 @@ is also what the routing and ECO time of a clean run (about 7 hours in
 all) needs before release 1.0. Also open: the convergence of the macro
 clock branch (advance 0.48 to 1.13 ns at slow against 0.7 in r15), and
 whether a clean run's detailed routing converges as r23's did (run r33).
-Four control mutants survive, in cases the bench does not reach: a held
-border merge and a row-buffer member bit that are never reset (both cleared
-by the first cycle after any reset), the summary load condition (the
-sequencer stays in the fold until the previous summary has left), and a
-table clock enable held on while the table is idle. The records of runs
-r30 to r33 in `runs/` give the figures and next steps.
+Four control mutants survive (16 of 20 caught, bar 14). Each was applied
+by hand to a scratch copy of the RTL, and all twelve bench runs were traced
+at every top-level output in every cycle: the traces equal the unmutated
+design's, so none reaches an output in any state the bench drives, resets
+in mid-frame included. A held border merge and a row-buffer member bit that
+lose their reset are rewritten on the first clock edge while reset is
+asserted, the summary load condition matters only if the fold's end pulse
+comes while a summary is still pending, which the input stall prevents, and
+a table clock enable held on changes only the idle macro's address and
+data pins. signoff's proof did not settle them within its time limit, so
+they stay survivors, and no test that shows them has been found. The
+records of runs r30 to r35 in `runs/` give the figures and next steps.
 
 ### Size
 
