@@ -12,9 +12,9 @@ power straps.
 
 What the block does at its ports and registers is in Baikal-CCL ports and
 registers. These notes give what the chip needs to place, power, clock,
-reset and test it. The views and figures are those of run r32, the
+reset and test it. The views and figures are those of run r38, the
 sign-off of the current RTL after the ECO stage (run r23's routed database
-with the ECO stage's repair), unless a figure names another run. That run is not signed off,
+with the repair of the ECO stage of commit a8bc90c), unless a figure names another run. That run is not signed off,
 and the misses are listed at the end.
 
 Views
@@ -62,8 +62,8 @@ south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,           20    Metal2  x
        ``scan_in[7:0]``, ``scan_out[7:0]``
 =====  ========================================================  ====  ======  ======================================
 
-The positions are those of the frozen floorplan, which runs r07, r31 and
-r32 kept. The
+The positions are those of the frozen floorplan, which runs r07, r31, r32
+and r38 kept. The
 floorplan script allows the west and east pins between y = 583.72 and
 922.32 um, beside the middle band, and the north and south pins between
 x = 1,668.96 and 2,244.48 um, above and below the east column. The LEF gives
@@ -110,7 +110,7 @@ apart where one of them is wider than 5 um. The straps above cross the
 whole block, so the rule always applies between a ``VDD`` strap and the
 ``VSS`` strap next to it, whose centres are 50 um apart. Two straps of equal
 width can therefore be at most 45 um wide. The block itself has no shape on
-TopMetal2 or TopVia2 (run r32, checked in the database and in the GDS).
+TopMetal2 or TopVia2 (run r38, checked in the database and in the GDS).
 
 Static IR drop
 --------------
@@ -120,15 +120,15 @@ block's own drop from the feed points above, with ideal supplies there, so
 the drop in the chip's grid down to the feed points adds to it.
 
 =====  ==================  ========
-Rail   Drop (run r32)      Limit
+Rail   Drop (run r38)      Limit
 =====  ==================  ========
 VDD    0.105% (1.26 mV)    3%
 VSS    0.148% (1.77 mV)    3%
 =====  ==================  ========
 
 The drop was read at the typical corner with the power of the bench's
-workload run, 35.3 mW in all (``signoff run --only ir`` on r32's final
-database, with the feed points above; the same as on r31's). If the chip holds each rail within 3%
+workload run, 35.3 mW in all (sign-off of r38's final
+database, with the feed points above; the same as on r31's and r32's). If the chip holds each rail within 3%
 from its bumps to the cells, its own grid may use up to 2.85% down to the
 feed points.
 
@@ -147,7 +147,8 @@ any phase between them. The block crosses only a configuration bus, a
 status bus and the two resets between them, each through its own
 synchronizers. Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with
 5% OCV derate on cells and nets. The insertion figures are the mean clock
-arrival at the port registers as sign-off reads it in run r32. On
+arrival at the port registers as sign-off reads it in run r38 (r32 gave
+the same within 3 ps). On
 ``apb_clk`` the port registers lie within 0.22 ns of that mean at slow (the
 project's clock-skew script). On ``clk`` they do not yet: the register of
 ``s_axis_tready`` is clocked 0.57 ns after the mean at slow in sign-off
@@ -291,7 +292,7 @@ Open items
 ==========
 
 Each item stands in ``signoff/pending`` with its figure and cause. The
-views above come from run r32's final database, on which ``make views``
+views above come from run r38's final database, on which ``make views``
 passed its 32 checks.
 
 .. list-table::
@@ -302,24 +303,19 @@ passed its 32 checks.
      - Figure
      - Meaning for the chip
    * - setup
-     - -1.523 ns in func at slow_1p08V_125C (820 of 20,411 endpoints,
-       worst the PEs' crossbar responses into the merge engines); +2.402 ns
-       at typical (run r32).
+     - -1.539 ns in func at slow_1p08V_125C (816 of 20,411 endpoints,
+       worst the PEs' crossbar responses into the merge engines); +2.296 ns
+       at typical (run r38).
      - The block does not yet close 115 MHz at slow inside, which the port
        views do not show.
-   * - hold
-     - One endpoint: ``m_axis_tready`` to ``frame_done``, -0.248 ns at slow,
-       -0.140 ns at fast, the same in shift (run r32).
-     - Until it is repaired, the chip must hold ``m_axis_tready`` 0.25 ns
-       longer after the clock edge than the port budget's minimum.
    * - clock-pin slew
      - 823.8 ps against 150 ps at typical on 13 of 9,617 pins, a leaf in
-       PE0 (run r32).
+       PE0 (runs r32 and r38).
      - Inside the block.
    * - port register skew on ``clk``
-     - The register of ``s_axis_tready`` is clocked 0.565 ns after the mean
+     - The register of ``s_axis_tready`` is clocked 0.566 ns after the mean
        at slow in sign-off (limit 0.5 ns) and 0.657 ns in the project's
-       check (limit 0.3 ns) (run r32).
+       check (limit 0.3 ns) (runs r32 and r38).
      - ``s_axis_tready`` leaves later than the mean insertion suggests; the
        Liberty model's own arc for it is the figure to use.
    * - sign-off record

@@ -33,3 +33,4 @@ r33,1c185fc (clean run; 6 threads),detailed routing (stopped after iteration 2),
 r35,7d8f396 with the clock branch and constraint-order changes (r23 placement; 3 threads),global route stage,-1.634 after the global route stage (fitted wire values; control at 3 threads -2.214),-234.4 after the global route stage (control -653.9),-0.487 after the global route stage (control -0.113),0,not run,55615,1335126 after the global route stage,67.4,macro branch behind a tap buffer; 62 registers on long upper-level clock nets buffered; constraints read after parasitics; port registers on re-routed global routes 3.083 to 3.796 ns at slow (mean of all registers 3.486); r35b (tree buffers moved across macro rows) -2.180 ns and not kept
 r36,7d8f396 with r35a's clock tree stage and repeaters on clock wires over 300 um (not committed; r23 placement; 3 threads),global route stage,-1.740 after the global route stage (fitted wire values; r35a -1.634),-463.1 after the global route stage,-0.337 after the global route stage,0,not run,55615,1345775 after the global route stage,67.7,137 far clock sinks got 361 repeaters; port registers on re-run global routes 2.829 to 4.772 ns at slow (tap_data[16] 1.3 ns after the mean); not kept
 r37,a8bc90c with slew_margin 50 in repair_design (not committed; r23 stitched database; 3 threads),global route stage,-2.870 after the global route stage (fitted wire values; r35a -1.634),-197.2 after the global route stage,-0.244 after the global route stage,0,not run,55615,1337211 after the global route stage,67.5,the detoured net of the worst path (flop output across row T1 to the four-PE sum) still reached 4.08 ns of slew; not kept
+r38,795c7d0 (r23's routed database) with the ECO stage of a8bc90c,sign-off (make signoff after the ECO stage; not a clean checkout),-1.539 (signoff; 816 of 20411 endpoints),-260.5 (signoff),+0.031 at fast; +0.038 at slow (signoff; met in both modes),0 (r23),0 (signoff routing and drc pass),55606 (signoff synth_cells),1336380 (signoff cell_area),67.4,SIGNOFF OPEN: 26 passed; slack clocks record open; the m_axis_tready hold miss is repaired once the constraints are read after the parasitics; clock items as r32 (r23's tree)

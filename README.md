@@ -19,50 +19,45 @@ the middle stack, the merge unit in the east column.*
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off is run r32 (record `runs/r32_signoff_after_eco.rst`):
-`make signoff` on run r23's routed database after the ECO stage (form
-r30d, the stage's form since commit c388a57), in a build seeded with r23's
-cached databases, not a clean checkout (r23: the RTL and flow of commit
-795c7d0 with the global route settings of commit 76840a2; sign-off steps of
-commit 333910e). Its verdict is SIGNOFF FAIL with
-23 checks passing, among them routing (0 violations), antenna, LVS, DRC,
-equivalence, gate-level simulation, crossings, power and coverage. Three
-failed on stale project files only, fixed since: `electrical` and `rtl`
-had nothing left under their open rows (both rows removed: no slew, load
-or fanout miss, and every RTL compare point passes), and `ir` read a feed
-point of the old grid (generated again; `signoff run --only ir` passes at
-0.148%). Open: slack, clocks and the record file (`signoff/pending`). The
-sky130 reference passes all ten of its judged checks. Of the project's own
-checks on the final layout, scan shift, four-state, floorplan and the fold
-budget pass, and the clock skew at the port registers fails (0.657 ns
-against 0.300 ns at slow).
+latest sign-off is run r38 (record `runs/r38_signoff_with_port_reference.rst`):
+`make signoff` on run r23's routed database after the ECO stage of commit
+a8bc90c, in a build seeded with r23's cached databases, not a clean
+checkout (r23: the RTL and flow of commit 795c7d0 with the global route
+settings of commit 76840a2). Its verdict is SIGNOFF OPEN with 26 checks
+passing, among them routing (0 violations), antenna, LVS, DRC, IR drop,
+electrical, equivalence, gate-level simulation, crossings and coverage.
+Open, each on its row in `signoff/pending`: setup, the clock items and the
+record file. The sky130 reference passes its judged checks. Of the
+project's own checks on the final layout, scan shift, four-state,
+floorplan and the fold budget pass, and the clock skew at the port
+registers fails (0.657 ns against 0.300 ns at slow).
 
-Setup is -1.523 ns at slow (820 endpoints, TNS -259 ns; before the ECO
--2.212 ns, 1,857 endpoints, run r31), and hold misses at one endpoint
-(the `m_axis_tready` input, -0.248 ns at slow). The remaining setup paths
-are the wires between row T1's pin edge and the east column (the PEs'
-crossbar ports to the merge engines, and the four-PE sum to the formatter).
-They run through the band west of the merge region at T1's height, where
-every vertical layer is full: they detour, and the ECO stage leaves that
-band's cells at their size, because sizing them there stalled its
-rerouting (run r30). Run r23 (record `runs/r23_violation_places.rst`) was
-the first converged routing of the current RTL: 0 violations after
-iteration 42 of detailed routing, about 2.5 hours at 7 threads.
+Setup is -1.539 ns at slow (816 endpoints, TNS -260.5 ns; +2.296 ns at
+typical). Hold is met at every corner in both modes: the one miss of run
+r32 (`m_axis_tready`, -0.248 ns) came from the flow reading the
+constraints before the parasitics, which chose a port reference register
+that sign-off does not choose (run r35). The remaining setup paths are the
+wires between the PE channels and the east column (the PEs' crossbar ports
+to the merge engines, and the four-PE sum to the formatter). They cross the
+macro rows or run through the band west of the merge region at T1's height,
+where every vertical layer is full, so they detour, and the ECO stage
+leaves that band's cells at their size, because sizing them there stalled
+its rerouting (run r30).
 
-A clean-checkout `make signoff`, which release 1.0 needs, takes about 7
-hours with the current flow. From measured stage times (runs r23, r30, r32 and
-a clean run r33 at 6 threads to global routing in 32 minutes), about 0.5 h
-to global routing, 3.6 h of detailed routing with its antenna rounds at 7
-threads, 1.5 to 2 h for the ECO stage and about 1 h for sign-off. Most of
-the routing and ECO time is spent in the same band. A
-clean run also does not repeat r23's databases: r33's global route stage
-repaired to 74,648 cells and -1.997 ns where r23 had 74,072 and -2.465 ns,
-and its detailed routing had 37,685, 18,892 and 17,109 violations after
-iterations 0 to 2 (r23: 36,688, 18,295 and 17,072) when it was stopped, so
-r23's convergence is not yet shown for it. Its
-placement and clock tree summaries equal r23's; why the global route
-stage's repair differs (6 threads against 7, or r23's tree database carried
-over from run r20) has not been traced.
+Commit a8bc90c also changed the clock tree stage (run r35, record
+`runs/r35_clock_branch_and_port_reference.rst`): the macros' clock branch
+now hangs behind a buffer beside its tree net's driver, and registers that
+the tree builder left on long upper-level nets get a buffer of their own.
+The clock items of r32 and r38 come from those two causes. Judged at the
+global route stage against the old flow on the same placement and thread
+count, setup went from -2.214 to -1.634 ns (TNS -654 to -234 ns). The
+change has not yet been through detailed routing and sign-off, so the
+clock rows still hold r32's figures.
+
+Release 1.0 is being made from commit 7d8f396 (run r34, record
+`runs/r34_release_run.rst`): `make signoff` with `--release --record`
+and `make views`, in a fresh clone with an empty build folder, at 12
+threads. It reached the ECO stage after 3 h 44 min, detailed routing having taken 3 h 20 min of that; its record gives the stage times.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -73,15 +68,15 @@ built from them.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.523 ns, 820 of 20,411 endpoints (-258.8 ns in all), after the ECO (r31 without it: -2.212 ns, 1,857); worst the PEs' crossbar responses into the merge engines and the four-PE sum into the formatter; +2.402 ns at typical | r32, signoff | open |
-| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | one endpoint: m_axis_tready to frame_done, -0.248 ns at slow, -0.140 ns at fast (r31: 15 to 40 endpoints a corner) | r32, signoff | open |
+| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.539 ns, 816 of 20,411 endpoints (-260.5 ns in all), after the ECO (r31 without it: -2.212 ns, 1,857); worst the PEs' crossbar responses into the merge engines and the four-PE sum into the formatter; +2.296 ns at typical | r38, signoff | open |
+| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | met: +0.038 ns at slow, +0.060 ns at typical, +0.031 ns at fast, the same in shift (r32: one endpoint, -0.248 ns) | r38, signoff | closed |
 | Slew, load, fanout | Liberty and SDC limits | none over at any corner (r31 without the ECO: 41 slew and 16 load misses at slow) | r32, signoff | closed |
-| Clock-pin slew at typical | 150 ps | 823.8 ps on 13 of 9,617 pins (a PE0 leaf) | r32, signoff | open |
-| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.657 ns above the mean at slow (own script), 0.565 ns in signoff, at the register of s_axis_tready; apb_clk 0.218 ns | r32 | open |
+| Clock-pin slew at typical | 150 ps | 823.8 ps on 13 of 9,617 pins (a PE0 leaf); the same in r38 | r32, signoff | open |
+| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.657 ns above the mean at slow (own script), 0.566 ns in signoff, at the register of s_axis_tready; apb_clk 0.218 ns; the same in r38 | r32, r38 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
 | Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42, 0 after the antenna rounds; the ECO's rerouting 0 after 17 iterations | r23, r30 | closed for r23's database; a clean run's routing not yet shown (r33) |
-| Hold cells | 2,000 budget | 1,289 in the final netlist | r32 | met |
+| Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r32 | closed |
 | No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL, synthesized and final netlists pass | own check, r31, r32 | closed |
@@ -104,22 +99,25 @@ Closed: the specification, the reference model, the RTL with its bench
 fold budget, coverage and mutants, the floorplan derived from the measured
 areas with its review, scan stitching, tie sharing, the hand-off views and
 their check (`make views` on run r32's final database: 32 checks pass),
-and, as of run r32 on the current RTL after the ECO stage, routing,
-antennas, fill, the GDS, DRC, LVS, IR drop, slew, load and fanout,
-clock-domain crossings, equivalence of the final and synthesized netlists,
-the gate-level bench, the RTL comparison and the four-state check on the
-final netlist, scan shift through every chain and the hold-cell budget.
+and, as of run r38 on the current RTL after the ECO stage, routing,
+antennas, fill, the GDS, DRC, LVS, IR drop, slew, load and fanout, hold in
+both modes, clock-domain crossings, equivalence of the final and
+synthesized netlists, the gate-level bench, the RTL comparison and the
+four-state check on the final netlist, scan shift through every chain and
+the hold-cell budget.
 
-Open, each in `signoff/pending` with its figure and cause, all from run
-r32: setup (-1.523 ns) and one hold endpoint, clock-pin slew and the port
-registers' clock skew (sign-off and the project's own check), and the
-record file of sign-off figures. The setup paths left run through the band
-west of the merge region at row T1's height, which is full on every
-vertical layer; relieving it in the floorplan is the next attempt, and it
-is also what the routing and ECO time of a clean run (about 7 hours in
-all) needs before release 1.0. Also open: the convergence of the macro
-clock branch (advance 0.48 to 1.13 ns at slow against 0.7 in r15), and
-whether a clean run's detailed routing converges as r23's did (run r33).
+Open, each in `signoff/pending` with its figure and cause: setup (-1.539
+ns, run r38), clock-pin slew and the port registers' clock skew (sign-off
+and the project's own check, runs r32 and r38), and the record file of
+sign-off figures, which the release run writes. The setup paths left cross
+the macro rows or run through the band west of the merge region at row
+T1's height, which is full on every vertical layer; relieving it in the
+floorplan is the next attempt, and it would also shorten detailed routing,
+which takes about three hours of a clean run (run r34). The clock tree
+changes of commit a8bc90c address the clock items, and their first routed
+run is open. Also open: the convergence of the macro clock branch (advance
+0.41 to 1.34 ns at slow in r23's tree, 0.48 to 1.04 ns with the change,
+against 0.7 ns).
 Four control mutants survive (16 of 20 caught, bar 14). Each was applied
 by hand to a scratch copy of the RTL, and all twelve bench runs were traced
 at every top-level output in every cycle: the traces equal the unmutated
@@ -131,7 +129,7 @@ comes while a summary is still pending, which the input stall prevents, and
 a table clock enable held on changes only the idle macro's address and
 data pins. signoff's proof did not settle them within its time limit, so
 they stay survivors, and no test that shows them has been found. The
-records of runs r30 to r35 in `runs/` give the figures and next steps.
+records of runs r30 to r38 in `runs/` give the figures and next steps.
 
 ### Size
 
