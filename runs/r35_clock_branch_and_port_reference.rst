@@ -153,7 +153,12 @@ takes its clock from ``clkbuf_1_1_0_clk``, which drives seven sinks and
 and the gated tree's first level adds a 0.432 ns wire. The launching flop's
 output drives 487 fF with 3.06 ns of slew. The clock-gate tree's long
 unbuffered wires are the next item in this class; the tree builder leaves
-them because the gate tree has only ten sinks.
+them because the gate tree has only ten sinks: its H-tree stops after one
+level, with five gates on each half, as soon as no branch holds more than
+the sink cluster size of 8. Setting the macro clustering to single sinks
+within 60 um (``-macro_clustering_size 1 -macro_clustering_max_diameter
+60``) left that unchanged (the tree stage's log of a trial from r35a's
+placement, stopped there), so the gate tree needs buffering of its own.
 
 r37: a slew margin in the electrical repair
 ===========================================
