@@ -48,9 +48,28 @@ with 2 router violations, which the ECO stage's rerouting takes up.
 (violations per 5 um square after iteration 7, 1,031 in all, drawn by
 ``flow/drc_map.py``; macros blue, unit regions green.)
 
+The ECO stage
+=============
+
+The functional pass began at 13:29 on the routed database. On its own
+extraction at slow it started from -1.847 ns (2,491 endpoints) and sizing
+took it to -1.735 ns; hold repair put in 80 buffers for 65 endpoints
+(worst -0.230 ns, at a PE2 table macro's data input); 7 detoured drivers
+got a buffer. In all 87 cells were added and 297 resized, and 681 nets were
+routed again. Its rerouting had 5,037, 1,109, 931, 352, 299, 299, 295 and
+203 violations after iterations 0 to 7, at about 7 minutes an iteration
+(r30 on r23's routes: 8,189 to 0 in 17 iterations).
+
 State
 =====
 
-The ECO stage started at 13:29. The later stages, the sign-off verdict,
-the views and the recorded figures follow in this record when the run has
-made them.
+At 14:30 the run was still in that rerouting, so release 1.0 has no
+sign-off verdict, recorded figures or views yet. The run goes on in the
+same clone and build folder: make redoes only the stages whose inputs'
+content changed, so the ECO stage starts again from the routed database of
+this run, at the same thread count, and the stages after it follow.
+
+From this run's times, a clean ``make signoff`` takes about 24 minutes to
+the global route stage's database, 3 h 20 min of detailed routing with its
+antenna round at 12 threads (most of it in the first thirteen iterations),
+and over an hour of ECO rerouting, before sign-off itself.

@@ -160,6 +160,16 @@ within 60 um (``-macro_clustering_size 1 -macro_clustering_max_diameter
 60``) left that unchanged (the tree stage's log of a trial from r35a's
 placement, stopped there), so the gate tree needs buffering of its own.
 
+Detailed routing of r35a
+------------------------
+
+r35a's global route stage was routed at 6 threads beside the release run:
+50,921, 18,075 and 16,672 violations after iterations 0 to 2 (release run
+r34: 52,763, 19,179, 17,432; r23: 51,103, 18,299, 17,072), 157 after
+iteration 11 (r34: 236) and 0 after iteration 48, in 2 h 44 min. The first
+antenna round found 32 nets over their ratio and put in 36 diodes; its
+rerouting had 42 violations after 7 iterations when this record was written.
+
 r37: a slew margin in the electrical repair
 ===========================================
 

@@ -55,9 +55,13 @@ change has not yet been through detailed routing and sign-off, so the
 clock rows still hold r32's figures.
 
 Release 1.0 is being made from commit 7d8f396 (run r34, record
-`runs/r34_release_run.rst`): `make signoff` with `--release --record`
-and `make views`, in a fresh clone with an empty build folder, at 12
-threads. It reached the ECO stage after 3 h 44 min, detailed routing having taken 3 h 20 min of that; its record gives the stage times.
+`runs/r34_release_run.rst`): `make signoff` with `--release --record` and
+`make views`, in a fresh clone with an empty build folder, at 12 threads.
+It reached the ECO stage after 3 h 44 min, 3 h 20 min of that in detailed
+routing, and had not finished the ECO stage's rerouting when this commit
+was made, so release 1.0 has no sign-off verdict yet. The run goes on in
+its own clone and build folder, where make redoes only the stages whose
+inputs changed.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -75,7 +79,7 @@ built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.657 ns above the mean at slow (own script), 0.566 ns in signoff, at the register of s_axis_tready; apb_clk 0.218 ns; the same in r38 | r32, r38 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42, 0 after the antenna rounds; the ECO's rerouting 0 after 17 iterations | r23, r30 | closed for r23's database; a clean run's routing not yet shown (r33) |
+| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48 | r23, r30, r34, r35 | closed for r23's database; open for a clean run until its ECO stage ends |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r32 | closed |
