@@ -93,7 +93,9 @@ worst setup slack after placement, func      -0.013 ns                          
 worst setup slack at sign-off, func          -3.196 ns (run r07)                  not placed
 worst setup slack at sign-off, current RTL   -2.212 ns (run r31, r23's routes     not placed
                                              without the ECO stage); -1.523 ns
-                                             (run r32, after it)
+                                             (run r32, after it); -1.539 ns
+                                             (run r38, after the ECO stage
+                                             of commit a8bc90c)
 worst setup slack at sign-off, release run   **to be filled from the release      not placed
                                              run**
 ===========================================  ===================================  ===================================
@@ -123,8 +125,10 @@ pin-edge flop. The placed figure is the flow's own (ideal clocks, placement
 parasitics, 0.26 ns uncertainty and 5% derate). At sign-off, with the clock
 tree and extracted wires, run r07 reads -3.196 ns on the same corner, which
 its run record explains; run r31, the first sign-off of the current RTL,
-reads -2.212 ns, and run r32, after the ECO stage, -1.523 ns. The release row stays empty until a run of ``make
-signoff`` on the released database gives it.
+reads -2.212 ns, run r32, after the ECO stage, -1.523 ns, and run r38,
+whose ECO stage reads the constraints after the parasitics, -1.539 ns. The
+release row stays empty until the release run's sign-off gives it (run
+r34, under way).
 
 The sky130 figures are estimates. Its cells are at ss_100C_1v60, but the
 sky130 SRAMs have only a typical view (TT_1p8V_25C), which the constraints
