@@ -50,9 +50,10 @@ now hangs behind a buffer beside its tree net's driver, and registers that
 the tree builder left on long upper-level nets get a buffer of their own.
 The clock items of r32 and r38 come from those two causes. Judged at the
 global route stage against the old flow on the same placement and thread
-count, setup went from -2.214 to -1.634 ns (TNS -654 to -234 ns). The
-change has not yet been through detailed routing and sign-off, so the
-clock rows still hold r32's figures.
+count, setup went from -2.214 to -1.634 ns (TNS -654 to -234 ns), and its
+detailed routing reached 0 violations after iteration 48. It has not yet
+been through the ECO stage and sign-off, so the clock rows still hold
+r32's figures.
 
 Release 1.0 is being made from commit 7d8f396 (run r34, record
 `runs/r34_release_run.rst`): `make signoff` with `--release --record` and
