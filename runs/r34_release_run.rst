@@ -57,13 +57,14 @@ took it to -1.735 ns; hold repair put in 80 buffers for 65 endpoints
 (worst -0.230 ns, at a PE2 table macro's data input); 7 detoured drivers
 got a buffer. In all 87 cells were added and 297 resized, and 681 nets were
 routed again. Its rerouting had 5,037, 1,109, 931, 352, 299, 299, 295 and
-203 violations after iterations 0 to 7, at about 7 minutes an iteration
-(r30 on r23's routes: 8,189 to 0 in 17 iterations).
+203 violations after iterations 0 to 7, at about 7 minutes an iteration,
+and 3 after iteration 15 (r30 on r23's routes: 8,189 to 0 in 17
+iterations).
 
 State
 =====
 
-At 14:30 the run was still in that rerouting, so release 1.0 has no
+At 15:10 the run was still in that rerouting, so release 1.0 has no
 sign-off verdict, recorded figures or views yet. The run goes on in the
 same clone and build folder: make redoes only the stages whose inputs'
 content changed, so the ECO stage starts again from the routed database of

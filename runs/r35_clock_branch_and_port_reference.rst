@@ -167,8 +167,10 @@ r35a's global route stage was routed at 6 threads beside the release run:
 50,921, 18,075 and 16,672 violations after iterations 0 to 2 (release run
 r34: 52,763, 19,179, 17,432; r23: 51,103, 18,299, 17,072), 157 after
 iteration 11 (r34: 236) and 0 after iteration 48, in 2 h 44 min. The first
-antenna round found 32 nets over their ratio and put in 36 diodes; its
-rerouting had 42 violations after 7 iterations when this record was written.
+antenna round found 32 nets over their ratio and put in 36 diodes, the
+second found one more, and the third none, and the stage saved its routed
+database with 0 violations after 3 h 43 min (r34 at 12 threads: 3 h 20 min
+and 2 violations left). Its ECO stage and sign-off have not been run.
 
 r37: a slew margin in the electrical repair
 ===========================================

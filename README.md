@@ -51,7 +51,8 @@ the tree builder left on long upper-level nets get a buffer of their own.
 The clock items of r32 and r38 come from those two causes. Judged at the
 global route stage against the old flow on the same placement and thread
 count, setup went from -2.214 to -1.634 ns (TNS -654 to -234 ns), and its
-detailed routing reached 0 violations after iteration 48. It has not yet
+detailed routing reached 0 violations after iteration 48 and after its
+antenna rounds. It has not yet
 been through the ECO stage and sign-off, so the clock rows still hold
 r32's figures.
 
