@@ -58,14 +58,28 @@ took it to -1.735 ns; hold repair put in 80 buffers for 65 endpoints
 got a buffer. In all 87 cells were added and 297 resized, and 681 nets were
 routed again. Its rerouting had 5,037, 1,109, 931, 352, 299, 299, 295 and
 203 violations after iterations 0 to 7, at about 7 minutes an iteration,
-and 3 after iteration 15 (r30 on r23's routes: 8,189 to 0 in 17
-iterations).
+and 0 after iteration 16; the antenna check then added a round that ended
+at 0 too (r30 on r23's routes: 8,189 to 0 in 17 iterations). The pass
+ended at 15:22. Its report (own extraction):
+
+====================  ==========  ==========  ==========  ==========
+Database              setup WNS   setup TNS   hold slow   hold fast
+====================  ==========  ==========  ==========  ==========
+routed (r34)          -1.847      -1,422.4    -0.230      -0.202
+after the ECO         -1.583      -1,097.9    +0.032      +0.029
+====================  ==========  ==========  ==========  ==========
+
+with 2,185 endpoints still failing setup at slow, far more than in r38
+(816), because this run's global route stage repaired to a TNS of -1,386 ns
+where r23's reached -833 ns. This commit's ECO stage reads the constraints
+before the parasitics, so its hold figure is not sign-off's for the port
+paths (run r35).
 
 State
 =====
 
-At 15:10 the run was still in that rerouting, so release 1.0 has no
-sign-off verdict, recorded figures or views yet. The run goes on in the
+At 15:30 the run was in the ECO stage's shift pass, so release 1.0 has
+no sign-off verdict, recorded figures or views yet. The run goes on in the
 same clone and build folder: make redoes only the stages whose inputs'
 content changed, so the ECO stage starts again from the routed database of
 this run, at the same thread count, and the stages after it follow.
