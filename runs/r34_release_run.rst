@@ -78,8 +78,9 @@ paths (run r35).
 State
 =====
 
-At 15:30 the run was in the ECO stage's shift pass, so release 1.0 has
-no sign-off verdict, recorded figures or views yet. The run goes on in the
+The shift pass ended at 15:29, so the ECO stage's database is saved, and
+at 15:32 the run was in the final stage (fill and extraction). Release 1.0
+has no sign-off verdict, recorded figures or views yet. The run goes on in the
 same clone and build folder: make redoes only the stages whose inputs'
 content changed, so the ECO stage starts again from the routed database of
 this run, at the same thread count, and the stages after it follow.

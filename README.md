@@ -60,9 +60,9 @@ Release 1.0 is being made from commit 7d8f396 (run r34, record
 `runs/r34_release_run.rst`): `make signoff` with `--release --record` and
 `make views`, in a fresh clone with an empty build folder, at 12 threads.
 It reached the ECO stage after 3 h 44 min, 3 h 20 min of that in detailed
-routing, and was in the ECO stage's shift pass when this commit was made
-(the functional pass routed to 0 violations, setup -1.583 ns on the
-stage's own extraction), so release 1.0 has no sign-off verdict yet. The run goes on in
+routing, and had finished the ECO stage (routed to 0 violations, setup
+-1.583 ns on the stage's own extraction) when this commit was made, so
+release 1.0 has no sign-off verdict yet. The run goes on in
 its own clone and build folder, where make redoes only the stages whose
 inputs changed.
 
