@@ -239,10 +239,18 @@ SIGNOFF_STEPS = gds synth-timing signoff-ccl signoff-sky130 check-scan check-fou
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# A release run passes SIGNOFF_FLAGS="--release --record"
+# A release run passes SIGNOFF_FLAGS=--record to make signoff, which writes
+# runs/signoff.csv, and then runs make release: signoff takes --release and
+# --record only in runs of their own, since a release compares its figures
+# with the record.
 SIGNOFF_FLAGS ?=
 signoff-ccl: gds
 	signoff run signoff/ccl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ccl
+
+# The release bars on the database that make signoff left; it builds nothing
+.PHONY: release
+release:
+	signoff run signoff/ccl.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/ccl_release
 
 # The sky130 reference is a synthesized netlist: its function and logic are
 # judged, and make sky130 reports its post-synthesis slack

@@ -179,6 +179,7 @@ read where they lie.
 |---|---|
 | `make ci` | the test command: model self-test, signoff lock, design, bench, mutants and coverage at the IHP level and lock, design and bench at sky130, the flow through global placement with its checks, `signoff --early` at both levels, the four-state reset check, the bench with its assertions on, and the fold budget test |
 | `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
+| `make release` | `signoff run signoff/ccl.toml --release` on the database that `make signoff` left, after a `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` (signoff takes the two flags only in runs of their own) |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
 | `make sky130` | the sky130 reference netlist, its unplaced database and its post-synthesis timing |
