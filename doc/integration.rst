@@ -15,7 +15,9 @@ registers. These notes give what the chip needs to place, power, clock,
 reset and test it. The views and figures are those of run r38, the
 sign-off of the current RTL after the ECO stage (run r23's routed database
 with the repair of the ECO stage of commit a8bc90c), unless a figure names another run. That run is not signed off,
-and the misses are listed at the end.
+and the misses are listed at the end. Release 1.0 was made from the same
+RTL by another run, r34, whose figures differ where section Release 1.0
+says.
 
 Views
 =====
@@ -318,6 +320,35 @@ passed its 32 checks.
        check (limit 0.3 ns) (runs r32 and r38).
      - ``s_axis_tready`` leaves later than the mean insertion suggests; the
        Liberty model's own arc for it is the figure to use.
-   * - sign-off record
-     - No recorded row yet.
-     - None.
+   * - read-data load (release 1.0 only)
+     - PE3's word B macro ``A_DOUT[23]`` drives 64.32 fF against 64 fF at
+       slow in both modes (run r34); not on the pending list.
+     - Inside the block.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 8e97c88 (tag ``v1.0``), the RTL and flow of commit
+7d8f396, built from a clean checkout by run r34. Its views come from that
+run's final database; ``make views`` passed its 32 checks on them. The
+outline, pins, supply pins and TopMetal2 rules above are the same. Its
+``--release`` verdict is SIGNOFF FAIL. Where its figures differ from those
+above:
+
+==========================================  =================================
+Figure                                      Release 1.0 (run r34, sign-off)
+==========================================  =================================
+setup WNS, func, slow / typical             -1.583 ns (2,188 endpoints) /
+                                            +2.385 ns
+hold WNS, slow / typical / fast             +0.032 / +0.068 / +0.030 ns,
+                                            the same in shift
+``clk`` insertion at slow, typical, fast    2.98, 1.92, 1.31 ns (mean at the
+                                            port registers)
+``apb_clk`` insertion at slow, typ, fast    1.05, 0.66, 0.43 ns
+``s_axis_tready`` register after the mean   0.94 ns at slow, 0.62 ns at
+                                            typical (limit 0.5); own check
+                                            1.003 ns spread at slow
+clock-pin slew at typical                   815.7 ps on 10 pins
+static IR drop, VDD / VSS                   0.112% / 0.136% at 35.09 mW
+read-data load                              one pin at 64.32 fF (limit 64)
+==========================================  =================================

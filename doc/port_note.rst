@@ -96,8 +96,9 @@ worst setup slack at sign-off, current RTL   -2.212 ns (run r31, r23's routes   
                                              (run r32, after it); -1.539 ns
                                              (run r38, after the ECO stage
                                              of commit a8bc90c)
-worst setup slack at sign-off, release run   **to be filled from the release      not placed
-                                             run**
+worst setup slack at sign-off, release run   -1.583 ns (run r34, release 1.0,     not placed
+                                             commit 8e97c88: the RTL and flow
+                                             of commit 7d8f396)
 ===========================================  ===================================  ===================================
 
 Every figure is from run r07, the first full pass of the frozen RTL, unless
@@ -127,8 +128,10 @@ tree and extracted wires, run r07 reads -3.196 ns on the same corner, which
 its run record explains; run r31, the first sign-off of the current RTL,
 reads -2.212 ns, run r32, after the ECO stage, -1.523 ns, and run r38,
 whose ECO stage reads the constraints after the parasitics, -1.539 ns. The
-release row stays empty until the release run's sign-off gives it (run
-r34, under way).
+release run, r34, made from a clean checkout of release 1.0, reads -1.583
+ns: its global route stage repaired less of the setup than r23's did
+(TNS -1,386 ns against -833 ns), since the repair depends on the thread
+count.
 
 The sky130 figures are estimates. Its cells are at ss_100C_1v60, but the
 sky130 SRAMs have only a typical view (TT_1p8V_25C), which the constraints

@@ -75,17 +75,87 @@ where r23's reached -833 ns. This commit's ECO stage reads the constraints
 before the parasitics, so its hold figure is not sign-off's for the port
 paths (run r35).
 
-State
-=====
+Final stage, sign-off and views
+===============================
 
-The shift pass ended at 15:29, so the ECO stage's database is saved, and
-at 15:32 the run was in the final stage (fill and extraction). Release 1.0
-has no sign-off verdict, recorded figures or views yet. The run goes on in the
-same clone and build folder: make redoes only the stages whose inputs'
-content changed, so the ECO stage starts again from the routed database of
-this run, at the same thread count, and the stages after it follow.
+The shift pass ended at 15:29 and the final stage (fill, extraction,
+netlists) at 15:30; the GDS was streamed at 15:31. The sign-off step of
+that make signoff then stopped at once: ``signoff`` refuses ``--release``
+and ``--record`` in one run ("SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own"), which the
+Makefile's comment of this commit had prescribed. The run was taken up
+again in the same clone and build folder at 15:46, at the same thread
+count: ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+(every stage's stamp matched its inputs' content, so no stage ran again),
+then ``signoff run signoff/ccl.toml --release`` in a run of its own, with
+``make views`` beside them. Since commit 8c0291d the Makefile has a
+``release`` target for that second run and says so.
+
+The record run (15:46 to 16:22) wrote ``runs/signoff.csv``. Commit 8e97c88
+adds that file to commit 7d8f396 and removes the pending row of the record,
+which the run reported as "nothing fails under the pending row"; it
+changes nothing else, so it is the release commit, tagged ``v1.0`` and
+merged into main. The release run (16:32 to 16:47) judged that commit in
+the same build folder.
+
+``signoff run signoff/ccl.toml --release``: **SIGNOFF FAIL** (not signed
+off), 26 checks passing; failed: slack, clocks and electrical. lock read
+N/A, as the clone has no locked limits beside it; CI runs that check. The
+record check passed with 25 figures.
+
+==========================================  =============================
+Figure (sign-off, this run)                 Release 1.0
+==========================================  =============================
+setup WNS, func, slow_1p08V_125C            -1.583 ns (2,188 of 20,411
+                                            endpoints, -1,102 ns in all)
+setup WNS, func, typical / fast             +2.385 / +3.172 ns
+hold WNS, func, slow / typical / fast       +0.032 / +0.068 / +0.030 ns
+hold WNS, shift, slow / fast                +0.032 / +0.030 ns
+clock-pin slew at typical                   815.7 ps on 10 of 9,617 pins
+                                            (limit 150), worst
+                                            u_tap[0].u_tap.entry[22]
+port register skew, clk, slow / typical     0.943 / 0.618 ns (limit 0.5),
+                                            u_sequencer.s_axis_tready
+capacitance, func and shift, slow           1 pin over: PE3's word B
+                                            macro A_DOUT[23], 64.32 fF
+                                            (limit 64)
+routing, antenna, DRC, LVS                  pass (0 router violations)
+static IR drop                              0.136%
+placed cells / cell area                    73,843 / 1,327,838 um2
+utilisation                                 67.2%
+wire length                                 6,488,276 um
+power                                       35.09 mW
+==========================================  =============================
+
+The setup miss is this run's, not r38's: its global route stage repaired
+to a TNS of -1,386 ns where r23's reached -833 ns, and the ECO stage left
+2,188 endpoints. Hold is met at every corner in both modes in this
+layout, although this commit's ECO stage reads the constraints before the
+parasitics; why the port paths came out met here was not traced. The clock tree is this
+commit's, without the changes of commit a8bc90c, and its port register
+skew is worse than r32's (0.565 ns). The capacitance miss is new: 0.32 fF
+over on one SRAM read-data pin; its net was not traced. It is not on the
+pending list, so make signoff on this commit fails rather than stays open.
+
+Of the project's own checks in ``make signoff``, scan shift, four-state
+on the final netlist, floorplan and the fold budget pass, the
+post-synthesis slack and the sky130 reference's function and logic pass,
+and the clock skew at the port registers fails: in func the clk port
+registers spread 1.003 ns at slow and 0.658 ns at fast (limit 0.300);
+apb_clk and shift pass.
+
+``make views`` (15:46 to 15:53, 4 threads) built every view and its check
+passed its 32 items: the abstract against the outline and the port table,
+and each of the six timing models against the block's own timing at its
+corner and mode, worst difference 17.1 ps (``m_axis_tdata[28]``, slow).
+The fast models rest on the SRAMs' fast view at -55 C paired with the
+cells' -40 C, so their figures are estimates.
+
+.. image:: r34_final.png
+
+(the final layout of release 1.0, drawn by the final stage.)
 
 From this run's times, a clean ``make signoff`` takes about 24 minutes to
 the global route stage's database, 3 h 20 min of detailed routing with its
 antenna round at 12 threads (most of it in the first thirteen iterations),
-and over an hour of ECO rerouting, before sign-off itself.
+and two hours of ECO rerouting, before about 35 minutes of sign-off.

@@ -30,7 +30,7 @@ r30,795c7d0 (r23's routed database; ECO forms of 333910e and c388a57),ECO stage 
 r31,795c7d0 (r23's databases; flow of 333910e; ECO not run),sign-off (make signoff on r23's routed database; not a clean checkout),-2.212 (signoff; 1857 of 20411 endpoints),-803.4 (signoff),-0.249 at slow; -0.184 at fast (signoff),0 (r23),0 (r23; signoff routing and drc pass),55606 (signoff synth_cells),1327900 (signoff cell_area),67.2,SIGNOFF FAIL: 23 passed; rtl failed on its stale open row only; ir failed on a stale feed point (passes at 0.148% with feed points from the current grid); slack clocks electrical record open; regions in the final layout PE0 60.9% PE1 67.1% PE2 63.7% PE3 62.7% merge 70.4%; 1204 hold cells
 r32,795c7d0 (r23's routed database after the ECO of form r30d),sign-off (make signoff after the ECO stage; not a clean checkout),-1.523 (signoff; 820 of 20411 endpoints),-258.8 (signoff),-0.248 at slow on one endpoint (m_axis_tready to frame_done; signoff),0 (r23),0 (signoff routing and drc pass),55606 (signoff synth_cells),1336347 (signoff cell_area),67.4,SIGNOFF FAIL: 23 passed; electrical and rtl failed only on their stale open rows and ir on a stale feed point (all three fixed in the project files); slack clocks record open; no slew load or fanout miss; 1289 hold cells; regions PE0 61.0% PE1 67.4% PE2 63.8% PE3 62.8% merge 71.6%
 r33,1c185fc (clean run; 6 threads),detailed routing (stopped after iteration 2),-1.997 after the global route stage (fitted wire values; r23 -2.465),-182.4 after the global route stage,-0.572 after the global route stage,0,37685 18892 and 17109 after iterations 0 to 2 (r23: 36688 18295 and 17072),55615,1337102 after the global route stage,67.5,clean run to global routing in 32 minutes; placement and tree summaries equal r23's; the global route stage's repair differs from r23's (74648 cells against 74072)
-r34,"7d8f396 (release run: clean clone, empty build, 12 threads)",ECO stage done (routed to 0); final stage under way; run goes on,-2.105 after the global route stage (fitted wire values); -1.583 after the ECO functional pass (own extraction),-1385.7 after the global route stage,-0.230 after the global route stage,0,52763 19179 and 17432 after iterations 0 to 2; 1 after iteration 58; 2 after the antenna round,55615,1323637 after the global route stage,67.0,synth to the global route stage in 24 minutes; detailed routing 3 h 20 min; ECO added 87 cells and rerouted 681 nets
+r34,"7d8f396 (release run: clean clone, empty build, 12 threads); release commit 8e97c88 adds its record","sign-off and --release (SIGNOFF FAIL: slack, clocks, electrical; 26 pass); make views 32 pass",-1.583 (signoff; 2188 of 20411 endpoints); -2.105 after the global route stage,-1102 (signoff); -1385.7 after the global route stage,+0.030 at fast; +0.032 at slow (signoff; met in both modes),0,"0 (signoff routing and drc pass); 2 after the antenna round, 0 after the ECO rerouting",55606 (signoff synth_cells),1327838 (signoff cell_area),67.2,"release 1.0: clock slew 815.7 ps on 10 pins, port skew 0.943 ns at slow; 1 SRAM read-data pin at 64.32 fF (limit 64); own clock-skew check 1.003 ns; synth to the global route stage 24 min, detailed routing 3 h 20 min, ECO 2 h, sign-off 36 min"
 r35,7d8f396 with the clock branch and constraint-order changes (r23 placement; 3 threads),detailed routing with antenna repair (routed database saved at 6 threads; ECO not run),-1.634 after the global route stage (fitted wire values; control at 3 threads -2.214),-234.4 after the global route stage (control -653.9),-0.487 after the global route stage (control -0.113),0,50921 18075 and 16672 after iterations 0 to 2; 0 after iteration 48; 0 after the antenna rounds,55615,1335126 after the global route stage,67.4,macro branch behind a tap buffer; 62 registers on long upper-level clock nets buffered; constraints read after parasitics; port registers on re-routed global routes 3.083 to 3.796 ns at slow (mean of all registers 3.486); r35b (tree buffers moved across macro rows) -2.180 ns and not kept
 r36,7d8f396 with r35a's clock tree stage and repeaters on clock wires over 300 um (not committed; r23 placement; 3 threads),global route stage,-1.740 after the global route stage (fitted wire values; r35a -1.634),-463.1 after the global route stage,-0.337 after the global route stage,0,not run,55615,1345775 after the global route stage,67.7,137 far clock sinks got 361 repeaters; port registers on re-run global routes 2.829 to 4.772 ns at slow (tap_data[16] 1.3 ns after the mean); not kept
 r37,a8bc90c with slew_margin 50 in repair_design (not committed; r23 stitched database; 3 threads),global route stage,-2.870 after the global route stage (fitted wire values; r35a -1.634),-197.2 after the global route stage,-0.244 after the global route stage,0,not run,55615,1337211 after the global route stage,67.5,the detoured net of the worst path (flop output across row T1 to the four-PE sum) still reached 4.08 ns of slew; not kept

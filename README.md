@@ -1,5 +1,12 @@
 # Baikal-CCL
 
+**Not signed off.** Release 1.0 (commit 8e97c88, tag `v1.0`) was made from
+a clean checkout by run r34, and `signoff run signoff/ccl.toml --release`
+gives SIGNOFF FAIL on it: setup (-1.583 ns at slow), the clock-pin slew and
+port register skew, and one SRAM read-data pin 0.32 fF over its load
+limit. Section Release 1.0 below has its figures; section Status has the
+latest work on main.
+
 Baikal-CCL is the connected-component labelling engine of a line-scan
 inspection processor. It takes a 2,048-pixel line as 512 beats of a 32-bit
 AXI4-Stream, labels the 8-connected regions of bright pixels in four 512-column
@@ -18,8 +25,8 @@ the middle stack, the merge unit in the east column.*
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off is run r38 (record `runs/r38_signoff_with_port_reference.rst`):
+The block is **not signed off**; release 1.0 is described in its own
+section below. The latest sign-off of main's flow is run r38 (record `runs/r38_signoff_with_port_reference.rst`):
 `make signoff` on run r23's routed database after the ECO stage of commit
 a8bc90c, in a build seeded with r23's cached databases, not a clean
 checkout (r23: the RTL and flow of commit 795c7d0 with the global route
@@ -27,7 +34,7 @@ settings of commit 76840a2). Its verdict is SIGNOFF OPEN with 26 checks
 passing, among them routing (0 violations), antenna, LVS, DRC, IR drop,
 electrical, equivalence, gate-level simulation, crossings and coverage.
 Open, each on its row in `signoff/pending`: setup, the clock items and the
-record file. The sky130 reference passes its judged checks. Of the
+record file, which release 1.0 has since written. The sky130 reference passes its judged checks. Of the
 project's own checks on the final layout, scan shift, four-state,
 floorplan and the fold budget pass, and the clock skew at the port
 registers fails (0.657 ns against 0.300 ns at slow).
@@ -55,16 +62,6 @@ detailed routing reached 0 violations after iteration 48 and after its
 antenna rounds. It has not yet
 been through the ECO stage and sign-off, so the clock rows still hold
 r32's figures.
-
-Release 1.0 is being made from commit 7d8f396 (run r34, record
-`runs/r34_release_run.rst`): `make signoff` with `--release --record` and
-`make views`, in a fresh clone with an empty build folder, at 12 threads.
-It reached the ECO stage after 3 h 44 min, 3 h 20 min of that in detailed
-routing, and had finished the ECO stage (routed to 0 violations, setup
--1.583 ns on the stage's own extraction) when this commit was made, so
-release 1.0 has no sign-off verdict yet. The run goes on in
-its own clone and build folder, where make redoes only the stages whose
-inputs changed.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -99,6 +96,46 @@ built from them.
 | Mutants | 85% of 30, 70% of 20 control | 26 of 30 and 16 of 20 control | CI run of commit 4a40af6 | closed |
 | sky130 reference | passes the bench; size and slack recorded | bench, gate-level simulation, rtl and mutants pass; post-synthesis WNS +2.860 ns at ss_100C_1v60 (estimate, typical-only SRAM models) | own runs | closed (function and logic) |
 
+## Release 1.0
+
+Release 1.0 is commit 8e97c88 (tag `v1.0`): the RTL and flow of commit
+7d8f396 with the record file that its release run wrote, and it is **not
+signed off**. Run r34 (record `runs/r34_release_run.rst`) made it in a
+fresh clone with an empty build folder at 12 threads: `make signoff` to
+the GDS, whose sign-off step ended in SIGNOFF ERROR because that commit
+passed `--release --record` together; then, in the same clone and build
+folder, `make signoff SIGNOFF_FLAGS=--record` (no stage ran again), the
+release commit with `runs/signoff.csv`, and `signoff run signoff/ccl.toml
+--release` on it, with `make views` beside them. The release verdict is
+**SIGNOFF FAIL**: 26 checks pass; slack, clocks and electrical fail. lock
+read N/A in the clone, which has no locked limits beside it; CI runs that
+check. `make views` built every view and its check passed its 32 items.
+Main has the release commit merged, so `runs/signoff.csv` is the record of
+release 1.0.
+
+| Target | Required | Release 1.0 (run r34, sign-off) | State |
+|---|---|---|---|
+| Setup at slow_1p08V_125C, func | 115 MHz (8.695 ns) | WNS -1.583 ns, 2,188 of 20,411 endpoints (-1,102 ns in all); +2.385 ns at typical, +3.172 ns at fast | open |
+| Hold, func and shift | met | +0.032 / +0.068 / +0.030 ns at slow / typical / fast; shift +0.032 / +0.030 ns | closed |
+| Clock-pin slew at typical | 150 ps | 815.7 ps on 10 of 9,617 pins | open |
+| Port registers near the mean clock arrival (sign-off) | 0.5 ns | 0.943 ns at slow, 0.618 ns at typical (s_axis_tready's register); own check 1.003 ns at slow against 0.300 | open |
+| Slew, load, fanout | Liberty and SDC limits | one pin over: PE3's word B macro `A_DOUT[23]` at 64.32 fF (limit 64), func and shift, slow | open (not on the pending list) |
+| Routing, antennas, DRC, LVS | no violation | pass; 0 router violations | closed |
+| Static IR drop | 3% per rail | 0.136% | closed |
+| Standard cells | 62,000 bound | 55,606 after synthesis, 73,843 placed | closed |
+| Power, workload | recorded | 35.09 mW | recorded |
+| Project's own checks | pass | scan shift, four-state on the final netlist, floorplan, fold budget, post-synthesis slack pass; clock skew at the port registers fails | open (clock skew) |
+| sky130 reference, function and logic | pass | pass | closed |
+| Hand-off views | built and checked | 32 of 32 items pass; fast models are estimates (SRAM views at -55 C with the cells at -40 C) | closed |
+
+Closed at release 1.0: hold in both modes, routing, antennas, DRC, LVS,
+IR drop, equivalence and the RTL comparison, the gate-level bench, scan,
+four-state, the floorplan check, the record and the hand-off views. Open:
+setup, the clock-pin slew and port register skew (sign-off and own
+check), and one read-data pin's load. Main has moved on since: the stages
+read the constraints after the parasitics and the clock tree stage of
+commit a8bc90c is new (runs r35 and r38); neither is in the release.
+
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the RTL with its bench
@@ -115,8 +152,8 @@ the hold-cell budget.
 
 Open, each in `signoff/pending` with its figure and cause: setup (-1.539
 ns, run r38), clock-pin slew and the port registers' clock skew (sign-off
-and the project's own check, runs r32 and r38), and the record file of
-sign-off figures, which the release run writes. The setup paths left cross
+and the project's own check, runs r32 and r38). The record file of
+sign-off figures is release 1.0's (run r34). The setup paths left cross
 the macro rows or run through the band west of the merge region at row
 T1's height, which is full on every vertical layer; relieving it in the
 floorplan is the next attempt, and it would also shorten detailed routing,
