@@ -294,3 +294,126 @@ route of it (run r10). Every fix below is in the floorplan and clock scripts.
        between two bands. The groups stay dissolved, because the
        legalizer's group handling took over ten minutes a pass.
      - the final layout check on run r11
+
+Crossbar region
+===============
+
+Run r38's failing setup paths were classified by where their cells lie
+(``flow/ccl/floorplan.tcl``, section Crossbar region, gives the figures).
+The change that followed gives the crossbar's arbiters a placement region
+of their own in the middle of the east column. Before its first placement
+it was reviewed by a reader who had not written it, against the measured
+areas, the RTL of the crossbar, the merge engines and the table
+controllers, the paths of r38 and a trial global placement of the first
+form of the change (wirelength-driven, not a run of record). The findings
+and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - The ownership rule was checked against the worst request paths: on
+       engine 1's ``write_label[9]`` to its ``write_data[48]`` (-1.072 ns)
+       and in the arbiters of tables 0 and 1, every arbiter cell falls to
+       the crossbar (292 cells: 8 pointer flops, 19 next-state cells, 265
+       cells that feed the merge unit and one or more PEs). The engines'
+       request outputs and each table's ready are flops, so no engine or
+       table logic is pulled in.
+     - none
+     - No change needed.
+     - floorplan log of run r40
+   * - X2
+     - The ready ORs and the response ORs feed only engine flops and the
+       request data multiplexers only their table's queue, so they stay in
+       the merge and PE regions; the 64-bit data never passes the box. The
+       first comment said the box held the multiplexers.
+     - low
+     - Comment corrected.
+     - reading of the script
+   * - X3
+     - The worst path and its class are not touched: 171 of the 816
+       failing endpoints start at table 1's response tag register
+       ``xb_rsp_payload[79]``, and none of their cells is the crossbar's.
+       At best the change helps the request side.
+     - high
+     - Expected so and recorded with the run; the response side stays an
+       item of its own.
+     - run r40, worst paths
+   * - X4
+     - The first form, a band across the merge region 19 um tall sized by
+       a growth factor, reached 91% in the trial global placement
+       (GPL-0302, target density raised to 0.91), since the placer counts
+       each cell with its padding and pin allowance, 1.6 times the cells'
+       area; above 100% global placement stops (run r17).
+     - high
+     - The box is sized from 1.6 times the cells' area at the placement
+       density; the growth factor is dropped, because the groups are
+       dissolved after global placement anyway.
+     - floorplan and global placement logs of run r40
+   * - X5
+     - The box overlaps the merge region, whose cells are placed into it
+       too: in the trial 208 merge cells (3,315 um2) lay inside the band,
+       108% of its area before legalization.
+     - medium
+     - Kept: a merge region of several boxes would need the region check
+       to read every box. The legalized positions of the crossbar cells
+       are read after placement.
+     - run r40
+   * - X6
+     - Across the full 345 um width each arbiter spread out (table 0's
+       cells from x 1,751 to 2,090 um), up to 650 um further from the
+       table queue, table ready and engine request flops on the west side
+       of the column.
+     - medium
+     - A compact box 120 um wide at the middle band's height. On the merge
+       region's west side, as proposed, global routing overflowed by 74
+       where the channels, the middle band and the east column meet (run
+       r40a); on its east side it routed with no overflow (run r40b).
+     - run r40
+   * - X7
+     - Centring is right: with the engines at y 1,314, 1,000, 425 and
+       198 um in the trial, the longest engine to arbiter to engine loop is
+       2,048 um for an arbiter at y 290, 1,528 at y 550 and 1,118 at the
+       band's middle, y 755. The first comment misplaced the arbiters of
+       r38 (tables 0 and 1 lay at y 510 to 600, not beside their tables).
+     - none
+     - Comment corrected from the r38 positions.
+     - reading of the script
+   * - X8
+     - Paths that were local in the south half get longer: engine 3 to
+       table 3's arbiter to table 3's queue from about 530 to 1,500 um,
+       table 3's ready to engine 3 from about 300 to 1,365 um (estimates
+       from the trial's positions). The worst case per table does not
+       change, since the farthest engine sets it.
+     - medium
+     - Judged at the global route stage against a control at the same
+       thread count.
+     - run r40
+   * - X9
+     - The region check now expects six regions, and the plan's
+       Floorplan section describes five.
+     - low
+     - The check is seen to fail on a database with five regions; the
+       plan follows if the change is kept.
+     - run r40
+   * - X10
+     - Alternatives: hold each table's response registers at the east end
+       of their PE region (in the trial they lay at x 1,048 to 1,222 um,
+       530 to 700 um west of the merge region); drawing the engines to the
+       middle is not possible, since the merge region is at 77.6% in
+       global placement.
+     - medium
+     - The response registers are the next candidate for the response
+       class.
+     - open
+   * - X11
+     - The new area loop repeated the owner lookup of the group loop.
+     - low
+     - One procedure gives the owner of an instance for both.
+     - reading of the script

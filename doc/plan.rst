@@ -752,6 +752,22 @@ the row buffer pushed the row buffer's interface logic out of the band
 the formatter, register file and crossings in the east strip made global
 placement diverge (run r14).
 
+The crossbar's arbiters (request selection, grants and the round-robin
+pointers: the cells that feed both the merge unit and a PE) have a region
+of their own inside the merge region, a box 120 um wide against the merge
+region's east side at the middle band's height, sized so that the cells
+with their placement padding fill 70% of it. Every engine's ready is an
+OR over the four arbiters, and every arbiter reads all four engines'
+requests in the same cycle, so the longest engine to arbiter to engine
+loop is shortest with the arbiters at the middle band's height. Left to
+the merge region, they settled in the column's south half, and engine 1's
+requests ran 1.6 mm there and back within one cycle on the worst request
+paths of run r38. On the merge region's west side the box drew its wires
+into the band where the channels, the middle band and the east column
+meet, and global routing overflowed (run r40). The request data
+multiplexers stay in their table's PE region and the ready and response
+ORs in the merge region.
+
 The regions are placement regions of the database, made by the floorplan
 script. Flops and clock gates carry their unit in their names. A logic cell
 joins a unit when every register or macro input that it feeds belongs to

@@ -49,7 +49,7 @@ proc check_unit_regions {} {
 
   # Region densities
   set regions [$block getRegions]
-  judge [expr {[llength $regions] == 5}] "four PE regions and the merge region in the database ([llength $regions])"
+  judge [expr {[llength $regions] == 6}] "four PE regions, the merge region and the crossbar region in the database ([llength $regions])"
   foreach region $regions {
     set box [lindex [$region getBoundaries] 0]
     set area 0.0

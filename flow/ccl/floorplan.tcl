@@ -175,9 +175,17 @@ puts "floorplan: [array size row_buffer_register] registers on the row buffer's 
 # goes with the merge unit into the east column. Left free, it settled in the
 # middle band and where the band opens into the east column, and global
 # routing overflowed there (runs r11 and r12).
+# Of that logic, the cells that also feed a PE's registers are the crossbar's
+# arbiters: request selection, grants and the pointers' next state. They get
+# a region of their own (see below). The request data multiplexers feed only
+# their table's registers and stay in that PE's region; the ready ORs and the
+# response ORs feed only the engines and stay in the merge region.
 proc cell_unit {owners} {
   if {"shared" in $owners} { return shared }
-  if {"merge" in $owners} { return merge }
+  if {"merge" in $owners} {
+    if {[llength $owners] > 1} { return xbar }
+    return merge
+  }
   if {[llength $owners] == 1} { return [lindex $owners 0] }
   return shared
 }
@@ -189,6 +197,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $row_buffer_master || [info exists row_buffer_register([$inst getName])]} {
     set owner "shared"
   }
+  if {[regexp {^u_merge\.u_xbar\.} [$inst getName]]} { set owner xbar }
   set register_owner([$inst getId]) $owner
 }
 foreach inst [$block getInsts] {
@@ -217,12 +226,54 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The unit of a cell or register, or "" for a macro or a cell in no cone
+proc instance_owner {inst} {
+  if {[[$inst getMaster] isBlock]} { return "" }
+  set id [$inst getId]
+  if {[info exists ::register_owner($id)]} { return $::register_owner($id) }
+  if {[info exists ::cell_owners($id)]} { return [cell_unit [dict keys $::cell_owners($id)]] }
+  return ""
+}
+
 set region_box(merge) [list $region_x1 $core_y0 [expr {$core_x1 - $merge_region_east_margin}] $core_y1]
 for {set pe 0} {$pe < 4} {incr pe} {
   lassign $region_box($pe) y0 y1
   set region_box(pe$pe) [list $core_x0 $y0 $region_x1 $y1]
 }
-foreach unit {pe0 pe1 pe2 pe3 merge} {
+
+# Crossbar region
+# Every engine's ready is an OR over the four tables' arbiters, and every
+# arbiter reads all four engines' requests and its table's ready in the same
+# cycle, so the longest engine to arbiter to engine loop is twice the distance
+# to the farthest engine. Left to the merge region, the arbiters settled in
+# the column's south half (tables 2 and 3 at y 270 to 310 um, tables 0 and 1
+# at 510 to 600 um in run r38), so engine 1's request ran there and back
+# within one cycle: up to 1.6 mm of vertical wire on the worst request paths
+# of r38, where the four engines lie from y 190 to 1,300 um. The arbiters are
+# held in a compact box at the middle band's height, which makes that loop
+# the shortest it can be. The box stands on the merge region's east side: on
+# its west side, next to the engines' request registers and the PE regions'
+# east reach, it drew its wires into the band where the channels, the middle
+# band and the east column meet, and global routing ended with 74 overflows
+# there (x 1,634 to 1,886 um, y 590 to 950 um; run r40). Global
+# placement counts each cell with its padding and pin allowance: 1.6 times
+# the cells' area in a trial placement of this box's first, full-width form
+# (5,941 against 3,720 um2, 91% of that band). The box holds that at the
+# placement density.
+set xbar_area 0.0
+foreach inst [$block getInsts] {
+  if {[instance_owner $inst] ne "xbar"} continue
+  set xbar_area [expr {$xbar_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
+}
+set xbar_x1 [lindex $region_box(merge) 2]
+set xbar_x0 [expr {$xbar_x1 - $xbar_region_width}]
+set xbar_height [expr {1.6 * $xbar_area / ($place_density * $xbar_region_width)}]
+set xbar_middle [expr {($row_y(2) + $table_height + $row_y(1)) / 2}]
+set xbar_y0 [snap [expr {$xbar_middle - $xbar_height / 2}] $row_height $core_y0]
+set xbar_y1 [snap [expr {$xbar_middle + $xbar_height / 2}] $row_height $core_y0]
+set region_box(xbar) [list $xbar_x0 $xbar_y0 $xbar_x1 $xbar_y1]
+
+foreach unit {pe0 pe1 pe2 pe3 merge xbar} {
   lassign $region_box($unit) x0 y0 x1 y1
   set region [odb::dbRegion_create $block "${unit}_region"]
   $region setRegionType INCLUSIVE
@@ -233,21 +284,13 @@ foreach unit {pe0 pe1 pe2 pe3 merge} {
   set member_area($unit) 0.0
 }
 foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {[[$inst getMaster] isBlock]} continue
-  if {[info exists register_owner($id)]} {
-    set owner $register_owner($id)
-  } elseif {[info exists cell_owners($id)]} {
-    set owner [cell_unit [dict keys $cell_owners($id)]]
-  } else {
-    continue
-  }
-  if {$owner eq "shared"} continue
+  set owner [instance_owner $inst]
+  if {$owner in {"" shared}} continue
   [$block findGroup "${owner}_group"] addInst $inst
   incr members($owner)
   set member_area($owner) [expr {$member_area($owner) + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
 }
-foreach unit {pe0 pe1 pe2 pe3 merge} {
+foreach unit {pe0 pe1 pe2 pe3 merge xbar} {
   lassign $region_box($unit) x0 y0 x1 y1
   set area [expr {($x1 - $x0) * ($y1 - $y0)}]
   puts [format "region %s: %.1f-%.1f x %.1f-%.1f um, %d cells, %.0f um2, %.1f%% of the region" \

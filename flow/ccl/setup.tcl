@@ -70,6 +70,8 @@ set row_buffer_gap 10.0
 set row_buffer_pin_space 40.0
 set region_east_reach 100.0
 set merge_region_east_margin 150.0
+# The crossbar's arbiters: a box this wide on the merge region's east side
+set xbar_region_width 120.0
 
 # Routing
 set signal_layers Metal2-TopMetal1
