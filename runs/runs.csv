@@ -35,3 +35,7 @@ r35,7d8f396 with the clock branch and constraint-order changes (r23 placement; 3
 r36,7d8f396 with r35a's clock tree stage and repeaters on clock wires over 300 um (not committed; r23 placement; 3 threads),global route stage,-1.740 after the global route stage (fitted wire values; r35a -1.634),-463.1 after the global route stage,-0.337 after the global route stage,0,not run,55615,1345775 after the global route stage,67.7,137 far clock sinks got 361 repeaters; port registers on re-run global routes 2.829 to 4.772 ns at slow (tap_data[16] 1.3 ns after the mean); not kept
 r37,a8bc90c with slew_margin 50 in repair_design (not committed; r23 stitched database; 3 threads),global route stage,-2.870 after the global route stage (fitted wire values; r35a -1.634),-197.2 after the global route stage,-0.244 after the global route stage,0,not run,55615,1337211 after the global route stage,67.5,the detoured net of the worst path (flop output across row T1 to the four-PE sum) still reached 4.08 ns of slew; not kept
 r38,795c7d0 (r23's routed database) with the ECO stage of a8bc90c,sign-off (make signoff after the ECO stage; not a clean checkout),-1.539 (signoff; 816 of 20411 endpoints),-260.5 (signoff),+0.031 at fast; +0.038 at slow (signoff; met in both modes),0 (r23),0 (signoff routing and drc pass),55606 (signoff synth_cells),1336380 (signoff cell_area),67.4,SIGNOFF OPEN: 26 passed; slack clocks record open; the m_axis_tready hold miss is repaired once the constraints are read after the parasitics; clock items as r32 (r23's tree)
+r39,a8bc90c (r35a routes: r23 placement with the new clock tree; 6 threads),sign-off (make signoff after the ECO stage; not a clean checkout); make views 32 pass,-1.430 (signoff; 623 of 20411 endpoints),-250.3 (signoff),+0.031 at fast; +0.158 at slow (signoff; met in both modes),0 (r35a),0 (signoff routing and drc pass),55606 (signoff synth_cells),1339936 (signoff cell_area),67.5,"SIGNOFF FAIL: electrical (row buffer B_DOUT[2] 64.8 fF, limit 64); slack clocks record open; clock-pin slew 168.7 ps on 5 pins (r38 823.8 on 13); port skew 0.501 ns (tap_valid early); own clock-skew check 0.759 ns"
+r40 control,8c0291d (r34 netlist; 6 threads),global route stage,-2.082 after the global route stage (fitted wire values),-499.8 after the global route stage,-0.390 after the global route stage,0,not run,55606,,,control for r40a and r40b; wire length 8168443 um
+r40a,8c0291d with a crossbar region on the merge region west side (not committed; 6 threads),global route stage (failed with overflow),-0.433 after placement; -0.481 after the clock tree stage,-44.6 after placement,,74,not run,55606,,,box 1749-1869 x 718-790 um filled to 93.7% in global placement; overflow between x 1634 and 1886 um; not kept
+r40b,8c0291d with a crossbar region on the merge region east side (committed with this record; 6 threads),global route stage,-2.000 after the global route stage (fitted wire values; control -2.082),-366.5 after the global route stage (control -499.8),-0.362 after the global route stage (control -0.390),0,not run,55606,,,"box 1974.5-2094.5 x 718-790 um; wire length 8325036 um (+1.9%); kept, detailed routing not run"

@@ -26,42 +26,45 @@ the middle stack, the merge unit in the east column.*
 ## Status
 
 The block is **not signed off**; release 1.0 is described in its own
-section below. The latest sign-off of main's flow is run r38 (record `runs/r38_signoff_with_port_reference.rst`):
-`make signoff` on run r23's routed database after the ECO stage of commit
-a8bc90c, in a build seeded with r23's cached databases, not a clean
-checkout (r23: the RTL and flow of commit 795c7d0 with the global route
-settings of commit 76840a2). Its verdict is SIGNOFF OPEN with 26 checks
-passing, among them routing (0 violations), antenna, LVS, DRC, IR drop,
-electrical, equivalence, gate-level simulation, crossings and coverage.
-Open, each on its row in `signoff/pending`: setup, the clock items and the
-record file, which release 1.0 has since written. The sky130 reference passes its judged checks. Of the
-project's own checks on the final layout, scan shift, four-state,
+section below. The latest sign-off of main's flow is run r39 (record
+`runs/r39_signoff_of_new_clock_tree.rst`): `make signoff` on run r35a's
+routed database (the clock tree stage of commit a8bc90c on run r23's
+placement, routed at 6 threads), with the ECO stage of that commit, in a
+build seeded with r23's placement, not a clean checkout. Its verdict is
+SIGNOFF FAIL with 25 checks passing: electrical fails on one SRAM
+read-data pin (the row buffer's `B_DOUT[2]`, 64.8 fF against 64 fF), and
+setup, the clock items and the record are open on their rows in
+`signoff/pending` (the record holds release 1.0's figures). Routing,
+antenna, LVS, DRC, IR drop, equivalence, gate-level simulation, crossings,
+coverage and hold pass. The sky130 reference passes its judged checks. Of
+the project's own checks on the final layout, scan shift, four-state,
 floorplan and the fold budget pass, and the clock skew at the port
-registers fails (0.657 ns against 0.300 ns at slow).
+registers fails (0.759 ns against 0.300 ns at slow). `make views` on it
+passes its 32 checks.
 
-Setup is -1.539 ns at slow (816 endpoints, TNS -260.5 ns; +2.296 ns at
-typical). Hold is met at every corner in both modes: the one miss of run
-r32 (`m_axis_tready`, -0.248 ns) came from the flow reading the
-constraints before the parasitics, which chose a port reference register
-that sign-off does not choose (run r35). The remaining setup paths are the
-wires between the PE channels and the east column (the PEs' crossbar ports
-to the merge engines, and the four-PE sum to the formatter). They cross the
-macro rows or run through the band west of the merge region at T1's height,
-where every vertical layer is full, so they detour, and the ECO stage
-leaves that band's cells at their size, because sizing them there stalled
-its rerouting (run r30).
+Setup is -1.430 ns at slow (623 endpoints, TNS -250.3 ns; +2.462 ns at
+typical), the best sign-off figure so far (run r38 with the old tree:
+-1.539 ns, 816 endpoints). Hold is met at every corner in both modes
+since the stages read the constraints after the parasitics (run r35). The
+clock tree changes of commit a8bc90c took the clock-pin slew from 823.8 ps
+on 13 pins to 168.7 ps on 5 (limit 150 ps, all on one leaf net of the
+register file's gated tree) and the port register skew from 0.566 ns
+(s_axis_tready late) to 0.501 ns (tap_valid early; limit 0.5 ns).
 
-Commit a8bc90c also changed the clock tree stage (run r35, record
-`runs/r35_clock_branch_and_port_reference.rst`): the macros' clock branch
-now hangs behind a buffer beside its tree net's driver, and registers that
-the tree builder left on long upper-level nets get a buffer of their own.
-The clock items of r32 and r38 come from those two causes. Judged at the
-global route stage against the old flow on the same placement and thread
-count, setup went from -2.214 to -1.634 ns (TNS -654 to -234 ns), and its
-detailed routing reached 0 violations after iteration 48 and after its
-antenna rounds. It has not yet
-been through the ECO stage and sign-off, so the clock rows still hold
-r32's figures.
+The setup paths left end in the merge unit (757 of r38's 816 failing
+endpoints): its four engines stand 1.1 mm apart along the east column
+beside their PEs' table ports, the crossbar's arbiters sat in the column's
+south half, so an engine's request ran there and back within one cycle,
+and the tables' response tags run from the PE regions to the far engines.
+Main's floorplan now gives the arbiters a placement region of their own at the
+middle band's height (run r40, record `runs/r40_crossbar_region.rst`):
+judged at the global route stage against main's flow at the same thread
+count, TNS went from -499.8 to -366.5 ns and the worst path from -2.082 to
+-2.000 ns, with no overflow; a first form of the box on the merge region's
+west side overflowed global routing by 74 and was moved. It has not been
+routed. The ECO stage now also buffers every macro output whose extracted
+load lies within 5% of the views' 64 fF (the electrical miss of r39 and of
+release 1.0); its run on r39's routed database is run r41.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -72,11 +75,11 @@ built from them.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.539 ns, 816 of 20,411 endpoints (-260.5 ns in all), after the ECO (r31 without it: -2.212 ns, 1,857); worst the PEs' crossbar responses into the merge engines and the four-PE sum into the formatter; +2.296 ns at typical | r38, signoff | open |
-| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | met: +0.038 ns at slow, +0.060 ns at typical, +0.031 ns at fast, the same in shift (r32: one endpoint, -0.248 ns) | r38, signoff | closed |
-| Slew, load, fanout | Liberty and SDC limits | none over at any corner (r31 without the ECO: 41 slew and 16 load misses at slow) | r32, signoff | closed |
-| Clock-pin slew at typical | 150 ps | 823.8 ps on 13 of 9,617 pins (a PE0 leaf); the same in r38 | r32, signoff | open |
-| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.657 ns above the mean at slow (own script), 0.566 ns in signoff, at the register of s_axis_tready; apb_clk 0.218 ns; the same in r38 | r32, r38 | open |
+| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.430 ns, 623 of 20,411 endpoints (-250.3 ns in all); worst a table's response tag into a merge engine; +2.462 ns at typical (r38: -1.539 ns; release 1.0: -1.583 ns) | r39, signoff | open |
+| Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | met: +0.158 ns at slow, +0.092 ns at typical, +0.031 ns at fast, the same in shift (r32: one endpoint, -0.248 ns) | r39, signoff | closed |
+| Slew, load, fanout | Liberty and SDC limits | one pin over: the row buffer's `B_DOUT[2]` at 64.8 fF against 64 fF at slow (release 1.0: a table word's `A_DOUT[23]`, 64.32 fF); none in r32 and r38; the ECO stage now buffers macro outputs within 5% of the limit (run r41) | r39, signoff | open |
+| Clock-pin slew at typical | 150 ps | 168.7 ps on 5 of 9,617 pins, one leaf net of the register file's gated tree (r38 with the old tree: 823.8 ps on 13) | r39, signoff | open |
+| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns | r39 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
 | Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48 | r23, r30, r34, r35 | closed for r23's database; open for a clean run until its ECO stage ends |
@@ -143,25 +146,26 @@ Closed: the specification, the reference model, the RTL with its bench
 fold budget, coverage and mutants, the floorplan derived from the measured
 areas with its review, scan stitching, tie sharing, the hand-off views and
 their check (`make views` on run r32's final database: 32 checks pass),
-and, as of run r38 on the current RTL after the ECO stage, routing,
-antennas, fill, the GDS, DRC, LVS, IR drop, slew, load and fanout, hold in
-both modes, clock-domain crossings, equivalence of the final and
-synthesized netlists, the gate-level bench, the RTL comparison and the
-four-state check on the final netlist, scan shift through every chain and
-the hold-cell budget.
+and, as of run r39 on the current RTL after the ECO stage, routing,
+antennas, fill, the GDS, DRC, LVS, IR drop, hold in both modes,
+clock-domain crossings, equivalence of the final and synthesized
+netlists, the gate-level bench, the RTL comparison and the four-state
+check on the final netlist, and scan shift through every chain. Slew,
+load and fanout passed in runs r32 and r38; in r39 and in release 1.0 one
+SRAM read-data pin is a few tenths of a femtofarad over its limit.
 
-Open, each in `signoff/pending` with its figure and cause: setup (-1.539
-ns, run r38), clock-pin slew and the port registers' clock skew (sign-off
-and the project's own check, runs r32 and r38). The record file of
-sign-off figures is release 1.0's (run r34). The setup paths left cross
-the macro rows or run through the band west of the merge region at row
-T1's height, which is full on every vertical layer; relieving it in the
-floorplan is the next attempt, and it would also shorten detailed routing,
-which takes about three hours of a clean run (run r34). The clock tree
-changes of commit a8bc90c address the clock items, and their first routed
-run is open. Also open: the convergence of the macro clock branch (advance
-0.41 to 1.34 ns at slow in r23's tree, 0.48 to 1.04 ns with the change,
-against 0.7 ns).
+Open, each in `signoff/pending` with its figure and cause: setup (-1.430
+ns, run r39), clock-pin slew and the port registers' clock skew (sign-off
+and the project's own check, run r39). Not on the pending list and open:
+the read-data load of r39 (64.8 fF against 64 fF), which the ECO stage's
+new macro-output rule addresses (run r41). The record file of sign-off
+figures is release 1.0's (run r34). Setup: the crossbar region of run r40
+is in main's floorplan and awaits its first routed run; the tables'
+response registers are the next candidate. A clean run takes about 24
+minutes to the global route stage, 3 h 20 min of detailed routing and two
+hours of ECO rerouting at 12 threads (run r34). Also open: the convergence
+of the macro clock branch (advance 0.41 to 1.34 ns at slow in r23's tree,
+0.48 to 1.04 ns with the change, against 0.7 ns).
 Four control mutants survive (16 of 20 caught, bar 14). Each was applied
 by hand to a scratch copy of the RTL, and all twelve bench runs were traced
 at every top-level output in every cycle: the traces equal the unmutated
@@ -173,7 +177,7 @@ comes while a summary is still pending, which the input stall prevents, and
 a table clock enable held on changes only the idle macro's address and
 data pins. signoff's proof did not settle them within its time limit, so
 they stay survivors, and no test that shows them has been found. The
-records of runs r30 to r38 in `runs/` give the figures and next steps.
+records of runs r30 to r40 in `runs/` give the figures and next steps.
 
 ### Size
 
