@@ -137,6 +137,50 @@ proc route_changes {drc_report} {
   error "eco: detailed routing stopped on DRT-1231 in three attempts"
 }
 
+# Macro outputs near their load limit
+# Sign-off's extraction reads a few tenths of a femtofarad more on some SRAM
+# read-data nets than the sizing here sees: 64.32 fF on a table word's
+# A_DOUT[23] (release 1.0, run r34) and 64.8 fF on the row buffer's B_DOUT[2]
+# (run r39), against the kit's 64 fF, both passed by this stage. So a macro
+# output whose extracted load at slow lies within macro_load_margin of the
+# views' limit is found here, on the routed wires, and gets a buffer beside
+# its pin below.
+set macro_load_margin 0.05
+proc macro_output_load_limit {} {
+  set limit ""
+  foreach master $::macro_masters {
+    set file [open [sram_view $master lib $::sram_corner(slow)]]
+    set text [read $file]
+    close $file
+    foreach {- value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+      if {$limit eq "" || $value < $limit} { set limit $value }
+    }
+  }
+  if {$limit eq ""} { error "eco: no max_capacitance in the SRAM views" }
+  return $limit
+}
+set near_limit {}
+if {$mode eq "func"} {
+  set load_bound [expr {(1.0 - $macro_load_margin) * [macro_output_load_limit]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [get_nets -quiet [string map {\\ {}} [[$iterm getNet] getName]]]
+      if {$net eq ""} { error "eco: no timing net for [[$iterm getNet] getName]" }
+      tee -quiet -variable text [list report_net -digits 5 -corner slow [get_full_name $net]]
+      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "eco: no load read for [get_full_name $net]"
+      }
+      set load [expr {$high eq "" ? $low : $high}]
+      if {$load > $load_bound} {
+        dict set near_limit [[$iterm getNet] getName] $load
+      }
+    }
+  }
+  puts [format "eco: %d macro outputs over %.4f pF at slow" [dict size $near_limit] $load_bound]
+}
+
 set before [corner_figures $input]
 set misses 0
 foreach row $before {
@@ -232,6 +276,18 @@ if {$misses == 0} {
       insert_buffer -buffer_cell $drive_buffer -net $net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name eco_drive -net_name eco_drive_net
     }
+  }
+  foreach name [dict keys $near_limit] {
+    if {[dict exists $buffered $name]} continue
+    set dbnet [$block findNet $name]
+    set driver ""
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    dict set buffered $name 1
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $drive_buffer -net [get_nets [string map {\\ {}} $name]] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_drive -net_name eco_drive_net
   }
   puts "eco: [dict size $buffered] drivers buffered"
 
