@@ -71,6 +71,34 @@ at -0.618 ns at sign-off); in r40b a response-tag path into engine 0's
 (global routing demand of r40b; the box shows as the darker patch on the
 east column's right side at the middle band's height.)
 
+r40c
+====
+
+With r40b's box, the merge region was made as tall as its cells need at
+its r40b density (56%) and as wide as the column allows, from the macro
+rows' east end (x 1,659 to 2,094.5 um, y 170 to 1,342 um instead of the
+column's full height), so that the four engines stand closer together.
+Placement read -0.683 ns (TNS -70.7 ns), the clock tree stage -1.903 ns
+(TNS -31.5 ns, worst inside engine 0's gathered additions), and global
+routing ended with 391 overflows (272 of them on Metal5) and 10,063,231
+um of wire, 23% more than the control, between x 1,600 and 1,850 um and
+y 800 and 1,150 um, where the shortened merge region met the PE regions'
+reach into the column. Not kept.
+
+Why the response class stays
+============================
+
+In run r39 (the clock tree of commit a8bc90c), 251 of the 623 failing
+endpoints start at PE1's response tag register ``xb_rsp_payload[78]``;
+the worst path (-1.430 ns) runs from it at y 1,024 um to the response
+multiplexing at y 700 to 780 um, up to y 1,240 um, back to y 780 um and up
+to engine 0's ``region_dropped`` at y 1,331 um. Each engine takes
+responses from all four tables, whose ports lie 1.06 mm apart along the
+column, in the same cycle as its ready and its area comparison; 344
+endpoints start at the engines' ``write_label`` registers (worst -0.947
+ns), the class that the crossbar region addresses. Placement regions can
+shorten the loops but not the distance between the table ports.
+
 Result
 ======
 

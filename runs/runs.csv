@@ -39,3 +39,4 @@ r39,a8bc90c (r35a routes: r23 placement with the new clock tree; 6 threads),sign
 r40 control,8c0291d (r34 netlist; 6 threads),global route stage,-2.082 after the global route stage (fitted wire values),-499.8 after the global route stage,-0.390 after the global route stage,0,not run,55606,,,control for r40a and r40b; wire length 8168443 um
 r40a,8c0291d with a crossbar region on the merge region west side (not committed; 6 threads),global route stage (failed with overflow),-0.433 after placement; -0.481 after the clock tree stage,-44.6 after placement,,74,not run,55606,,,box 1749-1869 x 718-790 um filled to 93.7% in global placement; overflow between x 1634 and 1886 um; not kept
 r40b,8c0291d with a crossbar region on the merge region east side (committed with this record; 6 threads),global route stage,-2.000 after the global route stage (fitted wire values; control -2.082),-366.5 after the global route stage (control -499.8),-0.362 after the global route stage (control -0.390),0,not run,55606,,,"box 1974.5-2094.5 x 718-790 um; wire length 8325036 um (+1.9%); kept, detailed routing not run"
+r40c,8764b30 with the merge region shortened to its cells at 56% and widened to the rows east end (not committed; 6 threads),global route stage (failed with overflow),-0.683 after placement; -1.903 after the clock tree stage,-70.7 after placement; -31.5 after the clock tree stage,,391,not run,55606,,,"merge region 1659-2094.5 x 170-1342 um; wire length 10063231 um (+23%); overflow at x 1600-1850 um, y 800-1150 um; not kept"
