@@ -137,48 +137,33 @@ proc route_changes {drc_report} {
   error "eco: detailed routing stopped on DRT-1231 in three attempts"
 }
 
-# Macro outputs near their load limit
-# Sign-off's extraction reads a few tenths of a femtofarad more on some SRAM
-# read-data nets than the sizing here sees: 64.32 fF on a table word's
-# A_DOUT[23] (release 1.0, run r34) and 64.8 fF on the row buffer's B_DOUT[2]
-# (run r39), against the kit's 64 fF, both passed by this stage. So a macro
-# output whose extracted load at slow lies within macro_load_margin of the
-# views' limit is found here, on the routed wires, and gets a buffer beside
-# its pin below.
-set macro_load_margin 0.05
-proc macro_output_load_limit {} {
-  set limit ""
-  foreach master $::macro_masters {
-    set file [open [sram_view $master lib $::sram_corner(slow)]]
-    set text [read $file]
-    close $file
-    foreach {- value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
-      if {$limit eq "" || $value < $limit} { set limit $value }
-    }
-  }
-  if {$limit eq ""} { error "eco: no max_capacitance in the SRAM views" }
-  return $limit
-}
+# Drivers near their load limit
+# Sign-off's extraction and the one here differ by a few tenths of a percent
+# on single nets, in both directions: sign-off read 64.32 fF on a table
+# word's A_DOUT[23] (release 1.0, run r34) and 64.8 fF on the row buffer's
+# B_DOUT[2] (run r39) against the SRAM views' 64 fF, and 300.3 fF on a
+# logic cell's output against 300 fF (run r41), all passed by this stage.
+# So every output whose extracted load at slow lies within load_margin of
+# its limit is found here, on the routed wires, and gets a buffer beside its
+# driver below. The check reports in fF, with two decimals.
+set load_margin 0.05
 set near_limit {}
 if {$mode eq "func"} {
-  set load_bound [expr {(1.0 - $macro_load_margin) * [macro_output_load_limit]}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [get_nets -quiet [string map {\\ {}} [[$iterm getNet] getName]]]
-      if {$net eq ""} { error "eco: no timing net for [[$iterm getNet] getName]" }
-      tee -quiet -variable text [list report_net -digits 5 -corner slow [get_full_name $net]]
-      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-        error "eco: no load read for [get_full_name $net]"
-      }
-      set load [expr {$high eq "" ? $low : $high}]
-      if {$load > $load_bound} {
-        dict set near_limit [[$iterm getNet] getName] $load
-      }
-    }
+  set_cmd_units -capacitance fF
+  set keys(-scenes) slow
+  tee -quiet -variable text [list sta::report_capacitance_checks NULL 1000 0 0 [sta::parse_scenes_or_all keys] max]
+  set_cmd_units -capacitance pF
+  set rows [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)$} $text]
+  if {![llength $rows]} { error "eco: the load check listed no pin" }
+  foreach {line name limit load} $rows {
+    if {$load <= (1.0 - $load_margin) * $limit} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "eco: no pin $name in the load check" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict set near_limit [[sta::sta_to_db_net $net] getName] $load
   }
-  puts [format "eco: %d macro outputs over %.4f pF at slow" [dict size $near_limit] $load_bound]
+  puts [format "eco: %d drivers within %.0f%% of their load limit at slow" [dict size $near_limit] [expr {100 * $load_margin}]]
 }
 
 set before [corner_figures $input]
