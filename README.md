@@ -62,9 +62,13 @@ judged at the global route stage against main's flow at the same thread
 count, TNS went from -499.8 to -366.5 ns and the worst path from -2.082 to
 -2.000 ns, with no overflow; a first form of the box on the merge region's
 west side overflowed global routing by 74 and was moved. It has not been
-routed. The ECO stage now also buffers every macro output whose extracted
-load lies within 5% of the views' 64 fF (the electrical miss of r39 and of
-release 1.0); its run on r39's routed database is run r41.
+routed. The electrical misses are single pins a few tenths of a percent
+over their load limit, which the ECO stage had passed: with a 5% margin on
+macro outputs (run r41, record `runs/r41_eco_load_margin.rst`, on r39's
+routed database) the read-data pins pass and setup reads -1.413 ns, but
+sign-off then read 300.3 fF against 300 fF on a logic cell's output, so
+the ECO stage now keeps every output 5% under its limit (commit e26ff06;
+its run on the same database is r41b).
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -77,7 +81,7 @@ built from them.
 |---|---|---|---|---|
 | Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.430 ns, 623 of 20,411 endpoints (-250.3 ns in all); worst a table's response tag into a merge engine; +2.462 ns at typical (r38: -1.539 ns; release 1.0: -1.583 ns) | r39, signoff | open |
 | Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | met: +0.158 ns at slow, +0.092 ns at typical, +0.031 ns at fast, the same in shift (r32: one endpoint, -0.248 ns) | r39, signoff | closed |
-| Slew, load, fanout | Liberty and SDC limits | one pin over: the row buffer's `B_DOUT[2]` at 64.8 fF against 64 fF at slow (release 1.0: a table word's `A_DOUT[23]`, 64.32 fF); none in r32 and r38; the ECO stage now buffers macro outputs within 5% of the limit (run r41) | r39, signoff | open |
+| Slew, load, fanout | Liberty and SDC limits | one pin over: the row buffer's `B_DOUT[2]` at 64.8 fF against 64 fF at slow (release 1.0: a table word's `A_DOUT[23]`, 64.32 fF); none in r32 and r38; r41 with a 5% margin on macro outputs: a logic cell's output at 300.3 fF against 300; the ECO stage now keeps every output 5% under its limit | r39, r41, signoff | open |
 | Clock-pin slew at typical | 150 ps | 168.7 ps on 5 of 9,617 pins, one leaf net of the register file's gated tree (r38 with the old tree: 823.8 ps on 13) | r39, signoff | open |
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns | r39 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
@@ -158,7 +162,7 @@ Open, each in `signoff/pending` with its figure and cause: setup (-1.430
 ns, run r39), clock-pin slew and the port registers' clock skew (sign-off
 and the project's own check, run r39). Not on the pending list and open:
 the read-data load of r39 (64.8 fF against 64 fF), which the ECO stage's
-new macro-output rule addresses (run r41). The record file of sign-off
+load margin addresses (runs r41 and r41b). The record file of sign-off
 figures is release 1.0's (run r34). Setup: the crossbar region of run r40
 is in main's floorplan and awaits its first routed run; the tables'
 response registers are the next candidate. A clean run takes about 24
@@ -177,7 +181,7 @@ comes while a summary is still pending, which the input stall prevents, and
 a table clock enable held on changes only the idle macro's address and
 data pins. signoff's proof did not settle them within its time limit, so
 they stay survivors, and no test that shows them has been found. The
-records of runs r30 to r40 in `runs/` give the figures and next steps.
+records of runs r30 to r41 in `runs/` give the figures and next steps.
 
 ### Size
 
