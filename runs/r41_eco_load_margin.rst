@@ -50,7 +50,10 @@ either direction.
 So from commit e26ff06 the margin applies to every output: the ECO stage
 lists each pin within 5% of its own limit at slow on the extracted wires
 (OpenSTA's capacitance check, in fF) and buffers its net beside the
-driver. Its run on the same routed database is r41b.
+driver. Its run on the same routed database, r41b, found 22 such drivers
+and buffered 26 drivers in all (79 cells added, 987 nets routed again); its
+rerouting stood at 57 violations after its sixth iteration, at 20 minutes
+an iteration, when this record was written, so r41b has no sign-off yet.
 
 .. image:: r41_final.png
 

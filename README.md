@@ -1,7 +1,7 @@
 # Baikal-CCL
 
-**Not signed off.** Release 1.0 (commit 8e97c88, tag `v1.0`) was made from
-a clean checkout by run r34, and `signoff run signoff/ccl.toml --release`
+**Not signed off.** Release 1.0 (commit 8e97c88, tag `v1.0`) was built
+from a clean checkout of its design commit 7d8f396 by run r34, and `signoff run signoff/ccl.toml --release`
 gives SIGNOFF FAIL on it: setup (-1.583 ns at slow), the clock-pin slew and
 port register skew, and one SRAM read-data pin 0.32 fF over its load
 limit. Section Release 1.0 below has its figures; section Status has the
@@ -68,7 +68,8 @@ macro outputs (run r41, record `runs/r41_eco_load_margin.rst`, on r39's
 routed database) the read-data pins pass and setup reads -1.413 ns, but
 sign-off then read 300.3 fF against 300 fF on a logic cell's output, so
 the ECO stage now keeps every output 5% under its limit (commit e26ff06;
-its run on the same database is r41b).
+its run on the same database, r41b, was still rerouting when this commit
+was made and has no sign-off).
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
