@@ -44,7 +44,7 @@ $(BUILD)/stitch.inputs: $(BUILD)/global_place.odb FORCE
 $(BUILD)/place.inputs: $(BUILD)/stitch.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/repair.tcl flow/ccl/place.tcl $<
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/repair.tcl flow/ccl/cts.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/ccl/repair.tcl flow/ccl/port_registers.tcl flow/ccl/cts.tcl $<
 $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE

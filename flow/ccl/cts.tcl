@@ -66,6 +66,76 @@ proc split_clock_fanout {limit buffer_cell} {
 
 split_clock_fanout 8 sg13g2_buf_8
 
+# Long leaf nets
+# Behind the clock gates the clustering's 60 um diameter is not kept. Run r39's
+# final database had 148 leaf nets spanning more than 150 um, up to 512 um in
+# the register file's and the formatter's gated trees, and the register file's
+# widest leaf put 168.7 ps of slew at typical on its far pins (limit 150).
+# The registers of such a net are grouped by position within the diameter,
+# and each group away from the driver gets a buffer at its centre. Nets that
+# also feed buffers or clock gates are left to the tree.
+proc split_long_leaves {span_limit diameter buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set count 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^sg13g2_s?dfr|^sg13g2_dll} [[[$iterm getInst] getMaster] getName]]} { set registers_only 0 }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {$x / $dbu}] [expr {$y / $dbu}] $iterm]
+    }
+    if {!$registers_only || [llength $loads] < 2} continue
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $span_limit} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_x [expr {$driver_x / $dbu}]
+    set driver_y [expr {$driver_y / $dbu}]
+    set remaining {}
+    foreach load $loads {
+      lassign $load x y iterm
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $diameter} { lappend remaining [list $distance $x $y $iterm] }
+    }
+
+    # Farthest sink first, with every sink within the diameter of it
+    set remaining [lsort -real -decreasing -index 0 $remaining]
+    while {[llength $remaining]} {
+      lassign [lindex $remaining 0] distance seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $remaining {
+        lassign $load distance x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} { lappend group $load } else { lappend rest $load }
+      }
+      set remaining $rest
+      set pins [lmap load $group {
+        set iterm [lindex $load 3]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list $x $y] -buffer_name "clkleaf_${count}" -net_name "clkleaf_net_${count}"
+      [[lindex $group 0 3] getNet] setSigType CLOCK
+      incr count
+    }
+    puts [format "split_long_leaves: %s (span %.0f um)" [$net getName] $span]
+    incr nets
+  }
+  puts "split_long_leaves: $count buffers on $nets nets"
+}
+split_long_leaves 150 60 sg13g2_buf_4
+
 # Registers on long upper-level clock nets
 # The tree builder can hang a register directly on a net of an upper level,
 # whose sinks spread over hundreds of microns and across a macro row. The
@@ -181,46 +251,87 @@ proc place_beside_driver {buffer net} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-set macro_buffer_count 0
+
+# Two buffers make a branch: one beside the tree net's driver, which keeps the
+# branch's long wire off the tree net, and one beside the clock pins. With the
+# second alone, a branch of 947 um hung on a trunk net slowed every register
+# below that net by up to 0.7 ns at slow (run r32).
+set branch_count 0
 set branches {}
-unset_case_analysis [get_ports {test_mode scan_en}]
-foreach inst [lsort -unique [lmap item $macro_clock_pins { lindex $item 0 }]] {
-  set registers_arrival [macro_register_arrival $inst]
-  set target [expr {$registers_arrival - $macro_clock_advance - 2 * $macro_buffer_delay}]
-  set pins [lmap item [lsearch -all -inline -index 0 $macro_clock_pins $inst] { lindex $item 1 }]
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_cost 1e9
-  lassign [closest_tap $taps $target $pin_x $pin_y] tap_net tap_arrival
-  # Two buffers: one beside the tree net's driver, which keeps the branch's
-  # long wire off the tree net, and one beside the macro's clock pins. With the
-  # second alone, a branch of 947 um hung on a trunk net slowed every register
-  # below that net by up to 0.7 ns at slow (run r32).
-  set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "macro_clock_tap_$macro_buffer_count"]
-  set trunk [odb::dbNet_create $block "macro_clock_trunk_$macro_buffer_count"]
+proc hang_on_branch {inst pins target x y prefix} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index $::branch_count
+  lassign [closest_tap $::taps [expr {$target - 2 * $::macro_buffer_delay}] $x $y] tap_net tap_arrival
+  set tap_buffer [odb::dbInst_create $block $buffer_master "${prefix}_tap_$index"]
+  set trunk [odb::dbNet_create $block "${prefix}_trunk_$index"]
   $trunk setSigType CLOCK
   [$tap_buffer findITerm A] connect $tap_net
   [$tap_buffer findITerm X] connect $trunk
   place_beside_driver $tap_buffer $tap_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "macro_clock_buffer_$macro_buffer_count"]
-  set branch [odb::dbNet_create $block "macro_clock_net_$macro_buffer_count"]
+  set buffer [odb::dbInst_create $block $buffer_master "${prefix}_buffer_$index"]
+  set branch [odb::dbNet_create $block "${prefix}_net_$index"]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $trunk
   [$buffer findITerm X] connect $branch
-  foreach pin $pins { $pin connect $branch }
-  $buffer setLocation $pin_x [expr {$pin_y}]
+  foreach pin $pins {
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $branch
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s (arrival %.3f ns, target %.3f ns)" [$inst getName] [$tap_net getName] $tap_arrival $target]
-  lappend branches [list $inst $tap_buffer $registers_arrival $tap_net $tap_arrival $pin_x $pin_y]
-  incr macro_buffer_count
+  lappend ::branches [list $inst $tap_buffer $target $tap_net $tap_arrival $x $y]
+  incr ::branch_count
+}
+
+unset_case_analysis [get_ports {test_mode scan_en}]
+foreach inst [lsort -unique [lmap item $macro_clock_pins { lindex $item 0 }]] {
+  set target [expr {[macro_register_arrival $inst] - $macro_clock_advance}]
+  set pins [lmap item [lsearch -all -inline -index 0 $macro_clock_pins $inst] { lindex $item 1 }]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  hang_on_branch $inst $pins $target $pin_x $pin_y macro_clock
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Port registers
+# The port budgets count from the port registers' mean clock arrival, and each
+# of them may lie 0.5 ns from it. In run r39 a register at the pixel port edge
+# came 0.501 ns early at slow, on a short branch of the tree. A port register
+# of clk more than 0.3 ns off the mean is hung on a branch of its own, as a
+# macro is, from the tree net that puts it on the mean. Registers behind a
+# clock gate stay, because the branch starts on the ungated trunk.
+source flow/ccl/port_registers.tcl
+set port_register_tolerance 0.3
+set arrivals {}
+foreach register [lindex [port_registers] 0] {
+  set measured [clock_latency $register slow]
+  if {[lindex $measured 0] eq "clk"} { dict set arrivals $register [lindex $measured 2] }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "cts: %d port registers of clk, mean arrival %.3f ns at slow" [dict size $arrivals] $port_mean]
+unset_case_analysis [get_ports {test_mode scan_en}]
+dict for {register arrival} $arrivals {
+  if {abs($arrival - $port_mean) <= $port_register_tolerance} continue
+  set inst [sta::sta_to_db_inst [get_cells $register]]
+  set pin [$inst findITerm CLK]
+  if {![on_free_trunk [$pin getNet]]} {
+    puts [format "cts: port register %s at %.3f ns is behind a clock gate, left" $register $arrival]
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  puts [format "cts: port register %s at %.3f ns" $register $arrival]
+  hang_on_branch $inst [list $pin] $port_mean $pin_x $pin_y port_clock
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+estimate_parasitics -placement
+
 # The branch's own wire and load are only estimated above. Up to three rounds
-# measure each macro's advance and move its buffer to a tap that corrects the
+# measure each branch's arrival and move its buffer to a tap that corrects the
 # error by more than 0.1 ns.
 proc move_branch {buffer net} {
   [$buffer findITerm A] disconnect
@@ -232,10 +343,10 @@ for {set round 0} {$round < 3} {incr round} {
   set moved 0
   set updated {}
   foreach branch $branches {
-    lassign $branch inst buffer registers_arrival tap_net tap_arrival x y
+    lassign $branch inst buffer target tap_net tap_arrival x y
     set arrival [clock_arrival [$inst getName] slow]
     if {$arrival ne ""} {
-      set error [expr {$registers_arrival - $arrival - $macro_clock_advance}]
+      set error [expr {$target - $arrival}]
       set tap [closest_tap $taps [expr {$tap_arrival + $error}] $x $y]
       if {abs($error) > 0.1 && $tap ne "" && [lindex $tap 0] ne $tap_net} {
         lassign $tap tap_net tap_arrival
@@ -243,11 +354,11 @@ for {set round 0} {$round < 3} {incr round} {
         incr moved
       }
     }
-    lappend updated [list $inst $buffer $registers_arrival $tap_net $tap_arrival $x $y]
+    lappend updated [list $inst $buffer $target $tap_net $tap_arrival $x $y]
   }
   set branches $updated
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  puts "cts: round $round moved $moved macro clock buffers"
+  puts "cts: round $round moved $moved branch buffers"
   if {!$moved} break
   estimate_parasitics -placement
 }
