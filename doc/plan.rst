@@ -449,8 +449,7 @@ The tree is built with leaf clusters of eight sinks at most, because the
 kit's Liberty limits every output to a fanout of 8. After the builder, three
 rules keep the clock pins within the slew limit of 150 ps and the port
 registers within the port skew limit. A leaf net whose registers spread over
-more than 150 um gets a buffer for each group of them that lies more than
-60 um from its driver. A register hung directly on a net that also drives
+more than 150 um gets a buffer for each group of them within 60 um. A register hung directly on a net that also drives
 tree buffers gets a buffer of its own beside it. A port register of ``clk``
 whose arrival at slow lies more than 0.3 ns from the mean of the port
 registers is hung on a branch of its own, in the same way as a macro, from

@@ -72,7 +72,8 @@ split_clock_fanout 8 sg13g2_buf_8
 # the register file's and the formatter's gated trees, and the register file's
 # widest leaf put 168.7 ps of slew at typical on its far pins (limit 150).
 # The registers of such a net are grouped by position within the diameter,
-# and each group away from the driver gets a buffer at its centre. Nets that
+# and each group gets a buffer at its centre, the group beside the driver
+# too, so that every register of the net stays one level deeper. Nets that
 # also feed buffers or clock gates are left to the tree.
 proc split_long_leaves {span_limit diameter buffer_cell} {
   set block [ord::get_db_block]
@@ -100,12 +101,10 @@ proc split_long_leaves {span_limit diameter buffer_cell} {
     lassign [$driver getAvgXY] found driver_x driver_y
     set driver_x [expr {$driver_x / $dbu}]
     set driver_y [expr {$driver_y / $dbu}]
-    set remaining {}
-    foreach load $loads {
+    set remaining [lmap load $loads {
       lassign $load x y iterm
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $diameter} { lappend remaining [list $distance $x $y $iterm] }
-    }
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm
+    }]
 
     # Farthest sink first, with every sink within the diameter of it
     set remaining [lsort -real -decreasing -index 0 $remaining]
