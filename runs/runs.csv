@@ -41,3 +41,5 @@ r40a,8c0291d with a crossbar region on the merge region west side (not committed
 r40b,8c0291d with a crossbar region on the merge region east side (committed with this record; 6 threads),global route stage,-2.000 after the global route stage (fitted wire values; control -2.082),-366.5 after the global route stage (control -499.8),-0.362 after the global route stage (control -0.390),0,not run,55606,,,"box 1974.5-2094.5 x 718-790 um; wire length 8325036 um (+1.9%); kept, detailed routing not run"
 r40c,8764b30 with the merge region shortened to its cells at 56% and widened to the rows east end (not committed; 6 threads),global route stage (failed with overflow),-0.683 after placement; -1.903 after the clock tree stage,-70.7 after placement; -31.5 after the clock tree stage,,391,not run,55606,,,"merge region 1659-2094.5 x 170-1342 um; wire length 10063231 um (+23%); overflow at x 1600-1850 um, y 800-1150 um; not kept"
 r41,a8bc90c with the ECO stage of 8764b30 (r35a routes; 6 threads),sign-off (make signoff after the ECO stage; not a clean checkout),-1.413 (signoff; 625 of 20411 endpoints),-248.0 (signoff),+0.032 at fast; +0.158 at slow (signoff; met in both modes),0 (r35a),0 (signoff routing and drc pass),55606 (signoff synth_cells),1340023 (signoff cell_area),67.5,"SIGNOFF FAIL: electrical (_53437_/X 300.3 fF, limit 300); read-data pins pass; 12 macro outputs within 5% of 64 fF buffered; clocks as r39"
+r42a,5252688 (clean clone; 12 threads),global route stage,-1.809 after the global route stage,-420.2 after the global route stage,-0.255 after the global route stage,0,not run,55606,,,split clock leaves with the group beside the driver left on it: 299 leaf buffers and 813 exposed-register buffers; port register spread 0.287 ns at slow (placement estimate); not kept
+r42,9509aa6 (clean clone; 12 threads),global route stage; detailed routing under way,-2.856 after the global route stage (apb_prdata[6] through an unrepaired long net; clk -1.72),-220.3 after the global route stage,-0.292 after the global route stage,0,not run,55606,1342616 after the global route stage,67.6,every register group of a split leaf behind a buffer (470 on 155 nets; 56 exposed-register buffers); clk port register spread 0.286 ns at slow against 0.405 in the r40 control (placement estimate); wire length 8348090 um
