@@ -80,45 +80,7 @@ proc corner_figures {database} {
 # The router can stop on a pin without an access point (DRT-1231), also on a net
 # that the ECO left alone, or end a few violations short after its last
 # iteration. The nets named in either case lose their wires and are routed
-# again, up to three attempts in all. Left alone, the nets around a violation
-# keep the tracks that it needs: in run r41b a net that the ECO had not
-# touched, routed over a table macro's pin edge, kept one short to a supply
-# stripe through 64 iterations in each of three attempts, and the whole ECO
-# was dropped. So the nets whose guides come within 10 um of a remaining
-# violation, and 30 um in the third attempt, lose their wires too.
-proc violation_boxes {drc_report} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set boxes {}
-  set file [open $drc_report]
-  foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]] {
-    lappend boxes [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
-  }
-  close $file
-  return $boxes
-}
-
-proc nets_near {boxes halo} {
-  set block [ord::get_db_block]
-  set reach [expr {round($halo * [$block getDbUnitsPerMicron])}]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach guide [$net getGuides] {
-      set guide_box [$guide getBox]
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$guide_box xMin] <= $x1 + $reach && [$guide_box xMax] >= $x0 - $reach &&
-            [$guide_box yMin] <= $y1 + $reach && [$guide_box yMax] >= $y0 - $reach} {
-          dict set nets [$net getName] $net
-          break
-        }
-      }
-      if {[dict exists $nets [$net getName]]} break
-    }
-  }
-  return $nets
-}
-
+# again, up to three attempts in all.
 proc violation_nets {drc_report} {
   set block [ord::get_db_block]
   set nets {}
@@ -145,9 +107,7 @@ proc route_changes {drc_report} {
       if {![dict size $nets]} {
         return $violations
       }
-      set halo [expr {$attempt == 1 ? 10 : 30}]
-      set nets [dict merge $nets [nets_near [violation_boxes $drc_report] $halo]]
-      set reason "$violations violations, with the nets within $halo um"
+      set reason "$violations violations"
     } else {
       set nets {}
       foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
