@@ -53,7 +53,44 @@ lists each pin within 5% of its own limit at slow on the extracted wires
 driver. Its run on the same routed database, r41b, found 22 such drivers
 and buffered 26 drivers in all (79 cells added, 987 nets routed again); its
 rerouting stood at 57 violations after its sixth iteration, at 20 minutes
-an iteration, when this record was written, so r41b has no sign-off yet.
+an iteration, when this record was first written.
+
+r41b and r41c: the rerouting ends one short
+===========================================
+
+r41b was taken up in the same clone at 6 threads (``make signoff``, which
+restarted the ECO stage from the routed database). The functional pass's
+first routing attempt came down to one violation after about an hour and
+kept it through two more attempts, each of which took the wires off the
+violating net and routed it again::
+
+  violation type: Short
+          srcs: net:VDD net:net19992
+          bbox = (1497.5000, 1008.5800) - (1497.7000, 1010.5800) on Layer Metal5
+  ECO NOT APPLIED: the router left 1 violations after three attempts,
+  so eco_func.odb is detail_route.odb unchanged
+
+``net19992`` is a net that the ECO did not change: a repeater's output
+from (1690, 996) to a buffer at (1709, 1280) um, whose guides take it west
+over the top edge of PE1's word B macro, where the macro grid's Metal5
+supply stripe runs at y 1008.6 to 1010.6 um. The router ripped it up while
+it placed the changed nets nearby and then found no clean crossing of the
+stripe within its guides. The shift pass then buffered 11 drivers on the
+unrepaired database. A sign-off of that result would judge r39's routes
+without the functional repair, so the run was stopped there.
+
+r41c repeated the functional pass with the ECO stage of commit b403701,
+which takes the wires off every net whose guides come within 10 um of a
+remaining violation before the second attempt, and within 30 um before
+the third. The second attempt routed 33 nets again and the third 177;
+each ended with the same short on ``net19992``, and the ECO was dropped
+again. The change was reverted (commit 57b05e0). An incremental global
+route of that net in the ECO session, tried on the database as it stood
+before routing, gave the same 34 guides.
+
+So the ECO stage can lose its whole functional repair to one net that it
+did not touch. This is listed as a weakness of the flow. The load margin
+itself is not yet judged by sign-off.
 
 .. image:: r41_final.png
 

@@ -67,9 +67,29 @@ over their load limit, which the ECO stage had passed: with a 5% margin on
 macro outputs (run r41, record `runs/r41_eco_load_margin.rst`, on r39's
 routed database) the read-data pins pass and setup reads -1.413 ns, but
 sign-off then read 300.3 fF against 300 fF on a logic cell's output, so
-the ECO stage now keeps every output 5% under its limit (commit e26ff06;
-its run on the same database, r41b, was still rerouting when this commit
-was made and has no sign-off).
+the ECO stage now keeps every output 5% under its limit (commit e26ff06).
+Its runs on the same database (r41b, r41c) did not reach sign-off: the
+rerouting left one short to a supply stripe on a net that the ECO had not
+touched, over a table macro's edge, after three attempts, and the stage
+dropped its functional repair, as it is written to. Taking the wires off
+the nets around the violation as well did not help, and that change was
+reverted. So one unroutable net can cost the ECO stage its whole
+functional repair; this weakness is open.
+
+The clock tree stage now splits leaf nets whose registers spread over
+150 um and hangs port registers of `clk` that lie more than 0.3 ns from
+the port mean on branches of their own (commits 5252688 and 9509aa6, run
+r42, record `runs/r42_clock_leaves_and_port_registers.rst`). Judged at the
+global route stage on placement-estimated wires, the port register spread
+at slow went from 0.405 ns in the r40 control to 0.286 ns, and TNS from
+-499.8 to -220.3 ns, with no overflow. That run goes on as the first
+routed run of the crossbar region and the new clock rules: a clone of
+main with an empty build folder at 12 threads, whose stages up to
+placement were built at commit 7849290 and are unchanged since, and whose
+clock tree and later stages run at commit 57b05e0. It was in detailed
+routing when this README was last written; its ECO stage and `make
+signoff SIGNOFF_FLAGS=--record` follow, and its figures will replace
+r39's here.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -83,8 +103,8 @@ built from them.
 | Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.430 ns, 623 of 20,411 endpoints (-250.3 ns in all); worst a table's response tag into a merge engine; +2.462 ns at typical (r38: -1.539 ns; release 1.0: -1.583 ns) | r39, signoff | open |
 | Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | met: +0.158 ns at slow, +0.092 ns at typical, +0.031 ns at fast, the same in shift (r32: one endpoint, -0.248 ns) | r39, signoff | closed |
 | Slew, load, fanout | Liberty and SDC limits | one pin over: the row buffer's `B_DOUT[2]` at 64.8 fF against 64 fF at slow (release 1.0: a table word's `A_DOUT[23]`, 64.32 fF); none in r32 and r38; r41 with a 5% margin on macro outputs: a logic cell's output at 300.3 fF against 300; the ECO stage now keeps every output 5% under its limit | r39, r41, signoff | open |
-| Clock-pin slew at typical | 150 ps | 168.7 ps on 5 of 9,617 pins, one leaf net of the register file's gated tree (r38 with the old tree: 823.8 ps on 13) | r39, signoff | open |
-| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns | r39 | open |
+| Clock-pin slew at typical | 150 ps | 168.7 ps on 5 of 9,617 pins, one leaf net of the register file's gated tree (r38 with the old tree: 823.8 ps on 13); leaf nets over 150 um are split from 9509aa6 (470 buffers on 155 nets in r42), not yet routed | r39, signoff; r42 | open |
+| Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns. With the port register branches of 9509aa6, 0.286 ns at slow after the global route stage (estimate on placement wires; r40 control 0.405 ns) | r39; r42 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
 | Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48 | r23, r30, r34, r35 | closed for r23's database; open for a clean run until its ECO stage ends |
@@ -163,10 +183,11 @@ Open, each in `signoff/pending` with its figure and cause: setup (-1.430
 ns, run r39), clock-pin slew and the port registers' clock skew (sign-off
 and the project's own check, run r39). Not on the pending list and open:
 the read-data load of r39 (64.8 fF against 64 fF), which the ECO stage's
-load margin addresses (runs r41 and r41b). The record file of sign-off
+load margin addresses (run r41; its general form is not yet judged by
+sign-off, runs r41b and r41c), and the ECO stage's loss of its whole
+functional repair when the router cannot finish one net. The record file of sign-off
 figures is release 1.0's (run r34). Setup: the crossbar region of run r40
-is in main's floorplan and awaits its first routed run; the tables'
-response registers are the next candidate. A clean run takes about 24
+is in main's floorplan, and its first routed run is under way (run r42). A clean run takes about 24
 minutes to the global route stage, 3 h 20 min of detailed routing and two
 hours of ECO rerouting at 12 threads (run r34). Also open: the convergence
 of the macro clock branch (advance 0.41 to 1.34 ns at slow in r23's tree,
@@ -182,7 +203,7 @@ comes while a summary is still pending, which the input stall prevents, and
 a table clock enable held on changes only the idle macro's address and
 data pins. signoff's proof did not settle them within its time limit, so
 they stay survivors, and no test that shows them has been found. The
-records of runs r30 to r41 in `runs/` give the figures and next steps.
+records of runs r30 to r42 in `runs/` give the figures and next steps.
 
 ### Size
 
