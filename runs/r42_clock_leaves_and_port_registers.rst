@@ -82,9 +82,28 @@ register clock pin reads 0.104 ns against 0.115 ns in the control. The
 nine clock gates' clock pins read 0.26 to 0.57 ns in both; r39's sign-off
 passed them at typical on routed wires.
 
-Detailed routing of 9509aa6 started from this database at 12 threads as
-part of a ``make signoff SIGNOFF_FLAGS=--record`` run in the same clone.
-Its results go into this record when it ends.
+Detailed routing
+================
+
+Detailed routing started from this database at 12 threads as part of a
+``make signoff SIGNOFF_FLAGS=--record`` run in the same clone, with the
+ECO stage of commit 57b05e0 (the same as 3d6a24c's). For its first two
+and a half hours it shared the machine with the 6-thread ECO runs r41b and
+r41c. Violations after each iteration:
+
+==========  =======  ======  ======  =====  =====  =====  =====  =====
+Iteration   0        1       2       5      8      10     12     14
+==========  =======  ======  ======  =====  =====  =====  =====  =====
+Violations  55,387   19,882  18,075  1,251  767    478    216    121
+==========  =======  ======  ======  =====  =====  =====  =====  =====
+
+Of the 121 left after iteration 14, 104 lie between x 1,500 and 1,600 um
+and y 800 and 1,000 um, mostly Metal4 shorts: the east end of PE1's word B
+macro in row T1 and the band below it, the place of r41b's ECO short. In
+iteration 15 one worker stayed on that area, with the load average at 1.0,
+for over an hour (at 116 violations and 70% of the iteration) before this
+record was written. The run was stopped there, so it has no routed
+result, and detailed routing and the stages after it must run again.
 
 .. image:: r42_place.png
 

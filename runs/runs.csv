@@ -42,6 +42,6 @@ r40b,8c0291d with a crossbar region on the merge region east side (committed wit
 r40c,8764b30 with the merge region shortened to its cells at 56% and widened to the rows east end (not committed; 6 threads),global route stage (failed with overflow),-0.683 after placement; -1.903 after the clock tree stage,-70.7 after placement; -31.5 after the clock tree stage,,391,not run,55606,,,"merge region 1659-2094.5 x 170-1342 um; wire length 10063231 um (+23%); overflow at x 1600-1850 um, y 800-1150 um; not kept"
 r41,a8bc90c with the ECO stage of 8764b30 (r35a routes; 6 threads),sign-off (make signoff after the ECO stage; not a clean checkout),-1.413 (signoff; 625 of 20411 endpoints),-248.0 (signoff),+0.032 at fast; +0.158 at slow (signoff; met in both modes),0 (r35a),0 (signoff routing and drc pass),55606 (signoff synth_cells),1340023 (signoff cell_area),67.5,"SIGNOFF FAIL: electrical (_53437_/X 300.3 fF, limit 300); read-data pins pass; 12 macro outputs within 5% of 64 fF buffered; clocks as r39"
 r42a,5252688 (clean clone; 12 threads),global route stage,-1.809 after the global route stage,-420.2 after the global route stage,-0.255 after the global route stage,0,not run,55606,,,split clock leaves with the group beside the driver left on it: 299 leaf buffers and 813 exposed-register buffers; port register spread 0.287 ns at slow (placement estimate); not kept
-r42,9509aa6 (clean clone; 12 threads),global route stage; detailed routing under way,-2.856 after the global route stage (apb_prdata[6] through an unrepaired long net; clk -1.72),-220.3 after the global route stage,-0.292 after the global route stage,0,not run,55606,1342616 after the global route stage,67.6,every register group of a split leaf behind a buffer (470 on 155 nets; 56 exposed-register buffers); clk port register spread 0.286 ns at slow against 0.405 in the r40 control (placement estimate); wire length 8348090 um
+r42,9509aa6 (clean clone; 12 threads),"detailed routing, stopped in iteration 15 (121 violations after iteration 14, 104 of them at x 1500-1600 um, y 800-1000 um)",-2.856 after the global route stage (apb_prdata[6] through an unrepaired long net; clk -1.72),-220.3 after the global route stage,-0.292 after the global route stage,0,121 after iteration 14,55606,1342616 after the global route stage,67.6,every register group of a split leaf behind a buffer (470 on 155 nets; 56 exposed-register buffers); clk port register spread 0.286 ns at slow against 0.405 in the r40 control (placement estimate); wire length 8348090 um
 r41b,a8bc90c with the ECO stage of e26ff06 (r35a routes; 6 threads),ECO stage (functional repair dropped); stopped before sign-off,not measured,not measured,not measured,0 (r35a),"1 after three routing attempts (short to VDD on Metal5, net19992)",55606,,,"22 drivers within 5% of their load limit, 26 buffered, 987 nets routed again; the router left one short on an untouched net over PE1 word B macro edge, so the functional ECO was dropped"
 r41c,a8bc90c with the ECO stage of b403701 (r35a routes; 6 threads),ECO functional pass (repair dropped),not measured,not measured,not measured,0 (r35a),1 after three routing attempts (the same short),55606,,,nets within 10 um (33) and 30 um (177) of the violation lost their wires before the second and third attempts; no change; reverted in 57b05e0

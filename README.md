@@ -82,14 +82,16 @@ the port mean on branches of their own (commits 5252688 and 9509aa6, run
 r42, record `runs/r42_clock_leaves_and_port_registers.rst`). Judged at the
 global route stage on placement-estimated wires, the port register spread
 at slow went from 0.405 ns in the r40 control to 0.286 ns, and TNS from
--499.8 to -220.3 ns, with no overflow. That run goes on as the first
-routed run of the crossbar region and the new clock rules: a clone of
-main with an empty build folder at 12 threads, whose stages up to
-placement were built at commit 7849290 and are unchanged since, and whose
-clock tree and later stages run at commit 57b05e0. It was in detailed
-routing when this README was last written; its ECO stage and `make
-signoff SIGNOFF_FLAGS=--record` follow, and its figures will replace
-r39's here.
+-499.8 to -220.3 ns, with no overflow. That run went on as the first
+routed run of the crossbar region and the new clock rules, in a clone of
+main with an empty build folder at 12 threads (`make signoff
+SIGNOFF_FLAGS=--record`; stages up to placement built at commit 7849290
+and unchanged since, the clock tree and later stages at 57b05e0).
+Detailed routing came down from 55,387 violations to 121 after 15
+iterations, 104 of them at the east end of PE1's word B macro and in the
+band below it, and then stayed on that area for over an hour with one
+thread busy. It was stopped there, so no routed result of the current
+flow exists yet, and sign-off's figures above remain r39's.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -187,7 +189,8 @@ load margin addresses (run r41; its general form is not yet judged by
 sign-off, runs r41b and r41c), and the ECO stage's loss of its whole
 functional repair when the router cannot finish one net. The record file of sign-off
 figures is release 1.0's (run r34). Setup: the crossbar region of run r40
-is in main's floorplan, and its first routed run is under way (run r42). A clean run takes about 24
+is in main's floorplan; its first routed run (r42) stalled in detailed
+routing at the east end of PE1's word B macro and was stopped. A clean run takes about 24
 minutes to the global route stage, 3 h 20 min of detailed routing and two
 hours of ECO rerouting at 12 threads (run r34). Also open: the convergence
 of the macro clock branch (advance 0.41 to 1.34 ns at slow in r23's tree,
