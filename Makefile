@@ -48,9 +48,9 @@ $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
 $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/macro_blockages.tcl flow/ccl/detail_route.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
 $(BUILD)/eco.inputs: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) constraints/ccl_shift.sdc flow/ccl/macro_blockages.tcl flow/ccl/eco.tcl $<
+	@$(STAMP) $@ $(COMMON) constraints/ccl_shift.sdc flow/ccl/eco.tcl $<
 $(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/final.tcl $<
 

@@ -6,8 +6,6 @@ set ::clock_tree_built 1
 load_stage global_route
 
 set_routing_layers -signal $signal_layers
-source flow/ccl/macro_blockages.tcl
-set macro_blockages [add_macro_metal4_blockages]
 set route_options [list -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1]
 detailed_route {*}$route_options -output_drc $build/reports/detail_route.drc.rpt
 
@@ -19,5 +17,4 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route {*}$route_options -output_drc $build/reports/detail_route.drc$round.rpt
 }
 
-remove_macro_metal4_blockages $macro_blockages
 save_stage detail_route

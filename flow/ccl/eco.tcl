@@ -2,7 +2,6 @@
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
-source flow/ccl/macro_blockages.tcl
 set ::clock_tree_built 1
 
 # Pass
@@ -99,11 +98,7 @@ proc violation_nets {drc_report} {
 proc route_changes {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    # The routes keep off Metal4 over the macros, as in the detail_route stage.
-    set blockages [add_macro_metal4_blockages]
-    set failed [catch {tee -variable log [list detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 -output_drc $drc_report]} message]
-    remove_macro_metal4_blockages $blockages
-    if {!$failed} {
+    if {![catch {tee -variable log [list detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 -output_drc $drc_report]} message]} {
       set violations [drt::detailed_route_num_drvs]
       if {$violations == 0 || $attempt == 3} {
         return $violations
