@@ -42,11 +42,11 @@ $(BUILD)/global_place.inputs: $(BUILD)/pdn.odb FORCE
 $(BUILD)/stitch.inputs: $(BUILD)/global_place.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/stitch.tcl $<
 $(BUILD)/place.inputs: $(BUILD)/stitch.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/repair.tcl flow/ccl/place.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/ccl/repair.tcl flow/ccl/opening.tcl flow/ccl/place.tcl $<
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/repair.tcl flow/ccl/port_registers.tcl flow/ccl/cts.tcl $<
 $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/ccl/opening.tcl flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
 $(BUILD)/eco.inputs: $(BUILD)/detail_route.odb FORCE

@@ -799,6 +799,16 @@ With the regions reaching 150 um east and a placement density of 0.80,
 global routing overflowed by 296 where the middle band opens into the east
 column (run r10), so the regions reach 100 um and the density is 0.70.
 
+The opening between the rows' east end and the merge region, beside T1,
+the middle band and T2, is the only free area east of the middle band, and
+the nets from PE1's table pin edge to the merge unit and the crossbar cross
+it. With the wire buffers that the placement stage's repair puts on those
+nets it stood at 86 to 101% cell density, and detailed routing, short of
+room there, took 18 nets into the Metal4 gaps of PE1's word B macro beside
+it and stalled (runs r42 and r43). So the placement stage legalizes the
+cells in the opening with two sites of padding on each side, and global
+routing keeps 20% of the opening's Metal4 instead of 10% (run r44).
+
 The floorplan check in the landing checks and the final layout check fail
 when a PE's flops lie on both sides of a macro row, and print each region's
 density. They leave out the row buffer's interface and the flops east of
