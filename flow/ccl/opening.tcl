@@ -15,20 +15,27 @@
 # opening (place.tcl) and global routing keeps a larger Metal4 reserve in it
 # (global_route.tcl).
 
-# The opening's box in database units: from the rows' east end plus the
-# macro halo to the merge region, and from T2's south edge to T1's north
-# edge, each with the halo.
-proc opening_box {} {
-  set block [ord::get_db_block]
+# The macro rows: the rows' east end, and the boxes of the row buffer and of
+# the table macros, in database units.
+proc macro_rows {} {
   set rows_east 0
   set tables {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {$name eq $::row_buffer_master} { set row_buffer [$inst getBBox] }
     if {$name ne $::table_master} continue
     lappend tables [$inst getBBox]
     set rows_east [expr {max($rows_east, [[$inst getBBox] xMax])}]
   }
+  return [list $rows_east $row_buffer $tables]
+}
+
+# The opening's box in database units: from the rows' east end plus the
+# macro halo to the merge region, and from T2's south edge to T1's north
+# edge, each with the halo.
+proc opening_box {} {
+  set block [ord::get_db_block]
+  lassign [macro_rows] rows_east row_buffer tables
   set y0 0
   set y1 [[$block getDieArea] yMax]
   foreach box $tables {

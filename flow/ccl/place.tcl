@@ -66,15 +66,7 @@ share_tie_cells [lindex $tie_high 0] 8 40.0
 proc split_east_nets {master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set rows_east 0
-  set tables {}
-  foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {$name eq $::row_buffer_master} { set row_buffer [$inst getBBox] }
-    if {$name ne $::table_master} continue
-    lappend tables [$inst getBBox]
-    set rows_east [expr {max($rows_east, [[$inst getBBox] xMax])}]
-  }
+  lassign [macro_rows] rows_east row_buffer tables
   # The middle band runs from T2's back to T1's back. Loads inside it stay on
   # the driver's net, which reaches them along the band.
   set band_low 0
