@@ -36,7 +36,7 @@ $(BUILD)/scan.inputs: $(BUILD)/synth.v FORCE
 $(BUILD)/floorplan.inputs: $(BUILD)/scan.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/floorplan.tcl $<
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/pdn.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/ccl/opening.tcl flow/ccl/pdn.tcl $<
 $(BUILD)/global_place.inputs: $(BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_place.tcl $<
 $(BUILD)/stitch.inputs: $(BUILD)/global_place.odb FORCE
@@ -46,7 +46,7 @@ $(BUILD)/place.inputs: $(BUILD)/stitch.odb FORCE
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/repair.tcl flow/ccl/port_registers.tcl flow/ccl/cts.tcl $<
 $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/opening.tcl flow/ccl/global_route.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
 $(BUILD)/eco.inputs: $(BUILD)/detail_route.odb FORCE

@@ -803,11 +803,14 @@ The opening between the rows' east end and the merge region, beside T1,
 the middle band and T2, is the only free area east of the middle band, and
 the nets from PE1's table pin edge to the merge unit and the crossbar cross
 it. With the wire buffers that the placement stage's repair puts on those
-nets it stood at 86 to 101% cell density, and detailed routing, short of
-room there, took 18 nets into the Metal4 gaps of PE1's word B macro beside
-it and stalled (runs r42 and r43). So the placement stage legalizes the
-cells in the opening with two sites of padding on each side, and global
-routing keeps 20% of the opening's Metal4 instead of 10% (run r44).
+nets it stood at 86 to 101% cell density, global routing left it at its
+Metal4 capacity, and detailed routing, short of room there, took 18 nets
+into the Metal4 gaps of PE1's word B macro beside it and stalled (runs r42
+and r43). The power grid's two stripes over the opening pass it without
+via stacks (section Power grid), which frees about 20 tracks each on
+Metal2 and Metal4 there (run r45). Padding the cells in the opening and a
+larger Metal4 reserve in global routing both overflowed global routing
+(run r44).
 
 The floorplan check in the landing checks and the final layout check fail
 when a PE's flops lie on both sides of a macro row, and print each region's
@@ -840,7 +843,11 @@ TopMetal2              none, it belongs to chip power
 =========  ==========  =====================================================
 
 The TopMetal1 stripes reach the Metal1 rails through via stacks in the cell
-areas, and reach the macros through the Metal5 stripes, which pass over the
+areas, except in the opening east of rows T1 and T2, where each stack would
+close about ten Metal2 and ten Metal4 tracks that the signal routes need;
+the rails there take their supply from the stacks east of the opening, up
+to about 150 um away, and at the middle band's height from those west of
+it too. The stripes reach the macros through the Metal5 stripes, which pass over the
 macros because their obstructions stop at Metal4. The macros' VDDARRAY! pins
 join VDD. With no TopMetal2 shape in the block, the kit's spacing rule for
 wide TopMetal2 lines stays with the chip.

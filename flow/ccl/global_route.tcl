@@ -2,7 +2,6 @@
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
-source flow/ccl/opening.tcl
 set ::clock_tree_built 1
 # The port budgets count from the register whose clock arrival lies nearest
 # the mean, and the constraints pick that register once, when they are read.
@@ -48,13 +47,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {[$box xMax] / 1000.0 - 8}] [expr {[$box yMax] / 1000.0 - 8}]] \
     -layer Metal4 -adjustment 1.0
 }
-# The opening east of rows T1 and T2 (opening.tcl) keeps 20% of its Metal4
-# instead of 10%: that frees about 19 tracks across its 90 um, as many as
-# the 18 nets that detailed routing moved into the macro beside it (r42).
-set opening [opening_box]
-set_global_routing_region_adjustment [lmap value $opening { expr {$value / 1000.0} }] \
-  -layer Metal4 -adjustment 0.2
-puts "global_route: Metal4 reserve 20% in the opening, [opening_text $opening]"
 file delete -force $build/reports/global_route.congestion.rpt $build/reports/global_route.incremental.rpt
 global_route -guide_file $build/global_route.guide -congestion_iterations 50 -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -11,9 +11,11 @@
 # routing its violations went from 944 to 1 in 14 iterations while the
 # router moved 18 nets into the Metal4 gaps of PE1's word B macro beside it,
 # where 83 shorts to the macro's supply stripes stayed and one worker then
-# stalled (runs r42, r43). So the placement stage pads the cells in the
-# opening (place.tcl) and global routing keeps a larger Metal4 reserve in it
-# (global_route.tcl).
+# stalled (runs r42, r43). Padding the cells there and a larger Metal4
+# reserve in global routing both overflowed global routing (run r44), so
+# the power grid leaves out its via stacks in the opening instead (pdn.tcl),
+# which gives its cells' pins and the nets across it about 20 more tracks
+# each on Metal2 and Metal4 (run r45).
 
 # The macro rows: the rows' east end, and the boxes of the row buffer and of
 # the table macros, in database units.

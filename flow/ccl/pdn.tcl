@@ -2,6 +2,7 @@
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
+source flow/ccl/opening.tcl
 load_stage floorplan
 
 # Supply connections
@@ -30,4 +31,34 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# No via stacks in the opening east of rows T1 and T2 (opening.tcl)
+# A TopMetal1 stripe reaches the Metal1 rails through a stack of five vias
+# 4.8 um wide at every other row, which closes about ten Metal2 and ten
+# Metal4 tracks under the stripe over its whole length. The opening, 90 um
+# wide, holds two stripes, and the 18 nets that detailed routing could not
+# fit there in run r42 went into the Metal4 gaps of PE1's word B macro
+# beside it. Its stripes pass over it without stacks, and its rails take
+# their supply from the stacks east of it, up to about 150 um away, and at
+# the middle band's height from those west of it too; signoff ir judges
+# the drop.
+set opening [opening_box]
+lassign $opening x0 y0 x1 y1
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+      if {![$box isVia]} {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {Metal1 TopMetal1}} continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "pdn: $removed via stack shapes taken out of the opening, [opening_text $opening]"
+if {!$removed} { error "pdn: no via stack found in the opening" }
+
 save_stage pdn

@@ -121,27 +121,6 @@ proc split_east_nets {master} {
 split_east_nets sg13g2_buf_4
 global_connect
 
-# Padding in the opening east of rows T1 and T2 (opening.tcl)
-# Cells in the opening are legalized with two sites of padding on each side,
-# which spreads them and sends the surplus out of it.
-proc pad_opening {} {
-  set block [ord::get_db_block]
-  set box [opening_box]
-  lassign $box x0 y0 x1 y1
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set cell [$inst getBBox]
-    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { lappend names [$inst getName] }
-  }
-  if {[llength $names]} {
-    set_placement_padding -instances [get_cells $names] -left 2 -right 2
-  }
-  puts "pad_opening: [llength $names] cells in [opening_text $box] padded"
-}
-
 # Port buffers and electrical repair
 # The functional constraints hold test_mode and scan_en at 0, and buffer_ports and
 # repair_design then leave their trees alone. They are released for the repair and
@@ -156,7 +135,6 @@ estimate_parasitics -placement
 repair_design -max_wire_length 300
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-pad_opening
 detailed_placement
 estimate_parasitics -placement
 
@@ -164,7 +142,6 @@ estimate_parasitics -placement
 # repair_design builds its fanout trees from the smallest buffers, which leaves
 # slow chains on wide nets. Rounds of sizing and rebuffering take them out.
 repair_setup_rounds
-pad_opening
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
