@@ -45,3 +45,6 @@ r42a,5252688 (clean clone; 12 threads),global route stage,-1.809 after the globa
 r42,9509aa6 (clean clone; 12 threads),"detailed routing, stopped in iteration 15 (121 violations after iteration 14, 104 of them at x 1500-1600 um, y 800-1000 um)",-2.856 after the global route stage (apb_prdata[6] through an unrepaired long net; clk -1.72),-220.3 after the global route stage,-0.292 after the global route stage,0,121 after iteration 14,55606,1342616 after the global route stage,67.6,every register group of a split leaf behind a buffer (470 on 155 nets; 56 exposed-register buffers); clk port register spread 0.286 ns at slow against 0.405 in the r40 control (placement estimate); wire length 8348090 um
 r41b,a8bc90c with the ECO stage of e26ff06 (r35a routes; 6 threads),ECO stage (functional repair dropped); stopped before sign-off,not measured,not measured,not measured,0 (r35a),"1 after three routing attempts (short to VDD on Metal5, net19992)",55606,,,"22 drivers within 5% of their load limit, 26 buffered, 987 nets routed again; the router left one short on an untouched net over PE1 word B macro edge, so the functional ECO was dropped"
 r41c,a8bc90c with the ECO stage of b403701 (r35a routes; 6 threads),ECO functional pass (repair dropped),not measured,not measured,not measured,0 (r35a),1 after three routing attempts (the same short),55606,,,nets within 10 um (33) and 30 um (177) of the violation lost their wires before the second and third attempts; no change; reverted in 57b05e0
+r43,da598fa on r42's global route database (12 threads),"detailed routing, stopped after iteration 5",not measured (r42's global route database),not measured,not measured,0 (r42),1615 after iteration 5 (r42: 1251),55606,,,Metal4 blockages over the macros while the router runs; 89 to 101 shorts to the blockages in each of iterations 1 to 5 and 181 to 185 Metal4 violations in T1's macros; reverted in 8e25a31
+r44,a7f3555 (stages before global placement from r42; 12 threads),global route stage (stopped: overflow 396),-0.186 after placement (r42: -0.170); -1.036 after the clock tree stage,-18.4 after placement (r42: -7.7),,396,not run,55606,,,"cells in the opening padded (density 64 to 92% against 86 to 101%) and 20% Metal4 reserve there; padding alone overflowed by 82, the reserve alone by 302 (probe runs); not kept"
+r45,a9a0025 (stages before the power grid from r42; 12 threads),"detailed routing, stopped after iteration 9",-1.385 after the global route stage (u_pe[1] status counter to the formatter),-306.3 after the global route stage,-0.120 after the global route stage,0,462 after iteration 9 (r42: 686),55606,1342008 after the global route stage,67.6,no via stacks under the two TopMetal1 stripes over the opening east of rows T1 and T2 (844 shapes); first global route demand 891305 against 903394; 133 Metal4 violations in T1's macros after iteration 9 against 146 in r42
