@@ -48,3 +48,5 @@ r41c,a8bc90c with the ECO stage of b403701 (r35a routes; 6 threads),ECO function
 r43,da598fa on r42's global route database (12 threads),"detailed routing, stopped after iteration 5",not measured (r42's global route database),not measured,not measured,0 (r42),1615 after iteration 5 (r42: 1251),55606,,,Metal4 blockages over the macros while the router runs; 89 to 101 shorts to the blockages in each of iterations 1 to 5 and 181 to 185 Metal4 violations in T1's macros; reverted in 8e25a31
 r44,a7f3555 (stages before global placement from r42; 12 threads),global route stage (stopped: overflow 396),-0.186 after placement (r42: -0.170); -1.036 after the clock tree stage,-18.4 after placement (r42: -7.7),,396,not run,55606,,,"cells in the opening padded (density 64 to 92% against 86 to 101%) and 20% Metal4 reserve there; padding alone overflowed by 82, the reserve alone by 302 (probe runs); not kept"
 r45,a9a0025 (stages before the power grid from r42; 12 threads),"detailed routing, stopped after iteration 9",-1.385 after the global route stage (u_pe[1] status counter to the formatter),-306.3 after the global route stage,-0.120 after the global route stage,0,462 after iteration 9 (r42: 686),55606,1342008 after the global route stage,67.6,no via stacks under the two TopMetal1 stripes over the opening east of rows T1 and T2 (844 shapes); first global route demand 891305 against 903394; 133 Metal4 violations in T1's macros after iteration 9 against 146 in r42
+r46,572a366 (flow of a9a0025; stages before detailed routing from r45; 12 threads),"detailed routing, stopped in its first antenna round",-1.385 after the global route stage (r45's database),-306.3 after the global route stage,-0.120 after the global route stage,0 (r45),2 after iteration 62 (Metal5 shorts to the macro grid stripe on T1's top edge); 109 after iteration 15,55606,1342008 after the global route stage,67.6,"make signoff --record; opening clear from iteration 13; iterations 15 to 18 about 30 min each on the east end of PE1's word B macro, 20 to 62 in 17 min; 34 antenna nets; stopped with the working period, no database written"
+r47,572a366 with a Metal5 reserve over the east end of the rows' east macros (scratch; 2 threads),global route stage,-1.962 (apb_clk: a register file net detoured 1.1 mm round the opening); clk group -1.19,-249.9,-0.089,0,not run,55606,1345494,67.7,90% Metal5 over the east 150 um of the four east macros; control of main's stage at 2 threads gave r45's -1.385/-306.3/-0.120 exactly; not kept

@@ -85,8 +85,9 @@ at slow went from 0.405 ns in the r40 control to 0.286 ns, and TNS from
 -499.8 to -220.3 ns, with no overflow. That run went on as the first
 routed run of the crossbar region and the new clock rules (clone of main,
 empty build folder, 12 threads). Detailed routing came down from 55,387
-violations to 121 after 14 iterations and then stalled at the east end of
-PE1's word B macro, and was stopped. The record of runs r43 to r45
+violations to 121 after 14 iterations; its iteration 15 then ran for over
+an hour in one worker at the east end of PE1's word B macro, and the run
+was stopped. The record of runs r43 to r45
 (`runs/r43_routing_hotspot.rst`) finds the cause: the opening between the
 macro rows' east end and the merge region, which the nets from PE1's
 table pin edge to the merge unit and the crossbar cross, stood at 86 to
@@ -101,9 +102,23 @@ two stripes over the opening, which frees about 20 tracks each on Metal2
 and Metal4 there (commit a9a0025, run r45): global routing has no
 overflow, and detailed routing had 462 violations after iteration 9
 against r42's 686 (133 Metal4 violations in T1's macros against 146).
-That run was stopped unfinished, so no routed result of the current flow
-exists yet, and sign-off's figures above remain r39's. The grid change
-has not been through sign-off's IR check yet.
+That run was stopped unfinished. Run r46 (record
+`runs/r46_routing_over_t1.rst`; `make signoff` in a clone of 572a366,
+whose flow is a9a0025's, 12 threads) took the same route on: the opening
+was clear from iteration 13, iterations 15 to 18 took about half an hour
+each on the east end of PE1's word B macro in row T1, and then the count
+fell fast, to 2 violations after iteration 62 (4 h 48 min from the start
+of detailed routing). Both are Metal5 shorts to the macro grid's supply
+stripe on T1's top edge, on nets that cross T1's east end, the same kind
+of short that cost run r41's ECO stage its repair. The stage's first
+antenna round (34 nets) was running when the run was stopped with the
+working period, so no routed database of the current flow exists yet, and
+sign-off's figures above remain r39's. A Metal5 reserve over the east end
+of the rows' east macros halved the turns that the router had left its
+guides at in global routing, but in the global route stage it sent a
+register file net on a 1.1 mm detour round the full opening (-1.962 ns,
+run r47), and is not in the flow. The grid change has not been through
+sign-off's IR check yet (the check needs routed nets).
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -121,7 +136,7 @@ built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns. With the port register branches of 9509aa6, 0.286 ns at slow after the global route stage (estimate on placement wires; r40 control 0.405 ns) | r39; r42 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, then stalled; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished | r23, r30, r34, r35, r42, r45 | closed for r23's database; open for the current flow |
+| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round | r23, r30, r34, r35, r42, r45, r46 | closed for r23's database; open for the current flow |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r32 | closed |
@@ -201,12 +216,13 @@ load margin addresses (run r41; its general form is not yet judged by
 sign-off, runs r41b and r41c), and the ECO stage's loss of its whole
 functional repair when the router cannot finish one net. The record file of sign-off
 figures is release 1.0's (run r34). Setup: the crossbar region of run r40
-is in main's floorplan; its first routed run (r42) stalled in detailed
-routing at the east end of PE1's word B macro and was stopped, and the
-power grid change for that place (run r45) has been judged only up to
-detailed routing's ninth iteration. A clean run takes about 24
+is in main's floorplan; its first routed run (r42) was stopped in detailed
+routing at the east end of PE1's word B macro, and with the power grid
+change for that place the route came down to 2 violations after
+iteration 62 (run r46), stopped in its first antenna round. A clean run takes about 24
 minutes to the global route stage, 3 h 20 min of detailed routing and two
-hours of ECO rerouting at 12 threads (run r34). Also open: the convergence
+hours of ECO rerouting at 12 threads (run r34); r46's detailed routing
+took 4 h 48 min before its antenna rounds. Also open: the convergence
 of the macro clock branch (advance 0.41 to 1.34 ns at slow in r23's tree,
 0.48 to 1.04 ns with the change, against 0.7 ns).
 Four control mutants survive (16 of 20 caught, bar 14). Each was applied
