@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 # So the start pass extracts the routed block in a session of its own, and every
 # pass saves its result before it extracts it for the next.
 set pass $::env(ECO_PASS)
-array set pass_input {start detail_route func detail_route shift eco_func}
-array set pass_output {start detail_route func eco_func shift eco}
+array set pass_input {start antenna func antenna shift eco_func}
+array set pass_output {start antenna func eco_func shift eco}
 array set pass_mode {start func func func shift shift}
 set input $pass_input($pass)
 set output $pass_output($pass)
