@@ -2,6 +2,7 @@
 
 source flow/ccl/setup.tcl
 source flow/lib.tcl
+source flow/ccl/violations.tcl
 set ::clock_tree_built 1
 
 # Pass
@@ -11,8 +12,8 @@ set ::clock_tree_built 1
 # So the start pass extracts the routed block in a session of its own, and every
 # pass saves its result before it extracts it for the next.
 set pass $::env(ECO_PASS)
-array set pass_input {start antenna func antenna shift eco_func}
-array set pass_output {start antenna func eco_func shift eco}
+array set pass_input {start detail_route func detail_route shift eco_func}
+array set pass_output {start detail_route func eco_func shift eco}
 array set pass_mode {start func func func shift shift}
 set input $pass_input($pass)
 set output $pass_output($pass)
@@ -43,6 +44,18 @@ if {$pass eq "start"} {
   extract $input
   exit
 }
+
+# Router violations of the input
+# The routing stage's report lists what its router left; each pass of this
+# stage writes the list of its own result beside its database.
+proc violations_file {database} {
+  if {$database eq "detail_route"} {
+    return $::build/reports/detail_route.drc.rpt
+  }
+  return $::build/reports/$database.violations.rpt
+}
+set input_violations [read_violations [violations_file $input]]
+puts "eco: [llength $input_violations] router violations in $input.odb"
 read_corner_spefs $input
 # The port budgets count from the register whose clock arrival lies nearest
 # the mean, and the constraints pick that register once, when they are read.
@@ -80,18 +93,19 @@ proc corner_figures {database} {
 # The router can stop on a pin without an access point (DRT-1231), also on a net
 # that the ECO left alone, or end a few violations short after its last
 # iteration. The nets named in either case lose their wires and are routed
-# again, up to three attempts in all.
-proc violation_nets {drc_report} {
+# again, up to three attempts in all. A violation that the input had already,
+# the same in type, sources, box and layer, is the routing stage's and not
+# this stage's: its nets are not routed again for it, since the full router
+# did not clear it, and it does not count as new. route_changes returns the
+# router's count and the count of new violations.
+proc violation_nets {records} {
   set block [ord::get_db_block]
   set nets {}
-  set file [open $drc_report]
-  foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {[string match net:* $name]} continue
+  foreach name [violation_net_names $records] {
     set net [$block findNet [string map {\\ {}} $name]]
     if {$net eq "NULL"} { set net [$block findNet $name] }
     if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
-  close $file
   return $nets
 }
 
@@ -100,14 +114,16 @@ proc route_changes {drc_report} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {tee -variable log [list detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 -output_drc $drc_report]} message]} {
       set violations [drt::detailed_route_num_drvs]
-      if {$violations == 0 || $attempt == 3} {
-        return $violations
+      set new [new_violations [read_violations $drc_report] $::input_violations]
+      set ::last_drc_report $drc_report
+      if {![llength $new] || $attempt == 3} {
+        return [list $violations [llength $new]]
       }
-      set nets [violation_nets $drc_report]
+      set nets [violation_nets $new]
       if {![dict size $nets]} {
-        return $violations
+        return [list $violations [llength $new]]
       }
-      set reason "$violations violations"
+      set reason "[llength $new] new violations"
     } else {
       set nets {}
       foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
@@ -172,12 +188,17 @@ foreach row $before {
   lassign $row database corner setup_wns setup_tns setup_fails hold_wns hold_tns hold_fails slew cap fanout
   incr misses [expr {$setup_fails + $hold_fails + $slew + $cap + $fanout}]
 }
+# The routing stage leaves antenna repair to this stage, so that the diodes and
+# the repair's cells are routed in one run of the router.
+set antennas_before [check_antennas -report_file $reports.antenna0.rpt]
+puts "eco: $antennas_before antenna violations in $input.odb"
 
 set unreachable {}
 set applied 1
-if {$misses == 0} {
+if {$misses == 0 && $antennas_before == 0} {
   save_stage $output
   file copy -force $build/$input.spef $build/$output.spef
+  file copy -force [violations_file $input] [violations_file $output]
   set after {}
   set summary [list "nothing to repair, $input.odb passed on unchanged"]
 } else {
@@ -190,6 +211,12 @@ if {$misses == 0} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+
+  # Antenna diodes on the routed input, placed beside the pins they protect;
+  # their nets count as changed below and are routed with the repair's.
+  if {$antennas_before} {
+    repair_antennas
   }
 
   # Repair
@@ -379,29 +406,32 @@ if {$misses == 0} {
   puts "eco: $kept nets keep their guides"
 
   # Routing
-  set violations [route_changes $reports.drc.rpt]
+  lassign [route_changes $reports.drc.rpt] violations new
 
-  # Antennas
+  # Antennas left after the routing, from the repair's new wires
   for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $reports.antenna$round.rpt]} break
     repair_antennas
-    set violations [route_changes $reports.drc$round.rpt]
+    lassign [route_changes $reports.drc$round.rpt] violations new
   }
   set work [list "cells: $added added, $resized resized, $moved moved, $removed removed" \
     "nets routed again: [dict size $changed], $kept of them in their own guides, and [llength $unreachable] again after DRT-1231 or remaining violations" \
-    "router violations: $violations"]
-  if {$violations} {
-    # A repair that the router cannot finish is dropped, and the routed input
-    # goes on unchanged, so that the block keeps a clean route. The report
-    # and the make log say so, and the misses stay for sign-off.
+    "router violations: $violations, of them $new not in $input.odb (which had [llength $input_violations])"]
+  if {$new} {
+    # A repair that the router cannot finish without new violations is dropped,
+    # and the routed input goes on unchanged, so that the block keeps the
+    # routing stage's route. The report and the make log say so, and the
+    # misses stay for sign-off.
     set applied 0
     file copy -force $build/$input.odb $build/$output.odb
     file copy -force $build/$input.spef $build/$output.spef
+    file copy -force [violations_file $input] [violations_file $output]
     set after {}
-    set summary [concat [list "ECO NOT APPLIED: the router left $violations violations after three attempts, so $output.odb is $input.odb unchanged"] $work]
+    set summary [concat [list "ECO NOT APPLIED: the router left $new violations that $input.odb did not have after three attempts, so $output.odb is $input.odb unchanged"] $work]
   } else {
     set antennas [check_antennas -report_file $reports.antenna.rpt]
     save_stage $output
+    file copy -force $::last_drc_report [violations_file $output]
 
     extract $output
     read_corner_spefs $output
