@@ -16,7 +16,7 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: power-sources synth floorplan place cts global_route route eco gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions ci-fold-budget
+.PHONY: power-sources synth floorplan place cts global_route route eco gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions ci-fold-budget ci-eco-violations
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -153,7 +153,7 @@ FORCE:
 SIGNOFF_JOBS ?= 8
 CI_LOG = build/ci
 CI_STEPS = ci-model ci-function ci-function-sky130 ci-flow ci-early ci-sky130-early ci-four-state ci-assertions \
-  ci-fold-budget
+  ci-fold-budget ci-eco-violations
 
 define run_steps
 	@mkdir -p $(CI_LOG)
@@ -192,6 +192,9 @@ ci-four-state:
 
 ci-assertions:
 	tests/assertions/run.sh
+
+ci-eco-violations:
+	tclsh tests/eco_violations/test.tcl
 
 # The bench list is full at twelve runs, so the four_roots case runs here
 ci-fold-budget:
