@@ -16,7 +16,7 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: power-sources synth floorplan place cts global_route route eco gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions ci-fold-budget ci-eco-violations
+.PHONY: power-sources synth floorplan place cts global_route route cleanup eco gds signoff ci-flow sky130 clean FORCE ci signoff-ccl signoff-sky130 ci-model ci-function ci-function-sky130 ci-early ci-sky130-early ci-four-state ci-assertions ci-fold-budget ci-eco-violations
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -25,6 +25,7 @@ place: $(BUILD)/place.odb $(BUILD)/place.png $(BUILD)/reports/floorplan_check.tx
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/detail_route.odb
+cleanup: $(BUILD)/cleanup.odb
 eco: $(BUILD)/eco.odb
 gds: $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/congestion.png
 
@@ -49,8 +50,10 @@ $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
-$(BUILD)/eco.inputs: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) constraints/ccl_shift.sdc flow/ccl/violations.tcl flow/ccl/eco.tcl $< $(BUILD)/reports/detail_route.drc.rpt
+$(BUILD)/cleanup.inputs: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/violations.tcl flow/ccl/reroute.tcl flow/ccl/cleanup.tcl $< $(BUILD)/reports/detail_route.drc.rpt
+$(BUILD)/eco.inputs: $(BUILD)/cleanup.odb FORCE
+	@$(STAMP) $@ $(COMMON) constraints/ccl_shift.sdc flow/ccl/violations.tcl flow/ccl/reroute.tcl flow/ccl/eco.tcl $< $(BUILD)/reports/cleanup.violations.rpt
 $(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/final.tcl $<
 

@@ -3,6 +3,7 @@
 source flow/ccl/setup.tcl
 source flow/lib.tcl
 source flow/ccl/violations.tcl
+source flow/ccl/reroute.tcl
 set ::clock_tree_built 1
 
 # Pass
@@ -12,8 +13,8 @@ set ::clock_tree_built 1
 # So the start pass extracts the routed block in a session of its own, and every
 # pass saves its result before it extracts it for the next.
 set pass $::env(ECO_PASS)
-array set pass_input {start detail_route func detail_route shift eco_func}
-array set pass_output {start detail_route func eco_func shift eco}
+array set pass_input {start cleanup func cleanup shift eco_func}
+array set pass_output {start cleanup func eco_func shift eco}
 array set pass_mode {start func func func shift shift}
 set input $pass_input($pass)
 set output $pass_output($pass)
@@ -46,12 +47,9 @@ if {$pass eq "start"} {
 }
 
 # Router violations of the input
-# The routing stage's report lists what its router left; each pass of this
-# stage writes the list of its own result beside its database.
+# The cleanup stage and each pass of this stage write the list of router
+# violations of their result beside its database.
 proc violations_file {database} {
-  if {$database eq "detail_route"} {
-    return $::build/reports/detail_route.drc.rpt
-  }
   return $::build/reports/$database.violations.rpt
 }
 set input_violations [read_violations [violations_file $input]]
@@ -96,19 +94,11 @@ proc corner_figures {database} {
 # again, up to three attempts in all. A violation that the input had already,
 # the same in type, sources, box and layer, is the routing stage's and not
 # this stage's: its nets are not routed again for it, since the full router
-# did not clear it, and it does not count as new. route_changes returns the
-# router's count and the count of new violations.
-proc violation_nets {records} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach name [violation_net_names $records] {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} { set net [$block findNet $name] }
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-  }
-  return $nets
-}
-
+# did not clear it, and it does not count as new. Routing only the named nets
+# again put them back in the same place (the ECO probe of run r41), so the
+# second attempt also takes the wires off every signal net whose guides come
+# within 10 um of a new violation, and the third within 25 um (reroute.tcl).
+# route_changes returns the router's count and the count of new violations.
 proc route_changes {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
@@ -119,7 +109,7 @@ proc route_changes {drc_report} {
       if {![llength $new] || $attempt == 3} {
         return [list $violations [llength $new]]
       }
-      set nets [violation_nets $new]
+      set nets [nets_near $new [dict get {1 10 2 25} $attempt]]
       if {![dict size $nets]} {
         return [list $violations [llength $new]]
       }
