@@ -94,10 +94,9 @@ proc corner_figures {database} {
 # again, up to three attempts in all. A violation that the input had already,
 # the same in type, sources, box and layer, is the routing stage's and not
 # this stage's: its nets are not routed again for it, since the full router
-# did not clear it, and it does not count as new. Routing only the named nets
-# again put them back in the same place (the ECO probe of run r41), so the
-# second attempt also takes the wires off every signal net whose guides come
-# within 10 um of a new violation, and the third within 25 um (reroute.tcl).
+# did not clear it, and it does not count as new. Taking the wires off the
+# nets near a violation as well did not help (run r41c, 10 and 30 um), so
+# each attempt takes them off the named nets alone (reroute.tcl, reach 0).
 # route_changes returns the router's count and the count of new violations.
 proc route_changes {drc_report} {
   set block [ord::get_db_block]
@@ -109,7 +108,7 @@ proc route_changes {drc_report} {
       if {![llength $new] || $attempt == 3} {
         return [list $violations [llength $new]]
       }
-      set nets [nets_near $new [dict get {1 10 2 25} $attempt]]
+      set nets [nets_near $new 0]
       if {![dict size $nets]} {
         return [list $violations [llength $new]]
       }
