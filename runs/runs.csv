@@ -50,3 +50,4 @@ r44,a7f3555 (stages before global placement from r42; 12 threads),global route s
 r45,a9a0025 (stages before the power grid from r42; 12 threads),"detailed routing, stopped after iteration 9",-1.385 after the global route stage (u_pe[1] status counter to the formatter),-306.3 after the global route stage,-0.120 after the global route stage,0,462 after iteration 9 (r42: 686),55606,1342008 after the global route stage,67.6,no via stacks under the two TopMetal1 stripes over the opening east of rows T1 and T2 (844 shapes); first global route demand 891305 against 903394; 133 Metal4 violations in T1's macros after iteration 9 against 146 in r42
 r46,572a366 (flow of a9a0025; stages before detailed routing from r45; 12 threads),"detailed routing, stopped in its first antenna round",-1.385 after the global route stage (r45's database),-306.3 after the global route stage,-0.120 after the global route stage,0 (r45),2 after iteration 62 (Metal5 shorts to the macro grid stripe on T1's top edge); 109 after iteration 15,55606,1342008 after the global route stage,67.6,"make signoff --record; opening clear from iteration 13; iterations 15 to 18 about 30 min each on the east end of PE1's word B macro, 20 to 62 in 17 min; 34 antenna nets; stopped with the working period, no database written"
 r47,572a366 with a Metal5 reserve over the east end of the rows' east macros (scratch; 2 threads),global route stage,-1.962 (apb_clk: a register file net detoured 1.1 mm round the opening); clk group -1.19,-249.9,-0.089,0,not run,55606,1345494,67.7,90% Metal5 over the east 150 um of the four east macros; control of main's stage at 2 threads gave r45's -1.385/-306.3/-0.120 exactly; not kept
+r48,2b5b845 (stages before detailed routing from r45; 12 threads),"detailed routing (database saved); cleanup stage of ae4f70a on it, lost in its first attempt with the machine",-1.385 after the global route stage (r45's database),-306.3 after the global route stage,-0.120 after the global route stage,0 (r45),"2 after iteration 62, as r46; cleanup: 1 from about its iteration 8 to 52 (TopMetal1 short on T1's top edge)",55606,1342008 after the global route stage,67.6,"detailed routing repeated r46 exactly in 4 h 03 min; 6614601 um of wire, 662445 vias; 34 antenna nets; cleanup took the wires off 42 nets; the build folder was lost before the cleanup stage ended"

@@ -120,6 +120,31 @@ register file net on a 1.1 mm detour round the full opening (-1.962 ns,
 run r47), and is not in the flow. The grid change has not been through
 sign-off's IR check yet (the check needs routed nets).
 
+Three flow changes follow from r46. Detailed routing now saves its
+database as the router leaves it, and the antenna rounds, which in r46
+began a second routing of the whole block (2,481 violations at its start,
+97 after an hour), moved into the ECO stage: it puts the diodes on the
+routed input beside its own repair cells, so that one run of the router
+takes both (commit 2b5b845). The ECO stage reads the list of violations
+that its input has and drops its repair only for violations that its input
+did not have, so a short that the routing stage left no longer costs the
+functional repair; a new violation on a net that the ECO did not touch
+(run r41's case) still does, and that weakness stays open. A cleanup
+stage between them takes the wires off the nets of the router's last
+violations and of every net whose guides come within 10 um, then 25 um,
+and routes them again, keeping the result only with fewer violations
+(commit ae4f70a; its mechanics were tried on r39's routed database with one
+violation record placed where r41's short was: 35 nets routed again, 0
+violations). Run r48 (record `runs/r48_routed_database_and_cleanup.rst`), the
+detailed routing stage of 2b5b845 on r46's global routes at 12 threads,
+repeated r46 exactly (2 Metal5 shorts after iteration 62, in 4 h 03 min)
+and saved the routed database. The cleanup stage on it took the wires off
+42 nets and came down to 1 violation, a TopMetal1 short in the same band
+on T1's top edge, by about iteration 8, and still had it at iteration 52
+when the machine was replaced; the build folder with r48's databases
+went with it, so neither the cleanup stage's result nor an ECO stage of
+the current flow is known. R49_PLACEHOLDER
+
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
 synthesis in run r07. Three RTL changes have been made since, each for a
@@ -136,7 +161,7 @@ built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns. With the port register branches of 9509aa6, 0.286 ns at slow after the global route stage (estimate on placement wires; r40 control 0.405 ns) | r39; r42 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round | r23, r30, r34, r35, r42, r45, r46 | closed for r23's database; open for the current flow |
+| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended | r23, r30, r34, r35, r42, r45, r46, r48 | closed for r23's database; open for the current flow |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r32 | closed |
@@ -214,7 +239,9 @@ and the project's own check, run r39). Not on the pending list and open:
 the read-data load of r39 (64.8 fF against 64 fF), which the ECO stage's
 load margin addresses (run r41; its general form is not yet judged by
 sign-off, runs r41b and r41c), and the ECO stage's loss of its whole
-functional repair when the router cannot finish one net. The record file of sign-off
+functional repair when its rerouting leaves a new violation on one net
+(since commit 2b5b845 a violation that its input already had no longer
+drops it). The record file of sign-off
 figures is release 1.0's (run r34). Setup: the crossbar region of run r40
 is in main's floorplan; its first routed run (r42) was stopped in detailed
 routing at the east end of PE1's word B macro, and with the power grid
@@ -277,11 +304,11 @@ read where they lie.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, signoff lock, design, bench, mutants and coverage at the IHP level and lock, design and bench at sky130, the flow through global placement with its checks, `signoff --early` at both levels, the four-state reset check, the bench with its assertions on, and the fold budget test |
+| `make ci` | the test command: model self-test, signoff lock, design, bench, mutants and coverage at the IHP level and lock, design and bench at sky130, the flow through global placement with its checks, `signoff --early` at both levels, the four-state reset check, the bench with its assertions on, the fold budget test, and the test of the ECO stage's reading of router violation reports |
 | `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
 | `make release` | `signoff run signoff/ccl.toml --release` on the database that `make signoff` left, after a `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` (signoff takes the two flags only in runs of their own) |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `cleanup`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
 | `make sky130` | the sky130 reference netlist, its unplaced database and its post-synthesis timing |
 | `make synth-timing`, `make unit-sizes` | the IHP netlist's post-synthesis slack, and its cells and area per unit |
 | `make power-sources` | regenerates `signoff/ccl_power.toml`, the IR drop feed points, from the power grid |
@@ -295,7 +322,7 @@ read where they lie.
 | `rtl/` | kit-neutral RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the memory and clock-gate wrappers |
 | `tb/` | top-level testbench |
 | `model/` | reference model and its self-test |
-| `tests/` | generated bench cases, the floorplan and region, scan, four-state, clock-skew, assertion, fold budget and view checks |
+| `tests/` | generated bench cases, the floorplan and region, scan, four-state, clock-skew, assertion, fold budget and view checks, and the test of the ECO stage's violation reading |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, stitching, clock tree, routing, ECO, finishing and view scripts, and the fitted wire values |
 | `signoff/` | sign-off configurations, locked limits, IR feed points and the open items |
