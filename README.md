@@ -143,7 +143,19 @@ and saved the routed database. The cleanup stage on it took the wires off
 on T1's top edge, by about iteration 8, and still had it at iteration 52
 when the machine was replaced; the build folder with r48's databases
 went with it, so neither the cleanup stage's result nor an ECO stage of
-the current flow is known. R49_PLACEHOLDER
+the current flow is known. Run r49 (record
+`runs/r49_clean_build_on_a_new_machine.rst`) builds main's flow (commit
+7721174) from an empty build folder on the new machine (`make signoff
+NUM_THREADS=12 SIGNOFF_FLAGS=--record`). Placement repeats r45
+(-0.170 ns), but the global route stage ends at -1.017 ns, TNS -303.6 ns
+and hold -0.066 ns with 0 overflow (r45: -1.385, -306.3 and -0.120 ns), so
+this machine's tools route the same flow files differently. Its detailed
+routing had 546 violations after iteration 9 (r46: 462), with iterations
+from the sixth on running long on one worker, and it was in iteration 10
+when the working period ended, so no routed database of the current flow
+exists. A full `make signoff` takes about 1 h to global routing, 5 h of
+detailed routing, 2 h of ECO and 45 min of sign-off at 12 threads: it
+spans working periods and needs the build folder kept between them.
 
 The outline is frozen with the RTL: die 2,254.56 x 1,504.44 um (3.392 mm2,
 aspect 1.499), sized at 56% starting utilization from the frozen RTL's
@@ -161,7 +173,7 @@ built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns. With the port register branches of 9509aa6, 0.286 ns at slow after the global route stage (estimate on placement wires; r40 control 0.405 ns) | r39; r42 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended | r23, r30, r34, r35, r42, r45, r46, r48 | closed for r23's database; open for the current flow |
+| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended; r49 (the same flow from an empty build folder on a new machine): 546 after iteration 9 (r46: 462), stopped in iteration 10 | r23, r30, r34, r35, r42, r45, r46, r48, r49 | closed for r23's database; open for the current flow |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r32 | closed |
