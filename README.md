@@ -148,8 +148,9 @@ the current flow is known. Run r49 (record
 7721174) from an empty build folder on the new machine (`make signoff
 NUM_THREADS=12 SIGNOFF_FLAGS=--record`). Placement repeats r45
 (-0.170 ns), but the global route stage ends at -1.017 ns, TNS -303.6 ns
-and hold -0.066 ns with 0 overflow (r45: -1.385, -306.3 and -0.120 ns), so
-this machine's tools route the same flow files differently. Its detailed
+and hold -0.066 ns with 0 overflow (r45: -1.385, -306.3 and -0.120 ns):
+from the same flow files, this machine's tools give another result at the
+clock tree or global route stage (which one was not traced). Its detailed
 routing had 546 violations after iteration 9 (r46: 462), with iterations
 from the sixth on running long on one worker, and it was in iteration 10
 when the working period ended, so no routed database of the current flow
