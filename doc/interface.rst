@@ -195,7 +195,8 @@ waits:
 
 * While ``rst_n`` is asserted, and after that until the core has taken its
   first configuration copy (see Resets).
-* From the end of a frame until the last beat of its summary has been sent.
+* From the end of a frame, at most eight beats after the beat that ends it,
+  until the last beat of its summary has been sent.
 * When the input FIFO is nearly full, because a merge queue stall is holding
   the labelling or because lines arrive without a gap.
 
@@ -217,7 +218,7 @@ states.
      - After a core reset and after the summary of every frame has been sent.
      - A beat without TUSER is dropped and counted as a discarded beat. A beat
        with TUSER starts a frame and is pixel (line 0, column 0), whatever
-       its TLAST.
+       its TLAST. With TLAST it also ends line 0 as a short line.
    * - FRAME
      - At the beat that starts the frame.
      - Pixels, by the rules below.
@@ -267,12 +268,13 @@ Some examples, with ``FRAME_LINES`` = 1,000 unless stated:
 Throughput
 ----------
 
-The block takes one beat per cycle within a line and leaves at least one
-idle cycle between the last column of a line and the first column of the
-next. Lines sent back to back therefore pass at one line per 513 cycles at
-best, and ``s_axis_tready`` falls for one cycle now and then. A camera that
-leaves 128 idle cycles after each line, one line per 640 cycles, is never
-held up except by merge queue stalls and the end of a frame.
+The block takes one beat per cycle within a line and leaves exactly one idle
+cycle between the last column of a line and the first column of the next.
+Lines sent back to back therefore pass at one line per 513 cycles once the
+input FIFO has filled, and the first few lines at 512, and
+``s_axis_tready`` falls for one cycle now and then. A camera that leaves at
+least one idle cycle after each line is never held up except by merge queue
+stalls and the end of a frame.
 
 The figure ``line_cycles`` is the mean number of ``clk`` cycles from one
 line's first accepted beat to the next line's first accepted beat, over every
@@ -425,10 +427,8 @@ beat is taken, and each beat is sent exactly once, however
 ``m_axis_tready`` toggles. The block can leave idle cycles between the two
 beats of a record and between records.
 
-Within a frame the region records come in increasing order of the region's
-smallest global label id, {strip, label}. A consumer should not rely on that
-order, and the testbench compares a frame's region records as a multiset. The
-summary is always last.
+Within a frame the region records come in a free order, and the summary is
+last. The testbench compares a frame's region records as a multiset.
 
 Region record
 -------------
@@ -501,7 +501,7 @@ Addr    Name                Access  Reset        Fields
 0x010   FRAME_LINES         RW      1024         [10:0] lines per frame, 1 to 1,024
 0x020   STATUS              RO      0            [0] cfg_valid, set once the core has taken a
                                                  configuration copy since its reset. [1] set while
-                                                 the core is folding a frame
+                                                 the core is in state FOLD (see Frames and lines)
 0x024   FRAME_COUNT         RO      0            [15:0] frames completed since core reset
 0x028   LAST_REGIONS        RO      0            [10:0] regions reported and [26:16] labels used,
                                                  last frame
@@ -538,7 +538,9 @@ out of it. Each is copied continuously by a request and acknowledge
 handshake. A copy is always one coherent snapshot of the sender's values,
 never a mix of two. A completed write reaches the core's copy within 0.5 us
 (see Frame settings for the frame that uses it). A read of a status register
-returns the core's value of at most 0.5 us earlier. Two registers read in
+returns the core's value of at most 0.5 us before its setup phase. At other
+clock rates the bounds grow by the larger of the ratios of each clock's
+period to 8.695 ns and 20 ns. Two registers read in
 two transfers can come from different copies, for instance ``FRAME_COUNT``
 before a frame end and ``LAST_REGIONS`` after it. Software that needs them to
 match reads ``FRAME_COUNT`` before and after.
@@ -572,8 +574,8 @@ and ``apb_pready`` is low while the register file is.
      - State DISCARD, frame number 0, all core counters 0. Table contents
        from before the reset are never used. ``s_axis_tready`` stays low
        until the core has taken a configuration copy, which carries the APB
-       registers' current values. This takes at most 0.2 us after
-       ``rst_n`` rises, longer if the APB domain is in reset. The status
+       registers' current values. This takes at most 0.2 us after the
+       later of the releases of ``rst_n`` and ``apb_rst_n``. The status
        registers show the reset values (``STATUS.cfg_valid`` possibly
        already 1) once the next status copy arrives.
    * - ``apb_rst_n`` alone
@@ -595,9 +597,9 @@ An access in the first cycle after a reset ends gets these outcomes:
 
 * A beat offered on ``s_axis`` waits for the first configuration copy. It
   is then dropped as a discarded beat unless it has TUSER.
-* An APB transfer whose setup phase falls in the first ``apb_clk`` cycle
-  after ``apb_rst_n`` rises completes normally, with up to two extra wait
-  states while the synchronizer releases the register file.
+* An APB transfer whose setup phase falls in one of the first three
+  ``apb_clk`` cycles after ``apb_rst_n`` rises completes normally, with up
+  to two extra wait states.
 * An APB transfer right after ``rst_n`` rises completes normally. The status
   registers can still show values from before the core reset.
 * ``m_axis`` stays idle until a frame completes.
@@ -648,8 +650,8 @@ Where requests meet
    * - TUSER inside a frame
      - Early end of the frame (see Frames and lines, rule 1).
    * - Order of records
-     - Region records in a free order within their frame, then the
-       summary. Frames in stream order.
+     - Within a frame the region records come in a free order, and the
+       summary is last. Frames come in stream order.
    * - A core reset during the fold
      - The fold stops, no summary is sent for that frame, and a record can
        be cut after its first beat.
