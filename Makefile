@@ -156,7 +156,7 @@ FORCE:
 SIGNOFF_JOBS ?= 8
 CI_LOG = build/ci
 CI_STEPS = ci-model ci-function ci-function-sky130 ci-flow ci-early ci-sky130-early ci-four-state ci-assertions \
-  ci-fold-budget ci-eco-violations
+  ci-fold-budget ci-eco-violations ci-reset-race
 
 define run_steps
 	@mkdir -p $(CI_LOG)
@@ -198,6 +198,9 @@ ci-assertions:
 
 ci-eco-violations:
 	tclsh tests/eco_violations/test.tcl
+
+ci-reset-race:
+	tests/reset_race/run.sh
 
 # The bench list is full at twelve runs, so the four_roots case runs here
 ci-fold-budget:
