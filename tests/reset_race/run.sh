@@ -56,4 +56,8 @@ if [ "$status" -ne 0 ]; then
   echo "FAIL simulation exit status $status (see $OUT/run.log)"
   exit 1
 fi
-[ "$(tail -n 1 "$OUT/run.log")" = "RESET RACE PASS" ]
+# Icarus adds a line of its own after the bench's last one
+if [ "$(grep -v 'finish called at' "$OUT/run.log" | tail -n 1)" != "RESET RACE PASS" ]; then
+  echo "FAIL reset race (see $OUT/run.log)"
+  exit 1
+fi
