@@ -1,9 +1,9 @@
 // Configuration and status crossings between apb_clk and clk. Each crossing
 // is a four-phase handshake started by its receiver, which asks again as soon
 // as the last copy is in, so a copy is never older than one round trip. The
-// sender's held bus changes only while neither request nor acknowledge is up,
-// and it has no asynchronous reset: it loads in the first cycle after reset
-// release, so a reset can never hand the receiver a half-loaded word.
+// sender's held bus loads only on a registered load flag, set after a cycle
+// with neither request nor acknowledge up, and it has no asynchronous reset,
+// so a reset can stop a load but never start one.
 
 module ccl_cdc (
   input  logic         clk,
@@ -50,6 +50,7 @@ module ccl_cdc (
   logic                  cfg_request_sync;
   logic                  cfg_acknowledge;
   logic                  cfg_acknowledge_sync;
+  logic                  cfg_load;
   logic [CFG_WIDTH-1:0]  cfg_held;
   logic [CFG_WIDTH-1:0]  cfg_copy;
 
@@ -60,16 +61,22 @@ module ccl_cdc (
     .q     (cfg_request_sync)
   );
 
+  // The load flag is a flop that the reset clears, not a gate on the reset,
+  // because the reset clears the request and acknowledge flops at other times
+  // than it would reach such a gate. The acknowledge waits for a cycle without
+  // a load, so the bus has settled a full cycle before it is offered.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       cfg_acknowledge <= 1'b0;
+      cfg_load <= 1'b0;
     end else begin
-      cfg_acknowledge <= cfg_request_sync;
+      cfg_acknowledge <= cfg_request_sync && !cfg_load;
+      cfg_load <= !cfg_request_sync && !cfg_acknowledge;
     end
   end
 
   always_ff @(posedge apb_clk) begin
-    if (apb_rst_n && !cfg_request_sync && !cfg_acknowledge) begin
+    if (cfg_load) begin
       cfg_held <= {apb_frame_lines, apb_min_area, apb_seed_threshold, apb_grow_threshold};
     end
   end
@@ -129,6 +136,7 @@ module ccl_cdc (
   logic                     status_request_sync;
   logic                     status_acknowledge;
   logic                     status_acknowledge_sync;
+  logic                     status_load;
   logic [STATUS_WIDTH-1:0]  status_held;
   logic [STATUS_WIDTH-1:0]  status_copy;
 
@@ -139,16 +147,19 @@ module ccl_cdc (
     .q     (status_request_sync)
   );
 
+  // Load flag as in the configuration crossing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_acknowledge <= 1'b0;
+      status_load <= 1'b0;
     end else begin
-      status_acknowledge <= status_request_sync;
+      status_acknowledge <= status_request_sync && !status_load;
+      status_load <= !status_request_sync && !status_acknowledge;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !status_request_sync && !status_acknowledge) begin
+    if (status_load) begin
       status_held <= {stall_cycles, queue_high_water, last_long_lines, last_short_lines, last_labels_used,
                       last_regions, frame_count, fold_busy, cfg_valid};
     end
