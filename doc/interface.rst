@@ -602,8 +602,11 @@ An access in the first cycle after a reset ends gets these outcomes:
   registers can still show values from before the core reset.
 * ``m_axis`` stays idle until a frame completes.
 
-A reset asserted during any cycle of a crossing handshake leaves the other
-domain with either its previous copy or a complete new one.
+A reset of one domain, asserted in any cycle of a crossing handshake, never
+hands the other domain a word loaded while that reset is asserted. The other
+domain keeps its copy, or completes a copy under way with the complete word
+held before the reset. Its next copy is the complete word after the release
+(the registers' reset values, or the core's cleared status).
 
 Where requests meet
 ===================

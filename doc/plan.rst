@@ -488,13 +488,15 @@ four-phase handshake, which the receiver starts and repeats continuously.
    request.
 4. The sender sees the request low and drops the acknowledge.
 
-The sender loads its bus register from its live values only while its
-synchronized request and its acknowledge are both low, so the bus is stable
-whenever it can be captured. Requests and acknowledges pass two-flop
-``ccl_sync`` stages. A round passes each synchronizer twice and takes at
-most eight ``apb_clk`` and eight ``clk`` cycles, about 230 ns. A write that
+The sender loads its bus register from its live values only on a load
+flag, which is set after a cycle in which its synchronized request and its
+acknowledge were both low. The acknowledge rises only after a cycle without
+a load, so the bus has been stable for a full sender cycle whenever it can
+be captured. Requests and acknowledges pass two-flop ``ccl_sync`` stages. A
+round passes each synchronizer twice and takes at most nine cycles of the
+sending clock and eight of the receiving one, about 250 ns. A write that
 just misses a load waits up to one round for the next, and the copy then
-needs about 115 ns to be captured. The total stays under 350 ns, which gives
+needs about 135 ns to be captured. The total stays under 400 ns, which gives
 the 0.5 us bound in Baikal-CCL ports and registers. The constraints give the
 held buses and the handshake lines a maximum delay of one period of the
 receiving clock, because the handshake keeps them stable for two receiving
@@ -510,10 +512,19 @@ drives the resets from the pins. Flops of wide data pipelines that a valid
 bit qualifies have no reset.
 
 The held bus registers of the crossings have no asynchronous reset. They
-keep their value through a reset and load their defaults in the first cycle
-after the release. With an asynchronous reset a held bus could change while
-the other domain captures it, giving a copy that is half old and half
-default.
+keep their value through a reset and load their defaults at the second
+clock edge after the release. With an asynchronous reset a held bus could
+change while the other domain captures it, giving a copy that is half old
+and half default.
+
+Their load flags (``cfg_load`` and ``status_load``) are flops that the reset
+clears, and the reset drives no gate on the way to a load enable. The reset
+reaches the handshake flops and any such gate at different times within its
+maximum delay of one period. A gate reached late would let the bus load from
+registers that the reset is already clearing, while the other domain still
+sees the acknowledge and copies that word. With the flag the reset can only
+stop a load, and a word loaded just before the flag clears is replaced by
+the defaults before the next acknowledge.
 
 Inside its own domain a reset needs no clock, because every control flop is
 cleared asynchronously. The crossings set the minimum length. A core reset
