@@ -6,6 +6,8 @@ module ccl_reset_race_tb;
   `include "branches.svh"
 
   // Words as the crossings carry them
+  localparam int CONFIG_BITS = 49;
+  localparam int CORE_SOURCE_BITS = 57;
   localparam logic [48:0] CONFIG_DEFAULT = {11'd1024, 22'd1, 8'hC0, 8'h80};
   localparam logic [48:0] CONFIG_WRITTEN = ~CONFIG_DEFAULT;
   localparam logic [117:0] STATUS_BEFORE = {32'hFFFF_FFFF, 24'hFF_FFFF, {4{11'h7FF}}, 16'd1, 1'b1, 1'b1};
@@ -210,8 +212,8 @@ module ccl_reset_race_tb;
   // Each load of the reset inside ccl_cdc, and each bit that the reset clears in the register
   // file or the core, sees the assertion at its own time within the skew bound. The bound is
   // below one period, as the constraints' maximum delay on the reset ports allows.
-  int delay_ticks [256];
-  int data_ticks [128];
+  int delay_ticks [APB_RST_N_BRANCHES + RST_N_BRANCHES];
+  int data_ticks [CONFIG_BITS + CORE_SOURCE_BITS];
 
   function automatic int draw(input int limit);
     return $unsigned($random(seed)) % (limit + 1);
@@ -225,7 +227,7 @@ module ccl_reset_race_tb;
       else if (kind == LATE_CLEARS) delay_ticks[index] = APB_RST_N_CLEARS[index] ? limit : 0;
       else delay_ticks[index] = draw(limit);
     end
-    for (int index = 0; index < 49; index++) data_ticks[index] = draw(limit);
+    for (int index = 0; index < CONFIG_BITS; index++) data_ticks[index] = draw(limit);
 
     apb_reset_on = 1'b1;
     apb_rst_n = 1'b0;
@@ -233,7 +235,7 @@ module ccl_reset_race_tb;
       for (int index = 0; index < APB_RST_N_BRANCHES; index++) begin
         if (delay_ticks[index] == tick) apb_rst_n_branch[index] = 1'b0;
       end
-      for (int index = 0; index < 49; index++) begin
+      for (int index = 0; index < CONFIG_BITS; index++) begin
         if (data_ticks[index] == tick) registers[index] = CONFIG_DEFAULT[index];
       end
       #(TICK_NS);
@@ -248,7 +250,7 @@ module ccl_reset_race_tb;
       else if (kind == LATE_CLEARS) delay_ticks[index] = RST_N_CLEARS[index] ? limit : 0;
       else delay_ticks[index] = draw(limit);
     end
-    for (int index = 0; index < 57; index++) data_ticks[index] = draw(limit);
+    for (int index = 0; index < CORE_SOURCE_BITS; index++) data_ticks[index] = draw(limit);
 
     core_reset_on = 1'b1;
     rst_n = 1'b0;
@@ -256,7 +258,7 @@ module ccl_reset_race_tb;
       for (int index = 0; index < RST_N_BRANCHES; index++) begin
         if (delay_ticks[index] == tick) rst_n_branch[index] = 1'b0;
       end
-      for (int index = 0; index < 57; index++) begin
+      for (int index = 0; index < CORE_SOURCE_BITS; index++) begin
         if (data_ticks[index] == tick) begin
           if (index < 32) stall_cycles[index] = 1'b0;
           else if (index < 56) queue_high_water[index - 32] = 1'b0;
@@ -319,7 +321,7 @@ module ccl_reset_race_tb;
 
     write_registers();
     wait_config(CONFIG_WRITTEN, COPY_LIMIT_NS, "after the write");
-    wait_status(STATUS_BEFORE, 2.0 * COPY_LIMIT_NS, "after apb_rst_n");
+    wait_status(STATUS_BEFORE, COPY_LIMIT_NS, "after apb_rst_n");
   endtask
 
   // One core reset, a given time after the register file's copy of the filled status
@@ -371,7 +373,7 @@ module ccl_reset_race_tb;
 
     failed = 0;
     for (int index = 0; index < 2; index++) begin
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = LATE_GATES; kind <= SPREAD; kind++) begin
         if (index == 0) crossing_name = "configuration crossing under apb_rst_n";
         else crossing_name = "status crossing under rst_n";
         $display("%s, %s: %0d resets, %0d with the acknowledge up before the copy, %0d failures", crossing_name,
