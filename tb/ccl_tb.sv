@@ -1430,6 +1430,179 @@ module ccl_tb;
     random_traffic();
   endtask
 
+  // Merge queue depth
+  // Frames of twelve groups of three lines in strip 0. Line 3g holds single bright pixels a few
+  // columns apart and line 3g + 1 a bright run under them, which takes the first pixel's label and
+  // raises a merge at each further one. In the busy variant a dim run on line 3g and one-pixel dim
+  // runs under it keep the table port taken by updates until the bright run starts.
+
+  localparam int QUEUE_DEPTH = 10;
+  localparam int QUEUE_ENTRIES = QUEUE_DEPTH + 4;
+  localparam int DEPTH_GROUPS = 12;
+  localparam settings_t DEPTH_SETTINGS = '{grow: 8'h80, seed: 8'hC0, min_area: 22'd1, frame_lines: 11'd36};
+
+  bit depth_watch = 1'b0;
+  longint depth_refused = 0;
+
+  always @(posedge clk) begin
+    if (depth_watch && s_axis_tvalid && !s_axis_tready && !s_axis_tuser) depth_refused = depth_refused + 1;
+  end
+
+  function automatic logic [7:0] depth_pixel(input int merges, input int spacing, input bit busy, input int x,
+                                             input int y);
+    int start;
+    start = 500 - spacing * merges;
+    case (y % 3)
+      0: begin
+        if (x >= start && x <= start + spacing * merges && (x - start) % spacing == 0) return 8'hFF;
+        if (busy && x <= start - 2) return 8'h90;
+      end
+      1: begin
+        if (x >= start && x <= start + spacing * merges) return 8'hFF;
+        if (busy && x <= start - 2 && x % 2 == 0) return 8'h90;
+      end
+      default: return 8'h00;
+    endcase
+    return 8'h00;
+  endfunction
+
+  task automatic queue_depth_frame(input int merges, input int spacing, input bit busy);
+    stream_item_t item;
+    logic [127:0] record;
+    logic [127:0] summary;
+    int lines;
+    longint area;
+    longint sum_x;
+    longint sum_y;
+    int x_first;
+    int x_last;
+    lines = 3 * DEPTH_GROUPS;
+    for (int y = 0; y < lines; y++) begin
+      for (int column = 0; column < LINE_BEATS; column++) begin
+        item = '0;
+        item.user = y == 0 && column == 0;
+        item.last = column == LINE_BEATS - 1;
+        item.data[7:0] = depth_pixel(merges, spacing, busy, column, y);
+        stream.push_back(item);
+      end
+      item = '0;
+      item.gap = 1'b1;
+      item.data = 32'(LINE_BUDGET - LINE_BEATS);
+      stream.push_back(item);
+    end
+
+    // The dim regions hold no seed pixel and are dropped
+    for (int group = 0; group < DEPTH_GROUPS; group++) begin
+      area = 0;
+      sum_x = 0;
+      sum_y = 0;
+      x_first = LINE_BEATS;
+      x_last = 0;
+      for (int y = 3 * group; y < 3 * group + 2; y++) begin
+        for (int x = 0; x < LINE_BEATS; x++) begin
+          if (depth_pixel(merges, spacing, busy, x, y) != 8'hFF) continue;
+          area = area + 1;
+          sum_x = sum_x + longint'(x);
+          sum_y = sum_y + longint'(y);
+          if (x < x_first) x_first = x;
+          if (x > x_last) x_last = x;
+        end
+      end
+      record = '0;
+      record[21:0] = 22'(area);
+      record[32:22] = 11'(x_first);
+      record[43:33] = 11'(x_last);
+      record[53:44] = 10'(3 * group);
+      record[63:54] = 10'(3 * group + 1);
+      record[94:64] = 31'(sum_x);
+      record[124:95] = 30'(sum_y);
+      record[125] = 1'b1;
+      staged_regions.push_back(record);
+    end
+
+    summary = '0;
+    summary[26:16] = 11'(lines);
+    summary[37:27] = 11'(DEPTH_GROUPS);
+    summary[48:38] = busy ? 11'(DEPTH_GROUPS) : 11'd0;
+    summary[59:49] = 11'(DEPTH_GROUPS * (merges + 1 + int'(busy)));
+    push_expected_frame(summary);
+  endtask
+
+  // Up to QUEUE_DEPTH merges a line must pass without a stall. The frames with more merges come
+  // last, and the stall must start exactly when the high-water mark first passes QUEUE_DEPTH.
+  task automatic run_queue_depth_test();
+    int wide_spacings[3];
+    int many_merges[3];
+    int merges[$];
+    int spacings[$];
+    bit busy[$];
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    logic [31:0] high_water;
+    logic [31:0] high_water_before;
+    int stalled;
+    string variant;
+
+    // Frame list
+    wide_spacings = '{3, 4, 6};
+    many_merges = '{12, 13, 20};
+    for (int variant_index = 0; variant_index < 2; variant_index++) begin
+      for (int count = 1; count <= QUEUE_DEPTH; count++) begin
+        merges.push_back(count);
+        spacings.push_back(2);
+        busy.push_back(variant_index[0]);
+      end
+      foreach (wide_spacings[index]) begin
+        merges.push_back(QUEUE_DEPTH);
+        spacings.push_back(wide_spacings[index]);
+        busy.push_back(variant_index[0]);
+      end
+    end
+    foreach (many_merges[index]) begin
+      merges.push_back(many_merges[index]);
+      spacings.push_back(2);
+      busy.push_back(1'b0);
+    end
+
+    ready_mode = READY_ALWAYS;
+    program_settings(DEPTH_SETTINGS);
+    #(CROSSING_SETTLE_NS);
+    apb_read(ADDRESS_STALL_CYCLES, stall_before);
+    apb_read(ADDRESS_QUEUE_HIGH_WATER, high_water_before);
+
+    foreach (merges[frame]) begin
+      depth_refused = 0;
+      depth_watch = 1'b1;
+      queue_depth_frame(merges[frame], spacings[frame], busy[frame]);
+      wait_stream_done();
+      depth_watch = 1'b0;
+      #(CROSSING_SETTLE_NS);
+      apb_read(ADDRESS_STALL_CYCLES, stall_after);
+      apb_read(ADDRESS_QUEUE_HIGH_WATER, high_water);
+      stalled = int'(stall_after - stall_before);
+      variant = busy[frame] ? ", busy port" : "";
+      $display("queue depth: %0d merges a line %0d apart%s, STALL_CYCLES +%0d, %0d beats refused, QUEUE_HIGH_WATER %h",
+               merges[frame], spacings[frame], variant, stalled, depth_refused, high_water);
+
+      if (high_water[31:6] != 0) fail($sformatf("QUEUE_HIGH_WATER %h shows merges in strips 1 to 3", high_water));
+      if (int'(high_water[5:0]) > QUEUE_ENTRIES) begin
+        fail($sformatf("QUEUE_HIGH_WATER %0d is above %0d", high_water[5:0], QUEUE_ENTRIES));
+      end
+      if (merges[frame] <= QUEUE_DEPTH && (stalled != 0 || depth_refused != 0)) begin
+        fail($sformatf("%0d merges a line stalled the labelling for %0d cycles and held s_axis_tready low for %0d offered beats",
+                       merges[frame], stalled, depth_refused));
+      end
+      if (int'(high_water_before[5:0]) <= QUEUE_DEPTH && (stalled != 0) != (int'(high_water[5:0]) > QUEUE_DEPTH)) begin
+        fail($sformatf("%0d merges a line: STALL_CYCLES rose by %0d while QUEUE_HIGH_WATER went from %0d to %0d",
+                       merges[frame], stalled, high_water_before[5:0], high_water[5:0]));
+      end
+      stall_before = stall_after;
+      high_water_before = high_water;
+    end
+    if (int'(high_water[5:0]) <= QUEUE_DEPTH) fail($sformatf("QUEUE_HIGH_WATER stayed at %0d, no queue filled beyond %0d",
+                                                             high_water[5:0], QUEUE_DEPTH));
+  endtask
+
   // Main sequence
 
   string test_name = "workload";
@@ -1478,6 +1651,9 @@ module ccl_tb;
       run_register_test();
     end else if (test_name == "resets") begin
       run_reset_test();
+    end else if (test_name == "queue_depth") begin
+      case_name = "";
+      run_queue_depth_test();
     end
     if (case_name != "") begin
       if (test_name != "workload" && test_name != "comb" && test_name != "whole") begin
