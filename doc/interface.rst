@@ -508,10 +508,12 @@ Addr    Name                Access  Reset        Fields
 0x02C   LAST_ERRORS         RO      0            [10:0] short lines and [26:16] long lines, last
                                                  frame
 0x030   QUEUE_HIGH_WATER    RO      0            [5:0] PE0, [13:8] PE1, [21:16] PE2, [29:24] PE3,
-                                                 highest merge queue fill since core reset
+                                                 highest merge queue fill since core reset, at
+                                                 most 14
 0x034   STALL_CYCLES        RO      0            [31:0] ``clk`` cycles with the labelling stalled
-                                                 by a full merge queue since core reset,
-                                                 saturating
+                                                 since core reset, saturating. A cycle counts
+                                                 when a merge queue held more than 10 merges in
+                                                 the cycle before (see A full merge queue)
 ======  ==================  ======  ===========  ================================================
 
 Unused bits read 0 and writes to them are ignored. A read of a RW register
@@ -632,9 +634,16 @@ Where requests meet
    * - A merge whose labels already share a root
      - No change.
    * - A full merge queue
-     - The labelling stalls until the queue has room, and
-       ``s_axis_tready`` falls once the input FIFO is full. Nothing is lost.
-       ``STALL_CYCLES`` counts the stalled cycles.
+     - A strip's queue holds the merges raised in the strip and the merge of
+       its right border. When it holds more than 10 merges, counting a
+       border merge that waits to be queued, the labelling of all four
+       strips stalls from the next cycle until no queue holds more than 10.
+       A strip whose queue is empty when a line starts can therefore raise
+       10 merges in that line, its border merge included, without a stall.
+       Merges still in the PE when the stall begins are queued, so the fill
+       reaches at most 14. ``s_axis_tready`` falls once the input FIFO is
+       full, and nothing is lost. ``STALL_CYCLES`` counts the stalled
+       cycles.
    * - A configuration write during a frame
      - No effect on that frame (see Frame settings).
    * - Back-pressure during the fold

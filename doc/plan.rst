@@ -238,8 +238,11 @@ further level on either path adds a read and a halving write. In the worst
 case the updates take every port cycle of the line, and about 123 of the 128
 blanking cycles remain after the last update. A full queue of depth D drains
 in about 4D port cycles, which fits for D up to 30 (120 cycles) and not at 32
-(128 cycles). When a queue is about to overflow, the sequencer holds the PE
-cycles of all four PEs until it has room.
+(128 cycles). Each queue has four entries beyond ``MERGE_QUEUE_DEPTH`` for
+the merges that are still in the PE when a stall begins. When a queue holds
+more than ``MERGE_QUEUE_DEPTH`` merges, the sequencer holds the PE cycles of
+all four PEs until it holds no more than that (Baikal-CCL ports and
+registers, section Where requests meet).
 
 ``MERGE_QUEUE_DEPTH`` is how many merges a strip can raise in a line before
 the stream stalls. The requirements accept 8 to 32, and the drain rate limits
@@ -252,11 +255,11 @@ planned                         16, which drains in about 64 cycles
 final                           10
 ==============================  ==========================================
 
-The final value is the one in range that comes nearest 31,000 cells while
-the workload still runs without a stall. The bench workload reads
-``line_cycles`` 640.09 at depth 8 and 640.00 at depths 9 to 16, so 10 keeps
-one entry of margin (run record "Merge queue depth"). The comb and workload
-runs of the testbench print the queue high-water marks and ``line_cycles``.
+At the final value the workload's fullest queue holds five merges
+(``QUEUE_HIGH_WATER`` 5, 3, 3 and 3), so it runs without a stall. The comb
+and workload runs of the testbench print the queue high-water marks and
+``line_cycles``, and the queue_depth run checks that ten merges a line in
+one strip never stall the stream.
 
 End of frame
 ============

@@ -27,24 +27,25 @@ module ccl_merge_queue #(
   output logic [5:0] high_water
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-
   // The sequencer may issue PE cycles for up to two cycles after the stall
   // rises, and the PE holds three more in its input, decision and push
   // stages. Of those six consecutive PE cycles no two neighbors both raise a
   // merge, so at most three in-line merges and one boundary merge can still
-  // arrive once the stall is raised.
+  // arrive once the stall is raised. The storage keeps room for them beyond
+  // DEPTH, so that DEPTH merges a line never stall the stream.
   localparam int IN_FLIGHT = 4;
+  localparam int ENTRIES = DEPTH + IN_FLIGHT;
+  localparam int POINTER_WIDTH = $clog2(ENTRIES);
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
 
-  logic [16:0]              storage [DEPTH];
+  logic [16:0]              storage [ENTRIES];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic [COUNT_WIDTH-1:0]   count_next;
   logic [COUNT_WIDTH-1:0]   young;
   logic [COUNT_WIDTH-1:0]   young_next;
-  logic [COUNT_WIDTH+1:0]   committed;
+  logic [COUNT_WIDTH:0]     pending;
 
   // Storage
   // An entry keeps labels within their strips. The anchor is always in the
@@ -62,7 +63,7 @@ module ccl_merge_queue #(
 
   // Pointers and fill
   assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
-  assign full = count == COUNT_WIDTH'(DEPTH);
+  assign full = count == COUNT_WIDTH'(ENTRIES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,10 +72,10 @@ module ccl_merge_queue #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
     end
@@ -96,13 +97,14 @@ module ccl_merge_queue #(
   end
 
   // Stall
-  assign committed = (COUNT_WIDTH + 2)'(count) + (COUNT_WIDTH + 2)'(holding) + (COUNT_WIDTH + 2)'(IN_FLIGHT);
+  // A boundary merge in the holding register counts as queued.
+  assign pending = (COUNT_WIDTH + 1)'(count) + (COUNT_WIDTH + 1)'(holding);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_request <= 1'b0;
     end else begin
-      stall_request <= committed > (COUNT_WIDTH + 2)'(DEPTH);
+      stall_request <= pending > (COUNT_WIDTH + 1)'(DEPTH);
     end
   end
 
