@@ -72,7 +72,8 @@
    "+test=exhaustion",
    "+test=whole",
    "+test=resets",
-   "+test=apb"
+   "+test=apb",
+   "+test=one_beat"
   ]
  },
  "spec": "doc/interface.rst",

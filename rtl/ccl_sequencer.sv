@@ -116,26 +116,29 @@ module ccl_sequencer (
   end
 
   // Settings for the next frame
-  // They follow the configuration until a TUSER beat enters the pin register
-  // and stay frozen until that beat leaves the FIFO, so the taps (which load
-  // at the push) and the frame registers (which load at the pop) see the same
-  // copy.
-  logic [3:0]  user_beats;
+  // A TUSER beat pushed behind a frame that has not yet sent its summary is
+  // waiting. The copy stays frozen from that push until the summary has gone,
+  // so every TUSER beat pushed meanwhile gets the same copy.
+  logic [3:0]  waiting_beats;
   logic        user_push;
-  logic        user_pop;
+  logic        fold_over;
+  logic        head_started;
+  logic        hand_over;
   logic        settings_frozen;
   logic [21:0] next_min_area;
   logic [10:0] next_frame_lines;
 
   assign user_push = tap_valid & tap_user;
-  assign user_pop = tap_pop & head_user;
-  assign settings_frozen = user_push || (user_beats != 4'd0);
+  assign fold_over = (state == FOLD) && frame_done;
+  assign hand_over = (fold_over && (waiting_beats != 4'd0 || user_push))
+                     || (state == DISCARD && !head_started && user_push);
+  assign settings_frozen = user_push || (waiting_beats != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      user_beats <= '0;
+      waiting_beats <= '0;
     end else begin
-      user_beats <= user_beats + {3'd0, user_push} - {3'd0, user_pop};
+      waiting_beats <= waiting_beats + {3'd0, user_push} - {3'd0, hand_over};
     end
   end
 
@@ -323,7 +326,7 @@ module ccl_sequencer (
         pe_next_fg <= issue_pixel ? next_fg : 4'd0;
         pe_line_end <= !start_frame && (col == 9'd511);
         pe_frame_start <= start_frame;
-        pe_last_line <= start_frame ? (next_frame_lines == 11'd1) : last_line;
+        pe_last_line <= start_frame ? (frame_lines == 11'd1) : last_line;
       end
     end
   end
@@ -344,11 +347,26 @@ module ccl_sequencer (
   assign fold_busy = state == FOLD;
 
   // Frame settings
+  // The frame registers take the copy at the push of a TUSER beat with no
+  // frame ahead of it, or else when the summary ahead has been sent, and not
+  // when the beat leaves the FIFO. A lone TUSER beat in DISCARD stays in the
+  // FIFO until the next beat arrives, and by then the next copy can belong to
+  // a later frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_started <= 1'b0;
+    end else if (start_frame) begin
+      head_started <= 1'b0;
+    end else if (hand_over) begin
+      head_started <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_min_area <= '0;
       frame_lines <= '0;
-    end else if (start_frame) begin
+    end else if (hand_over) begin
       frame_min_area <= next_min_area;
       frame_lines <= next_frame_lines;
     end

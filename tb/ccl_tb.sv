@@ -1430,6 +1430,238 @@ module ccl_tb;
     random_traffic();
   endtask
 
+  // One-beat frames and late writes
+  // A frame B of one TUSER beat is followed by a write and later by a frame C of full lines, which must
+  // be labelled with the new settings. Each strip of C has pixels of 0x60 in columns 10 to 39 and a
+  // seed column at 40, so C's grow threshold decides whether its records take in the 0x60 pixels.
+
+  function automatic logic [127:0] column_record(input int x_first, input int x_last, input int lines);
+    logic [127:0] record;
+    longint width;
+    width = longint'(x_last - x_first + 1);
+    record = '0;
+    record[21:0] = 22'(width * lines);
+    record[32:22] = 11'(x_first);
+    record[43:33] = 11'(x_last);
+    record[63:54] = 10'(lines - 1);
+    record[94:64] = 31'(longint'(lines) * longint'(x_first + x_last) * width / 2);
+    record[124:95] = 30'(width * longint'(lines - 1) * longint'(lines) / 2);
+    record[125] = 1'b1;
+    return record;
+  endfunction
+
+  function automatic settings_t other_grow(input settings_t settings);
+    settings_t other;
+    other = settings;
+    other.grow = settings.grow == 8'h80 ? 8'h40 : 8'h80;
+    return other;
+  endfunction
+
+  // One beat with TUSER and no TLAST
+  task automatic queue_lone_beat(input logic [7:0] pixel, input settings_t settings);
+    stream_item_t item;
+    logic [127:0] summary;
+    bit lit;
+    bit kept;
+    lit = pixel >= settings.grow;
+    kept = lit && pixel >= settings.seed && settings.min_area <= 22'd1;
+    item = '0;
+    item.user = 1'b1;
+    item.data = {4{pixel}};
+    stream.push_back(item);
+    for (int strip = 0; strip < 4 && kept; strip++) begin
+      staged_regions.push_back(column_record(LINE_BEATS * strip, LINE_BEATS * strip, 1));
+    end
+    summary = '0;
+    summary[26:16] = 11'd1;
+    summary[37:27] = kept ? 11'd4 : 11'd0;
+    summary[48:38] = lit && !kept ? 11'd4 : 11'd0;
+    summary[59:49] = lit ? 11'd4 : 11'd0;
+    summary[60] = 1'b1;
+    summary[90:80] = 11'd1;
+    push_expected_frame(summary);
+  endtask
+
+  // Full lines 20 idle cycles apart
+  task automatic queue_lined_frame(input int lines, input settings_t settings);
+    stream_item_t item;
+    logic [127:0] summary;
+    logic [7:0] pixel;
+    int x_first;
+    bit kept;
+    for (int y = 0; y < lines; y++) begin
+      for (int column = 0; column < LINE_BEATS; column++) begin
+        pixel = column >= 10 && column <= 39 ? 8'h60 : column == 40 ? 8'hE0 : 8'h00;
+        item = '0;
+        item.user = y == 0 && column == 0;
+        item.last = column == LINE_BEATS - 1;
+        item.data = {4{pixel}};
+        stream.push_back(item);
+      end
+      item = '0;
+      item.gap = 1'b1;
+      item.data = 32'd20;
+      stream.push_back(item);
+    end
+    x_first = 8'h60 >= settings.grow ? 10 : 40;
+    kept = longint'((41 - x_first) * lines) >= longint'(settings.min_area);
+    for (int strip = 0; strip < 4 && kept; strip++) begin
+      staged_regions.push_back(column_record(LINE_BEATS * strip + x_first, LINE_BEATS * strip + 40, lines));
+    end
+    summary = '0;
+    summary[26:16] = 11'(lines);
+    summary[37:27] = kept ? 11'd4 : 11'd0;
+    summary[48:38] = kept ? 11'd0 : 11'd4;
+    summary[59:49] = 11'd4;
+    summary[60] = lines < int'(settings.frame_lines);
+    push_expected_frame(summary);
+  endtask
+
+  // One partial line of background
+  task automatic queue_partial_line(input int beats);
+    stream_item_t item;
+    logic [127:0] summary;
+    for (int column = 0; column < beats; column++) begin
+      item = '0;
+      item.user = column == 0;
+      stream.push_back(item);
+    end
+    summary = '0;
+    summary[26:16] = 11'd1;
+    summary[60] = 1'b1;
+    summary[90:80] = 11'd1;
+    push_expected_frame(summary);
+  endtask
+
+  task automatic wait_frames_in(input longint count);
+    while (frames_in < count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    while ($realtime < moment) @(posedge clk);
+  endtask
+
+  task automatic write_grow(input settings_t settings, output realtime completed);
+    apb_write(ADDRESS_GROW, 32'(settings.grow));
+    completed = $realtime;
+  endtask
+
+  // Offers C and checks that its TUSER beat is accepted late enough for the write to apply.
+  task automatic offer_lined_frame(input int lines, input settings_t settings, input realtime written);
+    longint frames_before;
+    frames_before = frames_in;
+    queue_lined_frame(lines, settings);
+    wait_frames_in(frames_before + 1);
+    if ($realtime - written < 500.0) begin
+      fail($sformatf("frame C accepted %0.1f ns after the write, the test needs 500 ns", $realtime - written));
+    end
+  endtask
+
+  task automatic run_one_beat_test();
+    settings_t current;
+    settings_t next;
+    real pauses[5];
+    realtime start;
+    realtime written;
+    int frames_before;
+
+    current = DEFAULTS;
+    current.frame_lines = 11'd4;
+    ready_mode = READY_ALWAYS;
+    program_settings(current);
+    #(CROSSING_SETTLE_NS);
+
+    // Write 1 us after B, C after a pause
+    pauses = '{2000.0, 3000.0, 5000.0, 8000.0, 12000.0};
+    foreach (pauses[trial]) begin
+      next = other_grow(current);
+      queue_lone_beat(8'h60, current);
+      wait_frames_in(frames_in + 1);
+      start = $realtime;
+      wait_until(start + 920.0);
+      write_grow(next, written);
+      wait_until(start + pauses[trial]);
+      offer_lined_frame(4, next, written);
+      wait_stream_done();
+      current = next;
+    end
+
+    // Seven more one-beat frames 3 us apart, then C
+    next = other_grow(current);
+    queue_lone_beat(8'h60, current);
+    wait_frames_in(frames_in + 1);
+    start = $realtime;
+    wait_until(start + 920.0);
+    write_grow(next, written);
+    for (int frame = 1; frame < 8; frame++) begin
+      wait_until(start + 3000.0 * real'(frame));
+      queue_lone_beat(8'h60, next);
+    end
+    wait_until(start + 24000.0);
+    offer_lined_frame(4, next, written);
+    wait_stream_done();
+    current = next;
+
+    // B ends a two-line frame early and waits through its fold. The write is made during that fold,
+    // which the held output keeps open, or after the fold.
+    for (int variant = 0; variant < 2; variant++) begin
+      next = other_grow(current);
+      frames_before = frames_received;
+      if (variant == 0) ready_mode = READY_NEVER;
+      queue_lined_frame(2, current);
+      queue_lone_beat(8'h60, current);
+      wait_frames_in(frames_in + 2);
+      if (variant == 0) begin
+        #1000.0;
+        write_grow(next, written);
+        #1000.0;
+        if (frames_received != frames_before) fail("the two-line frame's summary was sent before the write");
+        ready_mode = READY_ALWAYS;
+      end
+      while (frames_received == frames_before) @(posedge clk);
+      if (variant == 1) write_grow(next, written);
+      wait_until(written + 1000.0);
+      offer_lined_frame(4, next, written);
+      wait_stream_done();
+      current = next;
+    end
+
+    // B ends a frame at column 101, and a write follows. A one-beat frame accepted while B still
+    // waits for that frame's fold gets B's copy, and C the new one.
+    next = other_grow(current);
+    frames_before = frames_received;
+    queue_partial_line(101);
+    queue_lone_beat(8'h60, current);
+    wait_frames_in(frames_in + 2);
+    start = $realtime;
+    write_grow(next, written);
+    wait_until(start + 1500.0);
+    queue_lone_beat(8'h60, current);
+    wait_frames_in(frames_in + 1);
+    if (frames_received != frames_before) fail("a one-beat frame meant to wait was accepted after the fold ahead of it");
+    while (frames_received < frames_before + 2) @(posedge clk);
+    wait_until($realtime + 1000.0);
+    offer_lined_frame(4, next, written);
+    wait_stream_done();
+    current = next;
+
+    // MIN_AREA and FRAME_LINES written after a one-beat frame of seed pixels, which keeps the old ones
+    next = current;
+    next.min_area = 22'd2;
+    next.frame_lines = 11'd2;
+    queue_lone_beat(8'hE0, current);
+    wait_frames_in(frames_in + 1);
+    start = $realtime;
+    apb_write(ADDRESS_MIN_AREA, 32'(next.min_area));
+    apb_write(ADDRESS_FRAME_LINES, 32'(next.frame_lines));
+    written = $realtime;
+    wait_until(start + 3000.0);
+    queue_lone_beat(8'hE0, next);
+    wait_until(start + 6000.0);
+    offer_lined_frame(2, next, written);
+    wait_stream_done();
+  endtask
+
   // Main sequence
 
   string test_name = "workload";
@@ -1478,6 +1710,9 @@ module ccl_tb;
       run_register_test();
     end else if (test_name == "resets") begin
       run_reset_test();
+    end else if (test_name == "one_beat") begin
+      run_one_beat_test();
+      case_name = "";
     end
     if (case_name != "") begin
       if (test_name != "workload" && test_name != "comb" && test_name != "whole") begin
