@@ -76,8 +76,8 @@ Bench runs named in the last column are runs of the top-level testbench.
      - serious
      - Thresholds are loaded with the frame's first beat, and the minimum
        area travels with the frame to its fold. The settings stay frozen
-       while a frame's first beat waits in the FIFO.
-     - frame_cut, with writes mid-frame and at frame starts
+       while a frame's first beat waits for the fold ahead of it.
+     - frame_cut, with writes mid-frame and at frame starts, and one_beat
    * - L3
      - A bare toggle crossing gave a result that depended on the parity of
        writes when one domain was reset alone. A held bus with asynchronous

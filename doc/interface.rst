@@ -290,10 +290,14 @@ Frame settings
 Each frame is processed with one set of settings, the values of
 ``GROW_THRESHOLD``, ``SEED_THRESHOLD``, ``MIN_AREA`` and ``FRAME_LINES`` in
 the core's configuration copy at the moment its TUSER beat is accepted at
-the port. If the TUSER beat of an earlier frame is still waiting in the input
-FIFO at that moment, the new frame gets the same copy as that earlier frame.
-The copy is kept for the whole frame, including its fold, so a write never
-changes a frame that has started.
+the port. The copy is kept for the whole frame, including its fold, so a
+write never changes a frame that has started.
+
+An earlier TUSER beat is waiting from its acceptance until the summary of
+the frame ahead of it has been sent. A frame whose TUSER beat is accepted
+while an earlier TUSER beat is waiting gets the same copy as the frame of
+that earlier beat. A TUSER beat accepted in DISCARD has no frame ahead of
+it and does not wait, even when it is the only beat of its frame.
 
 A register write reaches the core's copy at most 0.5 us after the APB
 transfer completes (see Clock crossings). So a write does not apply to a
@@ -301,6 +305,12 @@ frame whose TUSER beat was accepted before the write completed. It applies
 to a frame whose TUSER beat is accepted 0.5 us or more after the write
 completed, with no earlier TUSER beat waiting. In between, either outcome is
 correct.
+
+For example, a frame of one TUSER beat is accepted in DISCARD, and a write
+of ``GROW_THRESHOLD`` completes 1 us later. The next TUSER beat, accepted
+2 us after the first, ends the one-beat frame early and waits through its
+fold. Its frame is labelled with the new threshold, because the one-beat
+frame had started and its beat was not waiting.
 
 Writes to several registers reach the core one by one, so a frame whose
 TUSER beat lands inside a burst of writes can see part of the burst.

@@ -340,10 +340,14 @@ Malformed input
 
 Settings
    The taps compare pixels as they are pushed, so they load the thresholds
-   when a TUSER beat is pushed, while ``MIN_AREA`` and ``FRAME_LINES`` are
-   taken when the frame starts at the FIFO head. The sequencer freezes its
-   copy of the settings from the moment a TUSER beat enters the pin register
-   until every TUSER beat has left the FIFO, so both use the same copy.
+   when a TUSER beat is pushed. The sequencer's frame registers take
+   ``MIN_AREA`` and ``FRAME_LINES`` from the same copy, at that push when
+   no frame is ahead of the beat, or else when the summary of the frame ahead
+   has been sent. They can't wait for the beat to leave the FIFO, because a
+   lone TUSER beat in DISCARD stays there until the next beat arrives (the
+   PE needs the next column's foreground with each pixel). While a TUSER
+   beat waits behind a frame, the sequencer freezes its copy of the
+   settings, and every TUSER beat pushed meanwhile gets that copy.
    ``MIN_AREA`` then travels with its frame to the fold.
 
 Core reset
