@@ -118,7 +118,8 @@ module ccl_sequencer (
   // Settings for the next frame
   // A TUSER beat pushed behind a frame that has not yet sent its summary is
   // waiting. The copy stays frozen from that push until the summary has gone,
-  // so every TUSER beat pushed meanwhile gets the same copy.
+  // so every TUSER beat pushed meanwhile gets the same copy. No beat is pushed
+  // in the cycle the fold ends, because s_axis_tready is low through the fold.
   logic [3:0]  waiting_beats;
   logic        user_push;
   logic        fold_over;
@@ -130,7 +131,7 @@ module ccl_sequencer (
 
   assign user_push = tap_valid & tap_user;
   assign fold_over = (state == FOLD) && frame_done;
-  assign hand_over = (fold_over && (waiting_beats != 4'd0 || user_push))
+  assign hand_over = (fold_over && waiting_beats != 4'd0)
                      || (state == DISCARD && !head_started && user_push);
   assign settings_frozen = user_push || (waiting_beats != 4'd0);
 
@@ -427,6 +428,16 @@ module ccl_sequencer (
       stall_cycles <= '0;
     end else if (pe_stall && stall_cycles != 32'hFFFF_FFFF) begin
       stall_cycles <= stall_cycles + 32'd1;
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fold_over && user_push))
+        else $error("ccl_sequencer: TUSER beat pushed in the cycle the fold ended");
+      assert (!start_frame || head_started)
+        else $error("ccl_sequencer: frame started before its settings copy was taken");
     end
   end
 
