@@ -63,17 +63,14 @@
   "plusargs": [
    "+test=workload",
    "+test=random",
-   "+test=scratches",
-   "+test=frame_cut",
+   "+test=cases +case=scratches,frame_cut,boundary,runs,exhaustion",
    "+test=malformed",
-   "+test=boundary",
    "+test=comb",
-   "+test=runs",
-   "+test=exhaustion",
    "+test=whole",
    "+test=resets",
    "+test=apb",
-   "+test=queue_depth"
+   "+test=queue_depth",
+   "+test=one_beat"
   ]
  },
  "spec": "doc/interface.rst",
