@@ -179,7 +179,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run signoff/ccl.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_ccl
+	signoff run signoff/ccl.toml --only lock,design,bench,mutants,coverage,faults -j $(SIGNOFF_JOBS) --out build/signoff/ci_ccl
 
 ci-function-sky130:
 	signoff run signoff/ccl_sky130.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_ccl_sky130

@@ -85,3 +85,18 @@ reason = "test_mode bypasses ccl_reset_sync so that scan controls the resets fro
 what = "unread_input"
 names = ["apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the widest register (MIN_AREA) has 22 bits, and writes to the bits above are ignored"
+
+# The mended RTL faults, planted back one at a time
+[[fault]]
+patch = "tests/faults/settings_frozen.patch"
+fails = "bench:run/test=one_beat"
+
+[[fault]]
+patch = "tests/faults/queue_stall.patch"
+fails = "bench:run/test=queue_depth"
+
+[[fault]]
+name = "held_bus_reset"
+patch = "tests/faults/held_bus_reset.patch"
+command = "tests/reset_race/run.sh"
+says = "RESET RACE FAIL"
