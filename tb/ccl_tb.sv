@@ -1430,6 +1430,36 @@ module ccl_tb;
     random_traffic();
   endtask
 
+  // End of frame of every frame
+  // A frame's end of frame runs from its last accepted beat to its summary's last beat. The next frame's
+  // first beat waits for that summary, so the last accepted beat belongs to the frame that ends.
+  task automatic watch_frame_ends();
+    logic [63:0] first;
+    longint cycles;
+    int frame;
+    ready_mode = READY_ALWAYS;
+    first = '0;
+    frame = 0;
+    forever begin
+      @(posedge clk);
+      if (m_axis_tvalid && m_axis_tready && m_axis_tuser) begin
+        if (!m_axis_tlast) begin
+          first = m_axis_tdata;
+        end else begin
+          cycles = cycle - last_in_cycle;
+          $display("frame %0d: %0d labels, %0d regions reported, %0d dropped, end of frame %0d cycles", frame,
+                   first[59:49], first[37:27], first[48:38], cycles);
+          $display("FIGURE end_of_frame_cycles_frame%0d %0d", frame, cycles);
+          if (cycles > longint'(FOLD_BUDGET)) begin
+            fail($sformatf("frame %0d ended %0d cycles after its last beat, the budget is %0d", frame, cycles,
+                           FOLD_BUDGET));
+          end
+          frame = frame + 1;
+        end
+      end
+    end
+  endtask
+
   // Main sequence
 
   string test_name = "workload";
@@ -1478,6 +1508,10 @@ module ccl_tb;
       run_register_test();
     end else if (test_name == "resets") begin
       run_reset_test();
+    end else if (test_name == "records") begin
+      fork
+        watch_frame_ends();
+      join_none
     end
     if (case_name != "") begin
       if (test_name != "workload" && test_name != "comb" && test_name != "whole") begin

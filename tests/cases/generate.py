@@ -647,6 +647,53 @@ def four_roots():
     return test
 
 
+@case
+def records():
+    test = Case("records", 1212,
+                "the largest fold beside many records, then frames of many reported single pixels and the "
+                "same frames with every region dropped, for the end-of-frame budget")
+    test.configure(min_area=1, frame_lines=16)
+
+    # Teeth joined into one region, beside single pixels
+    for number, teeth in enumerate((255, 192, 128, 64, 1)):
+        lines = blank(16)
+        for strip in range(4):
+            low = strip * STRIP_WIDTH
+            for column in range(0, 2 * teeth, 2):
+                bar(lines, low + column, 0, 13, BRIGHT if column % 64 == 0 else FOREGROUND)
+            for column in range(2 * teeth, STRIP_WIDTH - 3, 2):
+                put(lines, low + column, 0, 0xFF)
+        span(lines, 14, 0, LINE_WIDTH - 1)
+        test.comment(f"frame {number}, {teeth} teeth a strip in one region, {255 - teeth} single pixels a strip")
+        test.add_frame(lines)
+    test.write_at_line(68, model.FRAME_LINES, 3)
+
+    # Single pixels as in the fault report
+    def pixel_frame(count_, value):
+        lines = blank(3)
+        for index in range(count_):
+            put(lines, (index // 255) * STRIP_WIDTH + 2 * (index % 255), 0, value)
+        return lines
+
+    number = 5
+    for value in (0xFF, 0x90):
+        for count_ in (1, 64, 256, 512, 1020):
+            test.comment(f"frame {number}, {count_} single pixels of {value:02x}")
+            test.add_frame(pixel_frame(count_, value))
+            number += 1
+
+    test.note(
+        "Frames 0 to 4 have 16 lines. Teeth on the first even columns of every strip (255, 192, 128, 64 and "
+        "1 a strip) run down lines 0 to 13 and join on line 14 into one region rooted in strip 0, and the "
+        "other even columns below 509 hold single pixels of ff on line 0. Each of these frames uses all "
+        "1,020 labels, and frame 0 is the one-region frame of the whole case. FRAME_LINES is 3 from frame "
+        "5 on. Frames 5 to 9 hold 1, 64, 256, 512 and 1,020 single pixels of ff on line 0, two columns "
+        "apart from column 0 and without column 510 of a strip, so each is a reported region. Frames 10 to "
+        "14 repeat them with pixels of 90, so every region is dropped. Every line is followed by GAP 128. "
+        "The bench measures each frame's end of frame with +test=records.")
+    return test
+
+
 # Output
 
 def count(number, word):
