@@ -17,7 +17,6 @@ module ccl_fold (
   output logic        fold_active,
   output logic        fold_start,
   output logic [1:0]  fold_pass,
-  output logic [3:0]  pass_done,
   output logic        records_done,
   output logic [10:0] regions_reported,
   output logic [10:0] regions_dropped
@@ -38,7 +37,6 @@ module ccl_fold (
                        & (&engine_idle);
 
   assign pass_complete = fold_active & ~fold_start & ((done_mask | engine_done) == 4'b1111);
-  assign pass_done = done_mask;
 
   function automatic logic [10:0] count_ones(input logic [3:0] bits);
     return 11'(bits[0]) + 11'(bits[1]) + 11'(bits[2]) + 11'(bits[3]);

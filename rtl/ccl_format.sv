@@ -1,8 +1,10 @@
-// Output formatter. Region records from the fold are held one at a time in a
-// record buffer and sent as two beats through the output register slice; the
-// frame summary follows once the fold has sent its last record. The port's
-// tready drives only the slice's load enable and the buffer's pop, so each
-// beat leaves exactly once whatever tready does.
+// Output formatter. Region records from the fold wait in two record buffers,
+// filled and emptied in turn, and leave as two beats each through the output
+// register slice; the frame summary follows once the fold has sent its last
+// record. A buffer takes a record while the other one is being sent, so
+// records leave back to back. The port's tready drives only the slice's load
+// enable and the buffers' pop, so each beat leaves exactly once whatever
+// tready does.
 
 module ccl_format (
   input  logic        clk,
@@ -11,6 +13,7 @@ module ccl_format (
 
   input  logic        rec_valid,
   output logic        rec_ready,
+  output logic        rec_idle,
   input  logic [21:0] rec_area,
   input  logic [10:0] rec_xmin,
   input  logic [10:0] rec_xmax,
@@ -43,12 +46,16 @@ module ccl_format (
 
   logic        gated_clk;
   logic        clock_enable;
-  logic        buffer_valid;
-  logic        buffer_summary;
-  logic        buffer_beat;
-  logic [63:0] buffer_word0;
-  logic [63:0] buffer_word1;
+  logic [1:0]  buffer_valid;
+  logic [1:0]  buffer_summary;
+  logic [63:0] buffer_word0 [2];
+  logic [63:0] buffer_word1 [2];
+  logic        fill_side;
+  logic        send_side;
+  logic        send_beat;
   logic        summary_pending;
+  logic        record_load;
+  logic        summary_load;
   logic        slice_load;
   logic        slice_free;
   logic        summary_sent;
@@ -56,7 +63,7 @@ module ccl_format (
   // Gated clock
   // The clock also runs in reset, because a simulator applies an asynchronous
   // reset only on its edge and a reset that is low from power-up has none.
-  assign clock_enable = rec_valid | records_done | summary_pending | buffer_valid | m_axis_tvalid | ~rst_n;
+  assign clock_enable = rec_valid | records_done | summary_pending | (|buffer_valid) | m_axis_tvalid | ~rst_n;
 
   ccl_clock_gate u_clock_gate (
     .clk         (clk),
@@ -65,48 +72,59 @@ module ccl_format (
     .gated_clk   (gated_clk)
   );
 
-  // Slice control
+  // Buffer control
+  // The ready comes from flops alone, so that the fold sees no path from
+  // m_axis_tready.
+  assign rec_ready = ~buffer_valid[fill_side];
+  assign rec_idle = ~(|buffer_valid);
+  assign record_load = rec_valid & rec_ready;
+  assign summary_load = ~buffer_valid[fill_side] & summary_pending & ~records_done;
   assign slice_free = ~m_axis_tvalid | m_axis_tready;
-  assign slice_load = slice_free & buffer_valid;
-  assign rec_ready = ~buffer_valid & ~summary_pending;
+  assign slice_load = slice_free & buffer_valid[send_side];
   assign summary_sent = m_axis_tvalid & m_axis_tready & m_axis_tuser & m_axis_tlast;
 
-  // Record buffer
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_valid <= 1'b0;
-      buffer_summary <= 1'b0;
-      buffer_beat <= 1'b0;
+      buffer_valid <= 2'b00;
+      buffer_summary <= 2'b00;
+      fill_side <= 1'b0;
+      send_side <= 1'b0;
+      send_beat <= 1'b0;
       summary_pending <= 1'b0;
     end else begin
       if (records_done) begin
         summary_pending <= 1'b1;
       end
 
-      if (slice_load) begin
-        buffer_beat <= ~buffer_beat;
-        if (buffer_beat) begin
-          buffer_valid <= 1'b0;
-        end
-      end else if (!buffer_valid && rec_valid && !summary_pending) begin
-        buffer_valid <= 1'b1;
-        buffer_summary <= 1'b0;
-      end else if (!buffer_valid && summary_pending && !records_done) begin
-        buffer_valid <= 1'b1;
-        buffer_summary <= 1'b1;
+      // Fill
+      if (record_load | summary_load) begin
+        buffer_valid[fill_side] <= 1'b1;
+        buffer_summary[fill_side] <= summary_load;
+        fill_side <= ~fill_side;
+      end
+      if (summary_load) begin
         summary_pending <= 1'b0;
+      end
+
+      // Send
+      if (slice_load) begin
+        send_beat <= ~send_beat;
+        if (send_beat) begin
+          buffer_valid[send_side] <= 1'b0;
+          send_side <= ~send_side;
+        end
       end
     end
   end
 
   // Buffer words
   always_ff @(posedge gated_clk) begin
-    if (!buffer_valid && rec_valid && !summary_pending) begin
-      buffer_word0 <= {rec_ymax, rec_ymin, rec_xmax, rec_xmin, rec_area};
-      buffer_word1 <= {2'b00, rec_seed, rec_sumy, rec_sumx};
-    end else if (!buffer_valid && summary_pending && !records_done) begin
-      buffer_word0 <= {3'b000, early_end, labels_used, regions_dropped, regions_reported, line_count, frame_number};
-      buffer_word1 <= {10'd0, discarded_beats, long_lines, short_lines, unlabeled_runs};
+    if (record_load) begin
+      buffer_word0[fill_side] <= {rec_ymax, rec_ymin, rec_xmax, rec_xmin, rec_area};
+      buffer_word1[fill_side] <= {2'b00, rec_seed, rec_sumy, rec_sumx};
+    end else if (summary_load) begin
+      buffer_word0[fill_side] <= {3'b000, early_end, labels_used, regions_dropped, regions_reported, line_count, frame_number};
+      buffer_word1[fill_side] <= {10'd0, discarded_beats, long_lines, short_lines, unlabeled_runs};
     end
   end
 
@@ -117,15 +135,15 @@ module ccl_format (
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
     end else if (slice_free) begin
-      m_axis_tvalid <= buffer_valid;
-      m_axis_tlast <= buffer_beat;
-      m_axis_tuser <= buffer_summary;
+      m_axis_tvalid <= buffer_valid[send_side];
+      m_axis_tlast <= send_beat;
+      m_axis_tuser <= buffer_summary[send_side];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (slice_load) begin
-      m_axis_tdata <= buffer_beat ? buffer_word1 : buffer_word0;
+      m_axis_tdata <= send_beat ? buffer_word1[send_side] : buffer_word0[send_side];
     end
   end
 

@@ -33,6 +33,7 @@ module ccl_merge
   // region records
   output logic                         rec_valid,
   input  logic                         rec_ready,
+  input  logic                         rec_idle,
   output logic [21:0]                  rec_area,
   output logic [10:0]                  rec_xmin,
   output logic [10:0]                  rec_xmax,
@@ -67,7 +68,13 @@ module ccl_merge
   logic [3:0][XB_RSP_WIDTH-1:0] own_payload;
   logic [3:0]                   other_valid;
   logic [3:0][XB_RSP_WIDTH-1:0] other_payload;
-  logic [3:0]                   engine_rec_valid;
+  logic [3:0]                   record_ready;
+  logic [3:0]                   record_parked;
+  logic [3:0]                   record_offer;
+  logic [3:0]                   record_first;
+  logic [3:0]                   record_take;
+  folded_a_t                    record_a [4];
+  folded_b_t                    record_b [4];
   logic [3:0]                   engine_reported;
   logic [3:0]                   engine_dropped;
 
@@ -75,11 +82,6 @@ module ccl_merge
   logic                         fold_active;
   logic                         fold_start;
   logic [1:0]                   fold_pass;
-  logic [3:0]                   pass_done;
-  logic [3:0]                   report_turn;
-  logic [3:0]                   report_load_b;
-  logic [3:0]                   report_load_a;
-  logic [3:0][63:0]             report_data;
 
   // Clock gate
   // Every state change starts from a queue entry or a frame end, and lasts
@@ -117,20 +119,12 @@ module ccl_merge
     .fold_active      (fold_active),
     .fold_start       (fold_start),
     .fold_pass        (fold_pass),
-    .pass_done        (pass_done),
     .records_done     (records_done),
     .regions_reported (regions_reported),
     .regions_dropped  (regions_dropped)
   );
 
   // Engines
-  // In the report pass an engine waits for the engines of lower strips, so
-  // regions leave in ascending order of their root.
-  assign report_turn[0] = 1'b1;
-  assign report_turn[1] = pass_done[0];
-  assign report_turn[2] = &pass_done[1:0];
-  assign report_turn[3] = &pass_done[2:0];
-
   for (genvar e = 0; e < 4; e++) begin : g_engine
     ccl_merge_engine #(
       .ENGINE      (e),
@@ -165,50 +159,57 @@ module ccl_merge
       .own_response    (xb_response_t'(own_payload[e])),
       .other_valid     (other_valid[e]),
       .other_response  (xb_response_t'(other_payload[e])),
-      .report_turn     (report_turn[e]),
-      .report_load_b   (report_load_b[e]),
-      .report_load_a   (report_load_a[e]),
-      .report_data     (report_data[e]),
-      .rec_valid       (engine_rec_valid[e]),
-      .rec_ready       (rec_ready),
+      .record_ready    (record_ready[e]),
+      .record_parked   (record_parked[e]),
+      .record_take     (record_take[e]),
+      .record_a        (record_a[e]),
+      .record_b        (record_b[e]),
       .region_reported (engine_reported[e]),
       .region_dropped  (engine_dropped[e])
     );
   end
 
-  // Record registers
-  // Only the engine whose turn it is loads them.
-  logic [63:0] load_data;
-  folded_a_t   load_a;
-  folded_b_t   load_b;
+  // Records to the formatter
+  // The lowest engine with a record offers it and learns in the same cycle
+  // whether the formatter takes it. An engine whose scan has stopped behind
+  // its record offers it only while the formatter is empty, so that it never
+  // takes the place of an engine that sends a record every two cycles.
+  folded_a_t offer_a;
+  folded_b_t offer_b;
+
+  assign record_offer = record_ready & (~record_parked | {4{rec_idle}});
 
   always_comb begin
-    load_data = '0;
-    for (int e = 0; e < 4; e++) begin
-      if (report_load_a[e] | report_load_b[e]) begin
-        load_data = load_data | report_data[e];
+    record_first = '0;
+    for (int e = 3; e >= 0; e--) begin
+      if (record_offer[e]) begin
+        record_first = 4'b0001 << e;
       end
     end
   end
 
-  assign load_a = folded_a_t'(load_data);
-  assign load_b = folded_b_t'(load_data);
-  assign rec_valid = |engine_rec_valid;
+  assign record_take = record_first & {4{rec_ready}};
+  assign rec_valid = |record_offer;
 
-  always_ff @(posedge gated_clk) begin
-    if (|report_load_b) begin
-      rec_ymin <= load_b.ymin;
-      rec_ymax <= load_b.ymax;
-      rec_xmax <= {load_b.xmax_high, load_b.xmax_low};
-      rec_sumy <= load_b.sumy;
-      rec_seed <= load_b.seed;
-    end
-    if (|report_load_a) begin
-      rec_area <= load_a.area;
-      rec_xmin <= load_a.xmin;
-      rec_sumx <= load_a.sumx;
+  always_comb begin
+    offer_a = '0;
+    offer_b = '0;
+    for (int e = 0; e < 4; e++) begin
+      if (record_first[e]) begin
+        offer_a = offer_a | record_a[e];
+        offer_b = offer_b | record_b[e];
+      end
     end
   end
+
+  assign rec_area = offer_a.area;
+  assign rec_xmin = offer_a.xmin;
+  assign rec_sumx = offer_a.sumx;
+  assign rec_ymin = offer_b.ymin;
+  assign rec_ymax = offer_b.ymax;
+  assign rec_xmax = {offer_b.xmax_high, offer_b.xmax_low};
+  assign rec_sumy = offer_b.sumy;
+  assign rec_seed = offer_b.seed;
 
   // Crossbar
   ccl_xbar u_xbar (

@@ -2,12 +2,11 @@
 // find both roots with path halving and link the root with the larger global
 // id under the other by a conditional write at the table, starting the find
 // again when the target has stopped being a root. At the end of a frame the
-// slots flatten labels (pass 1), and a scan streams reads for the additions,
-// which are gathered per root (pass 2), and for the report (pass 3). Reads and
-// links go out on the read lane and are answered, writes go out on the write
-// lane and are posted. In pass 3 every engine scans its own strip, but an
-// engine sends its records only after the engines of the lower strips have
-// finished.
+// slots flatten labels (pass 1), and a scan streams reads of both words of
+// every label for the additions, which are gathered per root (pass 2), and for
+// the report (pass 3), where the gather registers hold one reportable root
+// until the formatter takes it. Reads and links go out on the read lane and
+// are answered, writes go out on the write lane and are posted.
 
 module ccl_merge_engine
   import ccl_pkg::*;
@@ -50,12 +49,11 @@ module ccl_merge_engine
   input  logic            other_valid,
   input  xb_response_t    other_response,
 
-  input  logic            report_turn,
-  output logic            report_load_b,
-  output logic            report_load_a,
-  output logic [63:0]     report_data,
-  output logic            rec_valid,
-  input  logic            rec_ready,
+  output logic            record_ready,
+  output logic            record_parked,
+  input  logic            record_take,
+  output folded_a_t       record_a,
+  output folded_b_t       record_b,
   output logic            region_reported,
   output logic            region_dropped
 );
@@ -123,11 +121,7 @@ module ccl_merge_engine
   logic [63:0] hold_data;
 
   // Report
-  logic        report_busy;
-  logic        report_request;
-  logic        report_waiting;
   logic        report_parked;
-  logic [9:0]  report_id;
 
   logic read_free;
   logic write_free;
@@ -143,16 +137,12 @@ module ccl_merge_engine
   xb_response_t stream_response;
   logic         stream_discard;
   logic         stream_take;
-  folded_a_t    response_a;
-  folded_b_t    response_b;
 
   assign stream_active = (job == JOB_ADD) | (job == JOB_REPORT);
   assign stream_valid = stream_active & (own_valid | other_valid);
   assign stream_response = own_valid ? own_response : other_response;
   assign stream_discard = stream_valid & (discard_count != 3'd0);
   assign stream_take = stream_valid & (discard_count == 3'd0);
-  assign response_a = folded_a_t'(stream_response.data);
-  assign response_b = folded_b_t'(stream_response.data);
 
   // Pass 2: the non-root records of consecutive labels with the same root
   // are gathered, and the root gets one addition per word when a label with
@@ -160,7 +150,9 @@ module ccl_merge_engine
   // lane and word B to the hold register, so a new root's word A that finds
   // either busy is dropped and the scan goes back to its label. Each word is
   // registered before it is added, to keep the adders off the crossbar wires.
+  // Pass 3 takes the roots instead, each into a gather of its own.
   logic        add_arrive;
+  logic        add_wanted;
   logic        add_valid;
   logic        add_word_b;
   logic [9:0]  add_root;
@@ -181,8 +173,15 @@ module ccl_merge_engine
   logic [10:0] gather_xmax;
   logic [10:0] add_xmax;
   logic [10:0] gathered_xmax;
+  logic        report_new;
+  logic        report_rewind;
+  logic        report_close;
+  logic        report_found;
 
-  assign add_arrive = (job == JOB_ADD) & stream_take & ~stream_response.root & ~add_rewind;
+  // The word registers load with every stream answer and are used only when
+  // add_valid follows, which keeps the root flag off their 75 enables.
+  assign add_wanted = ((job == JOB_ADD) & ~stream_response.root) | ((job == JOB_REPORT) & stream_response.root);
+  assign add_arrive = stream_take & add_wanted & ~add_rewind & ~report_rewind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,7 +192,7 @@ module ccl_merge_engine
   end
 
   always_ff @(posedge clk) begin
-    if (add_arrive) begin
+    if (stream_take) begin
       add_word_b <= stream_response.tag[0];
       add_root <= stream_response.parent;
       add_data <= stream_response.data;
@@ -203,14 +202,23 @@ module ccl_merge_engine
   assign add_a = folded_a_t'(add_data);
   assign add_b = folded_b_t'(add_data);
   assign add_same = gather_valid & (add_root == gather_root);
-  assign add_new_root = add_valid & ~add_word_b & ~add_same;
+  assign add_new_root = add_valid & ~add_word_b & ~add_same & (job == JOB_ADD);
   assign flush_due = add_new_root & gather_valid;
   assign flush_room = write_free & ~hold_valid;
   assign add_rewind = flush_due & ~flush_room;
   assign last_flush = (job == JOB_ADD) & scan_done & (stream_count == 3'd0) & ~add_valid & gather_valid & flush_room;
   assign add_flush = (flush_due & flush_room) | last_flush;
-  assign gather_load = add_new_root & ~add_rewind;
+  assign gather_load = (add_new_root & ~add_rewind) | (report_new & ~report_rewind);
   assign hold_to_write = hold_valid & write_free;
+
+  // Pass 3: a root's word A is dropped when the gather still holds a record
+  // that the formatter does not take in this cycle. The scan then goes back
+  // to that label and stops until the record is taken. Word B closes the
+  // record, which is either offered to the formatter or dropped.
+  assign report_new = (job == JOB_REPORT) & add_valid & ~add_word_b;
+  assign report_rewind = report_new & record_ready & ~record_take;
+  assign report_close = (job == JOB_REPORT) & add_valid & add_word_b;
+  assign report_found = add_b.seed & (gather_a.area >= min_area);
 
   assign gather_xmax = {gather_b.xmax_high, gather_b.xmax_low};
   assign add_xmax = {add_b.xmax_high, add_b.xmax_low};
@@ -237,7 +245,7 @@ module ccl_merge_engine
       gather_a <= add_a;
       gather_b <= '{ymax: '0, sumy: '0, spare: 1'b0, seed: 1'b0, xmax_high: 1'b0, folded: 1'b1,
                     ymin: '1, xmax_low: '0};
-    end else if (add_valid & add_same & ~add_word_b) begin
+    end else if (add_valid & add_same & ~add_word_b & (job == JOB_ADD)) begin
       gather_a <= gathered_a;
     end else if (add_valid & add_same & add_word_b) begin
       gather_b <= gathered_b;
@@ -249,23 +257,14 @@ module ccl_merge_engine
       gather_valid <= 1'b0;
     end else if (gather_load) begin
       gather_valid <= 1'b1;
-    end else if (last_flush) begin
+    end else if (last_flush | report_close) begin
       gather_valid <= 1'b0;
     end
   end
 
-  // Pass 3: a reportable root stops the scan while its word A is read
-  logic report_b;
-  logic report_a;
-  logic report_found;
-  logic report_rewind;
-  logic report_dropped_b;
-
-  assign report_a = (job == JOB_REPORT) & stream_take & report_waiting;
-  assign report_b = (job == JOB_REPORT) & stream_take & ~report_waiting;
-  assign report_found = report_b & stream_response.root & response_b.seed & ~report_busy & report_turn;
-  assign report_rewind = report_b & stream_response.root & response_b.seed & (report_busy | ~report_turn);
-  assign report_dropped_b = report_b & stream_response.root & ~response_b.seed;
+  assign record_parked = report_parked;
+  assign record_a = gather_a;
+  assign record_b = gather_b;
 
   // Slot responses
   logic [SLOTS-1:0] slot_answered;
@@ -323,15 +322,7 @@ module ccl_merge_engine
     end
   end
 
-  // Pass 3 stops scanning while a record waits for the formatter, and at a
-  // reportable root before its turn.
-  always_comb begin
-    if (job == JOB_ADD) begin
-      stream_allowed = (stream_count < 3'd6);
-    end else begin
-      stream_allowed = ~rec_valid & ~(report_parked & ~report_turn) & (stream_count < 3'd6);
-    end
-  end
+  assign stream_allowed = (stream_count < 3'd6) & ~report_parked;
 
   always_comb begin
     next_read_valid = 1'b0;
@@ -342,24 +333,19 @@ module ccl_merge_engine
     stream_read_load = 1'b0;
     slot_read_load = '0;
 
-    if (report_request) begin
-      next_read_valid = 1'b1;
-      next_read_op = XB_READ_FOLDED_A;
-      next_read_label = report_id;
-      next_read_tag = 2'd1;
-    end else if (read_slot_found) begin
+    if (read_slot_found) begin
       next_read_valid = 1'b1;
       slot_read_load[read_slot] = 1'b1;
       if (slot_state[read_slot] == SLOT_LINK) begin
         next_read_op = XB_LINK;
       end
-    end else if (stream_active & scan_ready & stream_allowed & ~report_found & ~report_rewind & ~add_rewind
+    end else if (stream_active & scan_ready & stream_allowed & ~report_rewind & ~add_rewind
                  & ((stream_count == 3'd0) | (stream_table == scan_strip))) begin
       next_read_valid = 1'b1;
       stream_read_load = 1'b1;
       next_read_label = scan_id;
       next_read_tag = {1'b0, scan_word};
-      if ((job == JOB_REPORT) | scan_word) begin
+      if (scan_word) begin
         next_read_op = XB_READ_FOLDED_B;
       end else begin
         next_read_op = XB_READ_FOLDED_A;
@@ -652,7 +638,7 @@ module ccl_merge_engine
       JOB_FLATTEN: job_finished = scan_done & all_slots_idle & ~write_valid & ~read_valid;
       JOB_ADD: job_finished = scan_done & (stream_count == 3'd0) & ~add_valid & ~gather_valid & ~hold_valid
                             & ~write_valid;
-      JOB_REPORT: job_finished = scan_done & (stream_count == 3'd0) & ~report_busy;
+      JOB_REPORT: job_finished = scan_done & (stream_count == 3'd0) & ~add_valid & ~record_ready;
       default: job_finished = 1'b0;
     endcase
   end
@@ -661,8 +647,7 @@ module ccl_merge_engine
 
   logic [2:0] stream_count_next;
 
-  assign stream_count_next = stream_count + {2'd0, stream_read_load | (next_read_valid & report_request & read_free)}
-                           - {2'd0, stream_valid};
+  assign stream_count_next = stream_count + {2'd0, stream_read_load} - {2'd0, stream_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -673,11 +658,8 @@ module ccl_merge_engine
       discard_count <= 3'd0;
       other_count <= 3'd0;
       other_table <= 2'd0;
-      report_busy <= 1'b0;
-      report_request <= 1'b0;
-      report_waiting <= 1'b0;
       report_parked <= 1'b0;
-      rec_valid <= 1'b0;
+      record_ready <= 1'b0;
       region_reported <= 1'b0;
       region_dropped <= 1'b0;
     end else begin
@@ -705,48 +687,31 @@ module ccl_merge_engine
 
       if (stream_discard) begin
         discard_count <= discard_count - 3'd1;
-      end else if (report_found | report_rewind) begin
-        discard_count <= stream_count - 3'd1;
-      end else if (add_rewind) begin
+      end else if (report_rewind | add_rewind) begin
         discard_count <= stream_count - {2'd0, stream_valid};
       end
 
       // Scan end
-      if (report_found | report_rewind | add_rewind) begin
+      if (report_rewind | add_rewind) begin
         scan_done <= 1'b0;
       end else if (~scan_done & scan_end & (scan_strip == OWN)) begin
         scan_done <= 1'b1;
       end
 
       // Report
-      if (report_found) begin
-        report_busy <= 1'b1;
-        report_request <= 1'b1;
-        report_parked <= 1'b0;
-      end
       if (report_rewind) begin
         report_parked <= 1'b1;
+      end else if (record_take) begin
+        report_parked <= 1'b0;
       end
-      if (report_request & read_free) begin
-        report_request <= 1'b0;
-        report_waiting <= 1'b1;
-      end
-      if (report_dropped_b) begin
-        region_dropped <= 1'b1;
-      end
-      if (report_a) begin
-        report_waiting <= 1'b0;
-        if (response_a.area >= min_area) begin
-          rec_valid <= 1'b1;
-        end else begin
-          report_busy <= 1'b0;
-          region_dropped <= 1'b1;
-        end
-      end
-      if (rec_valid & rec_ready) begin
-        rec_valid <= 1'b0;
-        report_busy <= 1'b0;
+      if (report_close & report_found) begin
+        record_ready <= 1'b1;
         region_reported <= 1'b1;
+      end else if (record_take) begin
+        record_ready <= 1'b0;
+      end
+      if (report_close & ~report_found) begin
+        region_dropped <= 1'b1;
       end
     end
   end
@@ -757,14 +722,11 @@ module ccl_merge_engine
       scan_strip <= OWN;
       scan_label <= 9'd1;
       scan_word <= 1'b0;
-    end else if (report_found) begin
-      scan_strip <= response_id[9:8];
-      scan_label <= {1'b0, response_id[7:0]} + 9'd1;
     end else if (report_rewind | add_rewind) begin
       scan_strip <= response_id[9:8];
       scan_label <= {1'b0, response_id[7:0]};
       scan_word <= 1'b0;
-    end else if (flatten_take | (stream_read_load & ((job == JOB_REPORT) | scan_word))) begin
+    end else if (flatten_take | (stream_read_load & scan_word)) begin
       scan_label <= scan_label + 9'd1;
       scan_word <= 1'b0;
     end else if (stream_read_load) begin
@@ -779,25 +741,12 @@ module ccl_merge_engine
     end
 
     // The label of the oldest outstanding scan read
-    if (report_found) begin
-      response_id <= response_id + 10'd1;
-    end else if (report_rewind | add_rewind) begin
+    if (report_rewind | add_rewind) begin
       response_id <= response_id;
     end else if (stream_read_load & (stream_count == 3'd0)) begin
       response_id <= scan_id;
-    end else if (report_b | ((job == JOB_ADD) & stream_take & stream_response.tag[0])) begin
+    end else if (stream_take & stream_response.tag[0]) begin
       response_id <= response_id + 10'd1;
-    end
-  end
-
-  // Record under report
-  assign report_load_b = report_found;
-  assign report_load_a = report_a;
-  assign report_data = stream_response.data;
-
-  always_ff @(posedge clk) begin
-    if (report_found) begin
-      report_id <= response_id;
     end
   end
 
@@ -810,6 +759,8 @@ module ccl_merge_engine
         else $error("ccl_merge_engine %0d: addition lost", ENGINE);
       assert (!(own_valid && other_valid && stream_active))
         else $error("ccl_merge_engine %0d: two stream answers in one cycle", ENGINE);
+      assert (!(report_close && record_ready))
+        else $error("ccl_merge_engine %0d: record closed over one not yet taken", ENGINE);
     end
   end
 
