@@ -72,7 +72,8 @@
    "+test=exhaustion",
    "+test=whole",
    "+test=resets",
-   "+test=apb"
+   "+test=apb",
+   "+test=records"
   ]
  },
  "spec": "doc/interface.rst",
