@@ -1432,28 +1432,42 @@ module ccl_tb;
 
   // End of frame of every frame
   // A frame's end of frame runs from its last accepted beat to its summary's last beat. The next frame's
-  // first beat waits for that summary, so the last accepted beat belongs to the frame that ends.
+  // first beat waits for that summary, so the last accepted beat belongs to the frame that ends. When every
+  // label of a frame is a reported region, and there are at least 64, the records must also leave nearly
+  // back to back: at most one idle cycle in 16 beats from the first record beat to the summary's last beat.
   task automatic watch_frame_ends();
     logic [63:0] first;
     longint cycles;
+    longint records_from;
+    longint beats;
+    longint idle;
     int frame;
     ready_mode = READY_ALWAYS;
     first = '0;
+    records_from = -1;
     frame = 0;
     forever begin
       @(posedge clk);
+      if (m_axis_tvalid && m_axis_tready && !m_axis_tuser && records_from < 0) records_from = cycle;
       if (m_axis_tvalid && m_axis_tready && m_axis_tuser) begin
         if (!m_axis_tlast) begin
           first = m_axis_tdata;
         end else begin
           cycles = cycle - last_in_cycle;
-          $display("frame %0d: %0d labels, %0d regions reported, %0d dropped, end of frame %0d cycles", frame,
-                   first[59:49], first[37:27], first[48:38], cycles);
+          beats = 2 * (longint'(first[37:27]) + 1);
+          idle = records_from < 0 ? 0 : cycle - records_from + 1 - beats;
+          $display("frame %0d: %0d labels, %0d regions reported, %0d dropped, end of frame %0d cycles, %0d idle",
+                   frame, first[59:49], first[37:27], first[48:38], cycles, idle);
           $display("FIGURE end_of_frame_cycles_frame%0d %0d", frame, cycles);
           if (cycles > longint'(FOLD_BUDGET)) begin
             fail($sformatf("frame %0d ended %0d cycles after its last beat, the budget is %0d", frame, cycles,
                            FOLD_BUDGET));
           end
+          if (first[37:27] == first[59:49] && first[37:27] >= 64 && idle > beats / 16) begin
+            fail($sformatf("frame %0d: %0d idle cycles between %0d record and summary beats, at most %0d", frame,
+                           idle, beats, beats / 16));
+          end
+          records_from = -1;
           frame = frame + 1;
         end
       end

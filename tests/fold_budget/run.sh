@@ -1,5 +1,5 @@
 #!/bin/bash
-# End of frame against its budget on the four_roots case, on the RTL
+# End of frame against its budget on the four_roots and records cases, on the RTL
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -17,8 +17,10 @@ fail() {
   exit 1
 }
 
-for file in "tests/cases/$CASE.cfg" "tests/cases/$CASE.in" "tests/cases/$CASE.out"; do
-  [ -f "$file" ] || fail "no case file $file"
+for name in "$CASE" records; do
+  for file in "tests/cases/$name.cfg" "tests/cases/$name.in" "tests/cases/$name.out"; do
+    [ -f "$file" ] || fail "no case file $file"
+  done
 done
 rm -rf "$OUT"
 mkdir -p "$OUT"
@@ -73,3 +75,28 @@ if [ "$status" -ne 0 ] || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS
   exit 1
 fi
 echo "PASS fold budget: $CASE folds in $cycles cycles, budget $BUDGET"
+
+# Frames with many records
+# The records test prints the end of frame of each of its frames, and fails
+# the run itself over the budget; the figures are checked here as well.
+log=$OUT/records.log
+timeout "$RUN_SECONDS" "$OUT/obj/bench" +verilator+quiet +test=records "+period_ns=$period" > "$log" 2>&1
+status=$?
+grep -E '^FIGURE end_of_frame_cycles|ERROR' "$log"
+frames=$(grep -c '^FIGURE end_of_frame_cycles' "$log")
+worst=$(awk '$1 == "FIGURE" && $2 ~ /^end_of_frame_cycles/ && $3 > worst { worst = $3 } END { print worst + 0 }' "$log")
+expected=$(grep -c '^# frame ' tests/cases/records.out)
+
+if [ "$frames" -ne "$expected" ]; then
+  echo "FAIL records: $frames end-of-frame figures for $expected frames (exit status $status, see $log)"
+  exit 1
+fi
+if [ "$worst" -gt "$BUDGET" ]; then
+  echo "FAIL fold budget: a records frame ends in $worst cycles, over $BUDGET"
+  exit 1
+fi
+if [ "$status" -ne 0 ] || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+  echo "FAIL bench run on records (exit status $status, see $log)"
+  exit 1
+fi
+echo "PASS fold budget: records frames end within $worst cycles, budget $BUDGET"
