@@ -149,9 +149,11 @@ Bench runs named in the last column are runs of the top-level testbench.
      - Finds overlap, each engine gathers the adds bound for one root, and
        the budget is 6,144 cycles, with the measured figure in the
        specification.
-     - whole, printing the end-of-frame cycles (3,396 for one region of
-       1,020 labels), and four_roots in the fold budget test (3,327 for
-       four regions rooted in one table, 7,365 before the gather).
+     - whole, printing the end-of-frame cycles (3,644 for one region of
+       1,020 labels), records, printing them for frames of up to 1,020
+       records (3,768 at most), and four_roots in the fold budget test
+       (3,539 for four regions rooted in one table, 7,365 before the
+       gather).
    * - B6
      - A 3% drop measured from the TopMetal2 feed points leaves nothing for
        the chip's own straps.

@@ -284,11 +284,11 @@ summary has left. A camera must leave at least 6,144 cycles (53.4 us at
 115 MHz) after a frame's last line before the next frame's first beat, with
 ``m_axis_tready`` held high. That is under ten line times.
 
-The bench's whole case, one region of 1,020 labels rooted in strip 0, folds
-in 3,396 cycles (29.5 us), and four regions of 987 labels rooted in one
-table in 3,327 cycles (the fold budget test). A shorter gap loses nothing,
-because the next frame's first beat waits at the port. Back-pressure on
-``m_axis`` lengthens the fold by the cycles it holds.
+The longest frame we know, 1,017 reported regions beside one region of four
+labels, ends in 3,768 cycles (32.8 us), and 1,020 reported single pixels in
+3,760 cycles (Baikal-CCL block specification, End of frame). A shorter gap
+loses nothing, because the next frame's first beat waits at the port.
+Back-pressure on ``m_axis`` lengthens the fold by the cycles it holds.
 
 Open items
 ==========

@@ -425,10 +425,9 @@ beat is taken, and each beat is sent exactly once, however
 ``m_axis_tready`` toggles. The block can leave idle cycles between the two
 beats of a record and between records.
 
-Within a frame the region records come in increasing order of the region's
-smallest global label id, {strip, label}. A consumer should not rely on that
-order, and the testbench compares a frame's region records as a multiset. The
-summary is always last.
+Within a frame the region records come in a free order, and the testbench
+compares a frame's region records as a multiset. The summary is always
+last.
 
 Region record
 -------------

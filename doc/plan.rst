@@ -279,15 +279,23 @@ every allocated label of every strip.
    when the root changes or its scan ends, so adds bound for different roots
    no longer alternate at one table. ymin needs the minimum because a region can start in a
    strip whose labels have larger ids than the strip it reaches later.
-3. Each root, in increasing global id, goes to the formatter if it holds a
-   seed pixel and its area is at least the frame's ``MIN_AREA``. Otherwise
-   it counts as dropped.
+3. Each engine streams the reads of words A and B of every label of its
+   own strip, as in pass 2, and the four strips are scanned at once. A
+   root's two words load the engine's gather registers. If the root holds a
+   seed pixel and its area is at least the frame's ``MIN_AREA``, the gather
+   keeps it as a record until the formatter takes it. Otherwise it counts as
+   dropped. A root that arrives while the gather still holds a record is
+   dropped from the stream, and the scan returns to it once the record has
+   been taken. The lowest engine with a record offers it, but an engine
+   whose scan waits offers its record only while the formatter is empty, so
+   one strip full of records keeps the port busy on its own. Records
+   therefore leave in a free order.
 
 The formatter then sends the summary and the sequencer returns to DISCARD.
 
-The worst case is one region that uses all 1,020 labels, with its root in
-strip 0. Finds overlap across labels, so the port of the root's table sets
-the time, with ``m_axis_tready`` held high:
+Two kinds of frame take longest. In the first, one region uses all 1,020
+labels, with its root in strip 0. Finds overlap across labels, so the port
+of the root's table sets the time, with ``m_axis_tready`` held high:
 
 =====  ===================================================  ==================
 Pass   Work at the root's table                             Cycles (estimate)
@@ -295,29 +303,59 @@ Pass   Work at the root's table                             Cycles (estimate)
 1      1,019 root reads ending other labels' finds, 255     1,530
        own reads, 254 parent writes, one folded rewrite
 2      1,019 records of two 64-bit crossbar beats each      2,040
-3      255 reads on every table in parallel, one record     260
-all    with the summary                                     3,830
+3      510 reads on every table in parallel, one record     520
+all    with the summary                                     4,090
 =====  ===================================================  ==================
 
-The planned budget is 6,144 cycles (53.4 us), under ten line times. The
-bench run whole measures 3,396 cycles for this case. It is the frame
-blanking a camera must leave after a frame's last line so that the next
-frame's first beat does not wait.
+Roots that share a table are the harder case for pass 2. Four regions of 987
+labels in all, rooted in the same table, took 7,365 cycles before the
+engines gathered their additions, because adds bound for different roots
+alternated at that table. That frame is the test case four_roots, which
+``tests/fold_budget/run.sh`` runs in the landing checks and in
+``make signoff``, failing over 6,144 cycles. It now folds in 3,539 cycles.
+The gather adds an input register per word ahead of each engine's adder and
+about 5,400 cells in all (55,615 after synthesis).
 
-One region is not the worst case. Four regions of 987 labels in all, rooted
-in the same table, took 7,365 cycles before the engines gathered their
-additions, because adds bound for different roots alternated at that table.
-That frame is the test case four_roots, which ``tests/fold_budget/run.sh``
-runs in the landing checks and in ``make signoff``, failing over 6,144
-cycles. It now folds in 3,327 cycles. The gather adds an input register per
-word ahead of each engine's adder and about 5,400 cells in all (55,615
-after synthesis).
+In the second kind, every label is a region that is reported. A record is
+two 64-bit beats, so 1,020 records need 2,040 cycles at the port. Passes 1
+and 2 then work on all four tables at once and take about 1,700 cycles,
+and the scan of pass 3 runs under the output.
+
+The bench run records plays both kinds and mixtures of them in which every
+frame uses all 1,020 labels, and prints each frame's end of frame, from its
+last accepted beat to its summary's last beat with ``m_axis_tready`` held
+high. It fails over 6,144 cycles, and also when a frame of at least 64
+labels, each a reported region, leaves more than one idle cycle in 16 beats
+on ``m_axis`` from its first record beat to its summary's last beat. These
+figures were measured on the RTL with ``tests/fold_budget/run.sh``, which
+runs that test beside four_roots:
+
+=====================================================  =======  ======
+Frame of the records case                              Records  Cycles
+=====================================================  =======  ======
+one region of 1,020 labels rooted in strip 0           1        3,644
+one region of 768 labels beside 252 single pixels      253      3,669
+one region of 512 labels beside 508 single pixels      509      3,701
+one region of 256 labels beside 764 single pixels      765      3,660
+one region of 4 labels beside 1,016 single pixels      1,017    3,768
+1,020 single pixels on one line                        1,020    3,760
+1,020 single pixels below the seed threshold           0        2,211
+=====================================================  =======  ======
+
+The worst case we know is the frame of 1,017 records beside a region of
+four labels, which ends in 3,768 cycles. The planned budget is 6,144 cycles
+(53.4 us), under ten line times. It is the frame blanking a camera must
+leave after a frame's last line so that the next frame's first beat does
+not wait.
 
 Output
 ======
 
-The formatter sends two 64-bit beats per record into a register slice.
-``m_axis_tvalid`` and ``m_axis_tdata`` come from flops, and
+The formatter holds up to two records, filled and emptied in turn, and
+sends two 64-bit beats per record into a register slice. It takes a record
+while the other one is being sent, and its ready comes from its own flops,
+so records leave back to back. ``m_axis_tvalid`` and ``m_axis_tdata`` come
+from flops, and
 ``m_axis_tready`` drives only the slice's load enable and pop, so a beat is
 sent exactly once whatever the ready does. A stalled sink stalls pass 3.
 The formats are in Baikal-CCL ports and registers, section Output records.
