@@ -637,7 +637,7 @@ Where requests meet
    * - A configuration write during a frame
      - No effect on that frame (see Frame settings).
    * - Back-pressure during the fold
-     - Records wait in order and nothing is lost. ``s_axis_tready`` stays
+     - Records wait and nothing is lost. ``s_axis_tready`` stays
        low until the summary's last beat has been sent, so a stalled sink
        lengthens the gap the camera sees.
    * - Label exhaustion
