@@ -70,7 +70,8 @@
    "+test=resets",
    "+test=apb",
    "+test=queue_depth",
-   "+test=one_beat"
+   "+test=one_beat",
+   "+test=records"
   ]
  },
  "spec": "doc/interface.rst",
