@@ -100,3 +100,7 @@ name = "held_bus_reset"
 patch = "tests/faults/held_bus_reset.patch"
 command = "tests/reset_race/run.sh"
 says = "RESET RACE FAIL"
+
+[[fault]]
+patch = "tests/faults/report_in_turn.patch"
+fails = "bench:run/test=records"
