@@ -251,15 +251,15 @@ shift      1              1            both 25 MHz
 Scan is full. Every flop is a scan flop on one of eight chains, stitched in
 placement order from ``scan_in[k]`` to ``scan_out[k]``.
 
-=======  ===========  ==========
+=======  ===========  ==============
 Chain    Clock        Flops
-=======  ===========  ==========
-0 to 6   ``clk``      1,337 each
-7        ``apb_clk``  258
-=======  ===========  ==========
+=======  ===========  ==============
+0 to 6   ``clk``      1,369 or 1,370
+7        ``apb_clk``  259
+=======  ===========  ==============
 
 No chain mixes the clocks or ends on the first stage of a synchronizer. A
-full load takes 1,337 shift cycles, 53.5 us at 25 MHz. ``scan_en`` also holds
+full load takes 1,370 shift cycles, 54.8 us at 25 MHz. ``scan_en`` also holds
 every clock gate open, and ``test_mode`` bypasses both reset synchronizers,
 so that the tester drives the resets from the pins and holds them inactive
 while the chains shift. The order of the flops on each chain is written to

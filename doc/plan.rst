@@ -614,7 +614,8 @@ west half of its stripe and down the east half, so both its ends lie near the
 scan pins on the south edge, and it keeps the two stages of every
 synchronizer next to each other. The frozen RTL had 8,833 flops, in chains
 of 1,225 (0 to 6) and 258 (7) (run r07). With the RTL fixes made since, it
-has 9,617: chains 0 to 6 hold 1,337 each and chain 7 holds 258 (run r12).
+has 9,845: chains 0, 1, 3 and 5 hold 1,369, chains 2, 4 and 6 hold 1,370
+and chain 7 holds 259 (run r50).
 
 Sizes
 =====

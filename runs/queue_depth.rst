@@ -29,3 +29,12 @@ the limit does not come from the engine change.
 Even at depth 8 the design stays well above 31,000 cells (see r03): the
 record pipelines of the table controllers and the fold's four walks per
 engine cost about 13,000 cells, which the queue depth cannot recover.
+
+The high-water marks above sit one below the depth at every depth because
+the stall's count took the room for merges still in the PE out of the depth
+instead of adding it (mended in commit e810599, record
+``r50_rtl_faults_and_new_layout.rst``). With the mend the queues hold four
+entries beyond the depth, and at depth 10 the workload reads
+``QUEUE_HIGH_WATER`` 5, 3, 3 and 3 with no stall, as depth 8 now does too, so
+the margin argument above no longer sets the depth. The depth stays at 10,
+the specification's value.

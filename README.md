@@ -5,7 +5,9 @@ from a clean checkout of its design commit 7d8f396 by run r34, and `signoff run 
 gives SIGNOFF FAIL on it: setup (-1.583 ns at slow), the clock-pin slew and
 port register skew, and one SRAM read-data pin 0.32 fF over its load
 limit. Section Release 1.0 below has its figures; section Status has the
-latest work on main.
+latest work on main. Main's RTL (from commit b4f1011) mends four faults of
+the RTL that run r39 and release 1.0 were built from; no layout of the
+mended RTL has been routed or signed off yet.
 
 Baikal-CCL is the connected-component labelling engine of a line-scan
 inspection processor. It takes a 2,048-pixel line as 512 beats of a 32-bit
@@ -24,6 +26,29 @@ table controller in a region along its own row's pin edge, the row buffer in
 the middle stack, the merge unit in the east column.*
 
 ## Status
+
+Four RTL faults are mended on main, each with a test that failed on the
+RTL before its mend and passes after it (record
+`runs/r50_rtl_faults_and_new_layout.rst`):
+
+| Fault | Mend | Test |
+|---|---|---|
+| A one-beat frame kept the next frame's settings frozen until the frame after it had used them | `MIN_AREA` and `FRAME_LINES` are taken with each TUSER beat at its push, and the copy is frozen only while a TUSER beat waits behind a frame | bench run `one_beat` |
+| With `MERGE_QUEUE_DEPTH` 10 the labelling stalled at 8 merges a line and the stream at 9 | each queue holds four entries beyond the depth for the merges still in the PE, and stalls only above 10 | bench run `queue_depth` (N = 1 to 10 without a stall) |
+| The end of frame took about 20 cycles per reported region (14,961 cycles for 1,020) | pass 3 streams both words of every label in all four strips at once, and the formatter has two record buffers, so records leave back to back | bench run `records` (worst 3,768 cycles) |
+| A reset could hand the other domain a held bus loaded while that reset was clearing it | each held bus loads on a registered flag that its reset clears | `tests/reset_race` (CI step `ci-reset-race`), a gate netlist of the crossings with skew between the reset's loads |
+
+Sign-off's faults check plants each of the four back into a copy of the
+project and expects its test to fail (`tests/faults/`, 4 of 4 caught in
+CI). The bench now has eleven runs: five case files play in one run, so
+the list stays within sign-off's limit of twelve. Run r50 (`make signoff
+NUM_THREADS=12 SIGNOFF_FLAGS=--record` in a clone of b4f1011, whose RTL and
+flow are main's) is the first layout of the mended RTL: 56,888 cells after
+synthesis (55,615 before), chains of 1,369 or 1,370 flops and 259. Its
+figures at placement and the clock tree are in the record, with those of
+the stages it reached within this working period; the sign-off figures
+in the rest of this section and in the table are still those of r39 and
+earlier runs, on the RTL before the mends.
 
 The block is **not signed off**; release 1.0 is described in its own
 section below. The latest sign-off of main's flow is run r39 (record
@@ -177,18 +202,20 @@ built from them.
 | Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended; r49 (the same flow from an empty build folder on a new machine): 546 after iteration 9 (r46: 462), stopped in iteration 10 | r23, r30, r34, r35, r42, r45, r46, r48, r49 | closed for r23's database; open for the current flow |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
-| Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist | r32 | closed |
+| Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist of the RTL before the mends (r32); the mended RTL stitches chains of 1,369 or 1,370 and 259 (r50), not yet shifted on a final netlist | r32, r50 | open for the mended RTL |
 | No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL, synthesized and final netlists pass | own check, r31, r32 | closed |
 | Final netlist against the RTL (`signoff rtl`) | proved or matched | every compare point passes on the final netlist (30 of 31,473 rest on 20,000 random cycles); the check failed only on its stale open row, now removed | r31, r32, signoff | closed |
-| Standard cells | about 31,000 (estimate, corrected) | 55,615 after synthesis of the current RTL; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
+| Standard cells | about 31,000 (estimate, corrected) | 56,888 after synthesis of the mended RTL (r50), 55,615 before; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
 | Tie cells | shared where the kit allows | 8,514 in r07; 1,664 after sharing within 40 um (r11), 1,807 of 9,260 with the current RTL (r12) | r07, r11, r12 | closed |
 | Outline | 3:2, 56% starting utilization, frozen | 2,254.56 x 1,504.44 um (aspect 1.499); 55.9% at the freeze, 58.7% with the current RTL | r07, CI | frozen |
 | PE regions | each PE between one pair of macro rows, about 70% routed | every PE's flops between one pair of rows; PE0 61.0%, PE1 67.4%, PE2 63.8%, PE3 62.8%, merge 71.6% of their regions in the final layout | r32 | closed |
 | Line rate (bench workload, `line_cycles`) | 640 cycles at most | 640.00 | bench | closed |
-| End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,396 | bench | closed |
-| End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,327 (7,365 before the gather) | fold budget test | closed |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | CI | closed |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30 and 16 of 20 control | CI run of commit 4a40af6 | closed |
+| End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,644 (3,396 before pass 3 read both words) | bench run whole | closed |
+| End of frame with reported regions | 6,144 cycles (plan) | 3,768 at most over the records run's 15 frames (1,017 records beside a region of four labels); 3,760 for 1,020 single-pixel records (14,961 before the mend) | bench run records | closed |
+| Merges a line in one strip without a stall | `MERGE_QUEUE_DEPTH` = 10 | 10 in both variants, at 2, 3, 4 and 6 columns apart; the first stall at 13 | bench run queue_depth | closed |
+| End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,539 (7,365 before the gather) | fold budget test | closed |
+| Coverage | 90% of lines and branches | 99.46% lines, 99.36% branches | `signoff run --only coverage` on c3dcdd8 | closed |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 control | `signoff run --only mutants` on c3dcdd8 | closed |
 | sky130 reference | passes the bench; size and slack recorded | bench, gate-level simulation, rtl and mutants pass; post-synthesis WNS +2.860 ns at ss_100C_1v60 (estimate, typical-only SRAM models) | own runs | closed (function and logic) |
 
 ## Release 1.0
@@ -234,7 +261,7 @@ commit a8bc90c is new (runs r35 and r38); neither is in the release.
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the RTL with its bench
-(all twelve runs pass on both kits, with every RTL assertion active), the
+(all eleven runs pass on both kits, with every RTL assertion active), the
 fold budget, coverage and mutants, the floorplan derived from the measured
 areas with its review, scan stitching, tie sharing, the hand-off views and
 their check (`make views` on run r32's final database: 32 checks pass),
@@ -265,8 +292,15 @@ hours of ECO rerouting at 12 threads (run r34); r46's detailed routing
 took 4 h 48 min before its antenna rounds. Also open: the convergence
 of the macro clock branch (advance 0.41 to 1.34 ns at slow in r23's tree,
 0.48 to 1.04 ns with the change, against 0.7 ns).
-Four control mutants survive (16 of 20 caught, bar 14). Each was applied
-by hand to a scratch copy of the RTL, and all twelve bench runs were traced
+Three control mutants survive on the mended RTL (17 of 20 caught, bar 14):
+a held border merge and a row-buffer member bit that lose their reset, and
+a table clock enable held on. In the draw of all 30, a constant bit of the
+crossbar's tag compare, a macro read enable held on, a clock gate's test
+enable inverted and the saturation of `STALL_CYCLES` survive, which no
+test has been written for. Before the mends four control
+mutants survived, the fourth in the formatter's summary load condition,
+which the end-of-frame mend rewrote. Each was applied
+by hand to a scratch copy of the RTL, and all twelve bench runs of that time were traced
 at every top-level output in every cycle: the traces equal the unmutated
 design's, so none reaches an output in any state the bench drives, resets
 in mid-frame included. A held border merge and a row-buffer member bit that
@@ -317,7 +351,7 @@ read where they lie.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, signoff lock, design, bench, mutants and coverage at the IHP level and lock, design and bench at sky130, the flow through global placement with its checks, `signoff --early` at both levels, the four-state reset check, the bench with its assertions on, the fold budget test, and the test of the ECO stage's reading of router violation reports |
+| `make ci` | the test command: model self-test, signoff lock, design, bench, mutants and coverage at the IHP level and lock, design and bench at sky130, the flow through global placement with its checks, `signoff --early` at both levels, the four-state reset check, the bench with its assertions on, the fold budget test, the test of the ECO stage's reading of router violation reports, the reset race test, and sign-off's faults check (each mended RTL fault planted back must fail its test) |
 | `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
 | `make release` | `signoff run signoff/ccl.toml --release` on the database that `make signoff` left, after a `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` (signoff takes the two flags only in runs of their own) |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
@@ -335,7 +369,7 @@ read where they lie.
 | `rtl/` | kit-neutral RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the memory and clock-gate wrappers |
 | `tb/` | top-level testbench |
 | `model/` | reference model and its self-test |
-| `tests/` | generated bench cases, the floorplan and region, scan, four-state, clock-skew, assertion, fold budget and view checks, and the test of the ECO stage's violation reading |
+| `tests/` | generated bench cases, the floorplan and region, scan, four-state, clock-skew, assertion, fold budget, reset race and view checks, the test of the ECO stage's violation reading, and the planted faults (`tests/faults/`, each patch a deliberate test bug) |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, stitching, clock tree, routing, ECO, finishing and view scripts, and the fitted wire values |
 | `signoff/` | sign-off configurations, locked limits, IR feed points and the open items |
