@@ -100,7 +100,10 @@ stage (ended at)       cells   setup WNS / TNS, hold WNS (ns)    r49
 synthesis (08:38)      56,888  .                                 55,615
 placement (08:55)      72,663  -0.703 / -159.9, -0.547           -0.170 / -7.733, -0.525
 clock tree (09:12)     76,095  -1.623 / -24.4, +0.026            -1.036 / -14.2, +0.026
+global route (10:25)   77,370  -4.163 / -934.5, -0.379           -1.017 / -303.6, -0.066
 =====================  ======  ================================  ===========================
+
+Global routing has no overflow (demand 955,782 against r49's 886,912).
 
 The scan stitching gives chains of 1,369 (0, 1, 3, 5) and 1,370 (2, 4, 6)
 flops on ``clk`` and 259 on ``apb_clk``, 9,845 flops in all (9,617 before).
@@ -117,14 +120,33 @@ setup round put in: its log reads -0.252 ns after that round and -0.230
 after the sizing round, and the stage's report, after detailed placement,
 -1.623 ns. The stage takes such chains out only after its first round.
 
+The global route stage's repair came to -2.064 ns, TNS -211.6 ns, with
+gather_a[34] still worst. Its hold repair then put 6 delay cells in, one
+of them (``hold29828``, ``sg13g2_dlygate4sd3_1``) in series at the driver
+of ``u_sequencer.pe_frame_start``, which fans out to all four PEs. After
+legalization the flop drove 0.670 pF at a 4.2 ns slew and the delay cell
+0.527 pF, with a 4.4 ns delay, and every path from the frame start into
+PE1's ``labels_used`` and ``next_label`` failed by 3.5 to 4.2 ns::
+
+  u_sequencer.pe_frame_start$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)   2.957    5.956
+  hold29828/X (sg13g2_dlygate4sd3_1)                            4.386   10.342
+  ...
+  u_pe[1].u_pe.labels_used[8]$_DFFE_PN0P_/D                             15.836
+  -4.163   slack (VIOLATED)
+
+Detailed routing was started at 10:25 and stopped at about 10:40 without
+a result, because the timing was far from met. The global route stage
+now repairs the load limits once more after the hold cells, with sizing
+but no new buffers on the setup paths.
+That stage was started again on r50's clock tree database at 11:30 (r50b),
+and the working period ended before it did, so the change is not judged.
+
 .. image:: r50_place.png
 
 Not done
 ========
 
-The run continues past this record into detailed routing, which takes
-about five hours at 12 threads, so no routed database, ECO stage or
-sign-off of the mended RTL exists. The scan shift, four-state and clock
+No routed database, ECO stage or sign-off of the mended RTL exists. The scan shift, four-state and clock
 skew checks of the final netlist, the gate-level bench and the crossings
 check have not been run on a layout of the mended RTL. The rebuffer chain
 on ``gather_a`` is the first thing to take out of the clock tree stage.

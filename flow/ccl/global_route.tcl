@@ -63,6 +63,15 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
+
+# A hold delay cell at the driver of the sequencer's frame start, which fans
+# out to all four PEs, was left driving 0.53 pF at a 3.3 ns slew, and its
+# setup paths fell from -2.06 to -4.16 ns (run r50). So the load limits are
+# repaired once more after the hold cells, with sizing but no new buffers on
+# the setup paths.
+repair_design
+repair_timing -setup -sequence "sizeup,swap"
+detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route.incremental.rpt
 estimate_parasitics -global_routing
 

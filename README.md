@@ -44,11 +44,17 @@ CI). The bench now has eleven runs: five case files play in one run, so
 the list stays within sign-off's limit of twelve. Run r50 (`make signoff
 NUM_THREADS=12 SIGNOFF_FLAGS=--record` in a clone of b4f1011, whose RTL and
 flow are main's) is the first layout of the mended RTL: 56,888 cells after
-synthesis (55,615 before), chains of 1,369 or 1,370 flops and 259. Its
-figures at placement and the clock tree are in the record, with those of
-the stages it reached within this working period; the sign-off figures
-in the rest of this section and in the table are still those of r39 and
-earlier runs, on the RTL before the mends.
+synthesis (55,615 before), chains of 1,369 or 1,370 flops and 259,
+placement -0.703 ns, the clock tree stage -1.623 ns (a chain of 45
+rebuffers into engine 0's gather registers) and the global route stage
+-4.163 ns, TNS -934.5 ns, with no overflow. The last came from a hold
+delay cell that the stage put at the driver of the sequencer's frame
+start, which fans out to all four PEs, so detailed routing was stopped.
+The global route stage now repairs the load limits again after its hold
+cells (run r50b, started on r50's clock tree database and unfinished when
+the working period ended, so not judged). The sign-off figures in the rest
+of this section and in the table are still those of r39 and earlier runs,
+on the RTL before the mends.
 
 The block is **not signed off**; release 1.0 is described in its own
 section below. The latest sign-off of main's flow is run r39 (record
