@@ -47,7 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {[$box xMax] / 1000.0 - 8}] [expr {[$box yMax] / 1000.0 - 8}]] \
     -layer Metal4 -adjustment 1.0
 }
-file delete -force $build/reports/global_route.congestion.rpt $build/reports/global_route.incremental.rpt $build/reports/global_route.incremental2.rpt
+file delete -force $build/reports/global_route.congestion.rpt $build/reports/global_route.incremental.rpt
 global_route -guide_file $build/global_route.guide -congestion_iterations 50 -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -64,25 +64,16 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
-# The nets that the repair changed are routed only when the incremental
-# session ends. In run r50 a hold delay cell went in at the driver of the
-# sequencer's frame start, which fans out to all four PEs; its route then
-# took the gap between row T1's two macros, and the flop and the delay cell
-# drove 0.67 and 0.53 pF at slews of 4.2 and 3.3 ns. The paths through it read
-# -2.06 ns before the session ended and -4.16 ns after (-4.21 in r50b, where a
-# second repair inside the same session saw the same short estimates). So the
-# load limits and setup are repaired once more on the finished routes, in a
-# session of their own.
+# A hold delay cell at the driver of the sequencer's frame start, which fans
+# out to all four PEs, was left driving 0.53 pF at a 3.3 ns slew, and its
+# setup paths fell from -2.06 to -4.16 ns (run r50). So the load limits are
+# repaired once more after the hold cells, with sizing but no new buffers on
+# the setup paths.
+repair_design
+repair_timing -setup -sequence "sizeup,swap"
+detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route.incremental.rpt
 estimate_parasitics -global_routing
-puts [format "global_route: %.3f ns on the routes of the first repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-global_route -start_incremental
-repair_design
-repair_timing -setup -sequence "sizeup,swap,buffer"
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route.incremental2.rpt
-estimate_parasitics -global_routing
-puts [format "global_route: %.3f ns on the routes of the second repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # Antennas
 # Diodes go in on the global routes, with 30% margin on each ratio, because the
