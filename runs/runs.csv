@@ -53,3 +53,6 @@ r47,572a366 with a Metal5 reserve over the east end of the rows' east macros (sc
 r48,2b5b845 (stages before detailed routing from r45; 12 threads),"detailed routing (database saved); cleanup stage of ae4f70a on it, lost in its first attempt with the machine",-1.385 after the global route stage (r45's database),-306.3 after the global route stage,-0.120 after the global route stage,0 (r45),"2 after iteration 62, as r46; cleanup: 1 from about its iteration 8 to 52 (TopMetal1 short on T1's top edge)",55606,1342008 after the global route stage,67.6,"detailed routing repeated r46 exactly in 4 h 03 min; 6614601 um of wire, 662445 vias; 34 antenna nets; cleanup took the wires off 42 nets; the build folder was lost before the cleanup stage ended"
 r49,"7721174 (empty build folder, new machine; 12 threads)","detailed routing, stopped in iteration 10 with the working period",-1.017 after the global route stage (r45: -1.385),-303.6 after the global route stage,-0.066 after the global route stage,0,546 after iteration 9 (r46: 462),55606,1342270 after the global route stage,67.6,make signoff --record from an empty build folder; placement -0.170/-7.733 as r45; first global route demand 886912 against 891305; iterations 7 and 8 took 39 and 26 min on one worker; no routed database
 r50,b4f1011 (empty build folder; 12 threads),global route; detailed routing stopped after about 15 minutes,-4.163 after the global route stage (-2.064 before its hold repair),-934.5 after the global route stage,-0.379 after the global route stage,0,not run,56888,1388620 after the global route stage,69.0,"first layout of the four RTL mends; placement -0.703/-159.9, clock tree -1.623/-24.4 on a 45-buffer rebuffer chain into engine 0 gather_a; a hold delay cell at the driver of u_sequencer.pe_frame_start drove 0.527 pF; global route stage rerun with load repair after the hold cells (r50b) unfinished"
+r50b,d0b6090 (r50's clock tree database; 12 threads),global route,-4.214 after the global route stage (-1.946 inside its repair session),-881.3 after the global route stage,-0.327 after the global route stage,0,not run,56888,1394805 after the global route stage,69.2,second load and sizing repair after the hold cells in the same incremental session; frame start paths through hold29828 unchanged; routed as r52
+r51,d6dd835 (r50's clock tree database; 12 threads),global route,-3.174 after the global route stage (-1.927 inside its second session),-1714.0 after the global route stage,-0.344 after the global route stage,0,not run,56888,1392596 after the global route stage,69.1,incremental session ended after the hold cells and a second repair session on the finished routes; worst on engine 1 write paths; reverted by 22d6908
+r52,22d6908 (r50b's global route database; 12 threads),"detailed routing, stopped in iteration 9",-4.214 after the global route stage (r50b),-881.3 after the global route stage (r50b),-0.327 after the global route stage (r50b),0,1572 after iteration 8 (r49: 546 after iteration 9),56888,1394805 after the global route stage,69.2,make signoff --record on r50b's database; stopped at 18:29 as it could not end with the ECO stage in the working period; violations over the word B macros of T1 and T2 on Metal4 and Metal5; no routed database

@@ -49,10 +49,24 @@ placement -0.703 ns, the clock tree stage -1.623 ns (a chain of 45
 rebuffers into engine 0's gather registers) and the global route stage
 -4.163 ns, TNS -934.5 ns, with no overflow. The last came from a hold
 delay cell that the stage put at the driver of the sequencer's frame
-start, which fans out to all four PEs, so detailed routing was stopped.
-The global route stage now repairs the load limits again after its hold
-cells (run r50b, started on r50's clock tree database and unfinished when
-the working period ended, so not judged). The sign-off figures in the rest
+start, which fans out to all four PEs. A second repair after the hold
+cells in the same incremental session (run r50b, main's stage since commit
+d0b6090) ended at -4.214 ns, TNS -881.3 ns, and one in a session of its
+own (run r51) at -3.174 ns, TNS -1,714.0 ns, so r51's form was reverted.
+In both, a repair inside an incremental session reads far shorter wires
+for the nets it changes than the router gives them when the session ends.
+The long wires come from the floorplan: in r50b's first global route 790
+nets detour by more than 400 um beyond their pins' box, 631 of them
+through the east column, because the middle stack of rows T1 and T2 and
+the row buffer leaves only TopMetal1 to cross 1,600 um of the block's
+width (record `runs/r51_global_route_repair_and_detours.rst`, measured
+with `flow/detours.py` and `flow/gcell_use.tcl`). Detailed routing of
+r50b's database (run r52, from commit 22d6908) had 1,572 violations after
+iteration 8, over the word B macros of T1 and T2, against r49's 546 after
+iteration 9, and was stopped because it could not end together with the
+ECO stage within the working period. No routed database, ECO stage or
+sign-off of the mended RTL exists yet; that is the next step, and then the
+crossing resource of the middle stack. The sign-off figures in the rest
 of this section and in the table are still those of r39 and earlier runs,
 on the RTL before the mends.
 
@@ -278,6 +292,10 @@ netlists, the gate-level bench, the RTL comparison and the four-state
 check on the final netlist, and scan shift through every chain. Slew,
 load and fanout passed in runs r32 and r38; in r39 and in release 1.0 one
 SRAM read-data pin is a few tenths of a femtofarad over its limit.
+
+Open first: the routed layout, ECO stage and sign-off of the mended RTL
+(runs r50 to r52 reached detailed routing, section Status). The closed
+items above are r39's, on the RTL before the mends.
 
 Open, each in `signoff/pending` with its figure and cause: setup (-1.430
 ns, run r39), clock-pin slew and the port registers' clock skew (sign-off
