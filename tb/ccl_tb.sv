@@ -264,7 +264,7 @@ module ccl_tb;
 
   // Record sink and scoreboard
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_NEVER, READY_SUMMARY_HELD} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_NEVER, READY_SUMMARY_HELD, READY_PLANNED} ready_mode_t;
 
   typedef struct {
     logic [127:0] summary;
@@ -381,9 +381,46 @@ module ccl_tb;
     end
   endtask
 
+  // Planned sinks
+  // A frame with a plan has m_axis_tready low in the first `low` of every `period` cycles, counted from
+  // its last accepted beat, or with period 0 for 1 to `low` cycles at a time with 1 to 16 high between.
+  // Frames without a plan, or with `low` 0, have it high.
+  typedef struct {
+    int low;
+    int period;
+  } sink_plan_t;
+
+  sink_plan_t sink_plans[int];
+  int sink_high = 0;
+
+  function automatic string plan_text(input sink_plan_t plan);
+    if (plan.period > 0) return $sformatf("low %0d of every %0d cycles", plan.low, plan.period);
+    return $sformatf("low 1 to %0d cycles at a time", plan.low);
+  endfunction
+
+  function automatic logic planned_ready();
+    sink_plan_t plan;
+    if (!sink_plans.exists(frames_received)) return 1'b1;
+    plan = sink_plans[frames_received];
+    if (plan.low == 0) return 1'b1;
+    if (plan.period > 0) return (cycle - last_in_cycle) % longint'(plan.period) >= longint'(plan.low);
+    if (sink_stall > 0) begin
+      sink_stall = sink_stall - 1;
+      return 1'b0;
+    end
+    if (sink_high > 0) begin
+      sink_high = sink_high - 1;
+      return 1'b1;
+    end
+    sink_stall = int'(next_random(sink_random) % plan.low);
+    sink_high = 1 + int'(next_random(sink_random) % 16);
+    return 1'b0;
+  endfunction
+
   function automatic logic choose_ready();
     case (ready_mode)
       READY_ALWAYS: return 1'b1;
+      READY_PLANNED: return planned_ready();
       READY_NEVER: return 1'b0;
       READY_RANDOM: return next_random(sink_random) % 100 < 60;
       READY_SUMMARY_HELD: begin
@@ -865,10 +902,24 @@ module ccl_tb;
     while (stream.size() > 0 || source_valid || expected_frames.size() > 0) @(posedge clk);
   endtask
 
+  // Back-pressure case
+  // The sink of each of its frames in turn. LOW 0 keeps m_axis_tready high, and such a frame is the one
+  // that the replays after it are measured against.
+  localparam int HELD_LOW[10] = '{0, 300, 0, 1, 4, 0, 2, 4, 0, 2};
+  localparam int HELD_PERIOD[10] = '{0, 0, 0, 4, 16, 0, 8, 16, 0, 8};
+
+  task automatic plan_back_pressure();
+    if (case_summaries.size() != $size(HELD_LOW)) begin
+      fail($sformatf("case back_pressure has %0d frames, the bench plans %0d", case_summaries.size(), $size(HELD_LOW)));
+    end
+    foreach (HELD_LOW[index]) sink_plans[frames_pushed + index] = '{HELD_LOW[index], HELD_PERIOD[index]};
+  endtask
+
   // Plays a case from the reference model and checks every frame it describes.
   task automatic play_case(input string name);
     int next_region;
     load_case(name);
+    if (name == "back_pressure") plan_back_pressure();
     program_settings(DEFAULTS);
     foreach (case_writes[index]) apb_write(case_writes[index].address, case_writes[index].data);
     #(CROSSING_SETTLE_NS);
@@ -1840,37 +1891,84 @@ module ccl_tb;
   // first beat waits for that summary, so the last accepted beat belongs to the frame that ends. When every
   // label of a frame is a reported region, and there are at least 64, the records must also leave nearly
   // back to back: at most one idle cycle in 16 beats from the first record beat to the summary's last beat.
+  // A frame planned with back-pressure replays the last frame sent with m_axis_tready high, and may end
+  // later than that frame by at most the cycles in which m_axis_tvalid was high with m_axis_tready low.
+  // These faults fail the run only at its end, so that one run prints the figures of every frame.
+  string end_faults[$];
+
   task automatic watch_frame_ends();
     logic [63:0] first;
+    logic [127:0] summary;
+    logic [127:0] reference_summary;
     longint cycles;
     longint records_from;
     longint beats;
     longint idle;
+    longint window_from;
+    longint held;
+    longint reference_cycles;
+    longint limit;
+    int reference_frame;
     int frame;
-    ready_mode = READY_ALWAYS;
+    ready_mode = READY_PLANNED;
     first = '0;
+    reference_summary = '0;
     records_from = -1;
+    window_from = -1;
+    held = 0;
+    reference_cycles = 0;
+    reference_frame = -1;
     frame = 0;
     forever begin
       @(posedge clk);
+      if (last_in_cycle != window_from) begin
+        window_from = last_in_cycle;
+        held = 0;
+      end
+      if (m_axis_tvalid && !m_axis_tready) held = held + 1;
       if (m_axis_tvalid && m_axis_tready && !m_axis_tuser && records_from < 0) records_from = cycle;
       if (m_axis_tvalid && m_axis_tready && m_axis_tuser) begin
         if (!m_axis_tlast) begin
           first = m_axis_tdata;
         end else begin
+          summary = {m_axis_tdata, first};
           cycles = cycle - last_in_cycle;
           beats = 2 * (longint'(first[37:27]) + 1);
           idle = records_from < 0 ? 0 : cycle - records_from + 1 - beats;
           $display("frame %0d: %0d labels, %0d regions reported, %0d dropped, end of frame %0d cycles, %0d idle",
                    frame, first[59:49], first[37:27], first[48:38], cycles, idle);
-          $display("FIGURE end_of_frame_cycles_frame%0d %0d", frame, cycles);
-          if (cycles > longint'(FOLD_BUDGET)) begin
-            fail($sformatf("frame %0d ended %0d cycles after its last beat, the budget is %0d", frame, cycles,
-                           FOLD_BUDGET));
-          end
-          if (first[37:27] == first[59:49] && first[37:27] >= 64 && idle > beats / 16) begin
-            fail($sformatf("frame %0d: %0d idle cycles between %0d record and summary beats, at most %0d", frame,
-                           idle, beats, beats / 16));
+
+          // Replay with back-pressure
+          if (sink_plans.exists(frame) && sink_plans[frame].low > 0) begin
+            limit = reference_cycles + held;
+            $display("frame %0d replays frame %0d with m_axis_tready %s: end of frame %0d cycles against %0d, %0d held, at most %0d",
+                     frame, reference_frame, plan_text(sink_plans[frame]), cycles, reference_cycles, held, limit);
+            if (reference_frame < 0) fail($sformatf("frame %0d has back-pressure and no frame before it to replay", frame));
+            if (summary[127:16] != reference_summary[127:16]) begin
+              $display("frame %0d: %s", reference_frame, summary_text(reference_summary));
+              fail($sformatf("frame %0d does not repeat frame %0d", frame, reference_frame));
+            end
+            if (held == 0) fail($sformatf("frame %0d: the sink held no m_axis beat", frame));
+            if (cycles > limit) begin
+              end_faults.push_back($sformatf("frame %0d ended %0d cycles after its last beat, %0d more than frame %0d plus the %0d cycles held",
+                                             frame, cycles, cycles - limit, reference_frame, held));
+            end
+
+          // Frame with m_axis_tready high
+          end else begin
+            // The fold budget script counts these figures against the frames of the records case alone.
+            if (!sink_plans.exists(frame)) $display("FIGURE end_of_frame_cycles_frame%0d %0d", frame, cycles);
+            if (cycles > longint'(FOLD_BUDGET)) begin
+              end_faults.push_back($sformatf("frame %0d ended %0d cycles after its last beat, the budget is %0d", frame,
+                                             cycles, FOLD_BUDGET));
+            end
+            if (first[37:27] == first[59:49] && first[37:27] >= 64 && idle > beats / 16) begin
+              end_faults.push_back($sformatf("frame %0d: %0d idle cycles between %0d record and summary beats, at most %0d",
+                                             frame, idle, beats, beats / 16));
+            end
+            reference_frame = frame;
+            reference_cycles = cycles;
+            reference_summary = summary;
           end
           records_from = -1;
           frame = frame + 1;
@@ -1902,6 +2000,7 @@ module ccl_tb;
     source_random = source_random ^ (seed * 32'h0101_0101);
     sink_random = sink_random ^ (seed * 32'h0001_0003);
     test_random = test_random ^ (seed * 32'h0100_0193);
+    if (case_name == "" && test_name == "records") case_name = "records,back_pressure";
     if (case_name == "" && test_name != "apb" && test_name != "resets") case_name = test_name;
     $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period_ns);
 
@@ -1962,6 +2061,10 @@ module ccl_tb;
     wait_clk(3000);
     if (record_open) fail("m_axis stopped in the middle of a record");
     if (expected_frames.size() > 0) fail($sformatf("%0d frames never completed", expected_frames.size()));
+    if (end_faults.size() > 0) begin
+      foreach (end_faults[index]) $display("end of frame fault: %s", end_faults[index]);
+      fail($sformatf("%0d end of frame faults, the first: %s", end_faults.size(), end_faults[0]));
+    end
     check_status_at_end();
 
     // Figures

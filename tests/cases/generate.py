@@ -138,6 +138,36 @@ def inspection_web(rng, count, blobs_per_line, speck_count):
     return lines
 
 
+def pixel_frame(pixels, value):
+    """Three lines with single pixels on line 0, two columns apart and without column 510 of a strip."""
+    lines = blank(3)
+    for index in range(pixels):
+        put(lines, (index // 255) * STRIP_WIDTH + 2 * (index % 255), 0, value)
+    return lines
+
+
+def shapes_frame(rng, count, height):
+    """Three-pixel shapes at random places, none of them touching another."""
+    shapes = [((0, 0), (1, 0), (2, 0)), ((0, 0), (0, 1), (0, 2)), ((0, 0), (1, 1), (2, 2)),
+              ((2, 0), (1, 1), (0, 2)), ((0, 0), (1, 0), (1, 1)), ((0, 0), (0, 1), (1, 1))]
+    lines = blank(height)
+    taken = set()
+    placed = 0
+    while placed < count:
+        shape = rng.choice(shapes)
+        x = rng.randrange(LINE_WIDTH - 2)
+        y = rng.randrange(height - max(step for _, step in shape))
+        pixels = [(x + dx, y + dy) for dx, dy in shape]
+        near = {(px + i, py + j) for px, py in pixels for i in (-1, 0, 1) for j in (-1, 0, 1)}
+        if near & taken:
+            continue
+        taken.update(pixels)
+        for px, py in pixels:
+            put(lines, px, py, 0xFF)
+        placed += 1
+    return lines
+
+
 def brick(lines, y, first, last, phase=0, value=FOREGROUND, split=None):
     """Three-wide bricks on a pitch of four, shifted by two on odd lines."""
     offset = 2 * (y % 2) + phase
@@ -668,13 +698,6 @@ def records():
         test.add_frame(lines)
     test.write_at_line(68, model.FRAME_LINES, 3)
 
-    # Single pixels as in the fault report
-    def pixel_frame(count_, value):
-        lines = blank(3)
-        for index in range(count_):
-            put(lines, (index // 255) * STRIP_WIDTH + 2 * (index % 255), 0, value)
-        return lines
-
     number = 5
     for value in (0xFF, 0x90):
         for count_ in (1, 64, 256, 512, 1020):
@@ -691,6 +714,43 @@ def records():
         "apart from column 0 and without column 510 of a strip, so each is a reported region. Frames 10 to "
         "14 repeat them with pixels of 90, so every region is dropped. Every line is followed by GAP 128. "
         "The bench measures each frame's end of frame with +test=records.")
+    return test
+
+
+@case
+def back_pressure():
+    test = Case("back_pressure", 1313,
+                "frames sent with m_axis_tready high and then again for the bench to hold m_axis, for the end "
+                "of frame under back-pressure")
+    test.configure(min_area=1, frame_lines=4)
+
+    test.comment("frame 0, 70 three-pixel shapes on four lines, m_axis_tready high")
+    shapes = shapes_frame(test.random, 70, 4)
+    test.add_frame(shapes)
+    test.comment("frame 1, frame 0 again, m_axis_tready low for 1 to 300 cycles at a time")
+    test.add_frame(shapes)
+    test.write_at_line(6, model.FRAME_LINES, 3)
+    plays = [(64, ["high", "low 1 of every 4 cycles", "low 4 of every 16 cycles"]),
+             (256, ["high", "low 2 of every 8 cycles", "low 4 of every 16 cycles"]),
+             (1020, ["high", "low 2 of every 8 cycles"])]
+    number = 2
+    for pixels, sinks in plays:
+        for sink in sinks:
+            test.comment(f"frame {number}, {pixels} single pixels of ff, m_axis_tready {sink}")
+            test.add_frame(pixel_frame(pixels, 0xFF))
+            number += 1
+
+    test.note(
+        "Frames 0 and 1 are one frame of 70 shapes of three pixels of ff at random places on four lines, "
+        "none touching another. FRAME_LINES is 3 from frame 2 on. Frames 2 to 4 hold 64 single pixels of "
+        "ff on line 0 as in the records case, frames 5 to 7 hold 256 and frames 8 and 9 hold 1,020. Every "
+        "line is followed by GAP 128. The bench run records plays this case after the records case. It "
+        "holds m_axis_tready high for frames 0, 2, 5 and 8, and replays each of these with back-pressure in "
+        "the frames that follow it. There m_axis_tready is low for 1 to 300 cycles at a time with 1 to 16 "
+        "high between, at random (frame 1), or, counted from the frame's last accepted beat, in the first "
+        "cycle of every 4 (frame 3), the first 4 of every 16 (frames 4 and 7) and the first 2 of every 8 "
+        "(frames 6 and 9). A replay must end at most the cycles it held m_axis later than the frame played "
+        "with m_axis_tready high.")
     return test
 
 
