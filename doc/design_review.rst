@@ -151,7 +151,7 @@ Bench runs named in the last column are runs of the top-level testbench.
        specification.
      - whole, printing the end-of-frame cycles (3,644 for one region of
        1,020 labels), records, printing them for frames of up to 1,020
-       records (3,768 at most), and four_roots in the fold budget test
+       records (3,750 at most), and four_roots in the fold budget test
        (3,539 for four regions rooted in one table, 7,365 before the
        gather).
    * - B6

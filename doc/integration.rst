@@ -285,8 +285,8 @@ summary has left. A camera must leave at least 6,144 cycles (53.4 us at
 ``m_axis_tready`` held high. That is under ten line times.
 
 The longest frame we know, 1,017 reported regions beside one region of four
-labels, ends in 3,768 cycles (32.8 us), and 1,020 reported single pixels in
-3,760 cycles (Baikal-CCL block specification, End of frame). A shorter gap
+labels, ends in 3,750 cycles (32.6 us), and 1,020 reported single pixels in
+3,740 cycles (Baikal-CCL block specification, End of frame). A shorter gap
 loses nothing, because the next frame's first beat waits at the port.
 Back-pressure on ``m_axis`` lengthens the fold by the cycles it holds.
 

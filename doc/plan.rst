@@ -289,10 +289,8 @@ every allocated label of every strip.
    keeps it as a record until the formatter takes it. Otherwise it counts as
    dropped. A root that arrives while the gather still holds a record is
    dropped from the stream, and the scan returns to it once the record has
-   been taken. The lowest engine with a record offers it, but an engine
-   whose scan waits offers its record only while the formatter is empty, so
-   one strip full of records keeps the port busy on its own. Records
-   therefore leave in a free order.
+   been taken, which costs a crossbar round trip of nine cycles. The lowest
+   engine with a record offers it, so records leave in a free order.
 
 The formatter then sends the summary and the sequencer returns to DISCARD.
 
@@ -337,16 +335,16 @@ runs that test beside four_roots:
 Frame of the records case                              Records  Cycles
 =====================================================  =======  ======
 one region of 1,020 labels rooted in strip 0           1        3,644
-one region of 768 labels beside 252 single pixels      253      3,669
-one region of 512 labels beside 508 single pixels      509      3,701
-one region of 256 labels beside 764 single pixels      765      3,660
-one region of 4 labels beside 1,016 single pixels      1,017    3,768
-1,020 single pixels on one line                        1,020    3,760
+one region of 768 labels beside 252 single pixels      253      3,649
+one region of 512 labels beside 508 single pixels      509      3,681
+one region of 256 labels beside 764 single pixels      765      3,640
+one region of 4 labels beside 1,016 single pixels      1,017    3,750
+1,020 single pixels on one line                        1,020    3,740
 1,020 single pixels below the seed threshold           0        2,211
 =====================================================  =======  ======
 
 The worst case we know is the frame of 1,017 records beside a region of
-four labels, which ends in 3,768 cycles. The planned budget is 6,144 cycles
+four labels, which ends in 3,750 cycles. The planned budget is 6,144 cycles
 (53.4 us), under ten line times. It is the frame blanking a camera must
 leave after a frame's last line so that the next frame's first beat does
 not wait.
@@ -354,13 +352,21 @@ not wait.
 Output
 ======
 
-The formatter holds up to two records, filled and emptied in turn, and
-sends two 64-bit beats per record into a register slice. It takes a record
-while the other one is being sent, and its ready comes from its own flops,
-so records leave back to back. ``m_axis_tvalid`` and ``m_axis_tdata`` come
-from flops, and
-``m_axis_tready`` drives only the slice's load enable and pop, so a beat is
-sent exactly once whatever the ready does. A stalled sink stalls pass 3.
+The formatter holds up to six records in a ring of buffers and sends two
+64-bit beats per record into a register slice. Its ready comes from its own
+flops, so records leave back to back. ``m_axis_tvalid`` and ``m_axis_tdata``
+come from flops, and ``m_axis_tready`` drives only the slice's load enable
+and pop, so a beat is sent exactly once whatever the ready does.
+
+A stalled sink stalls pass 3. The formatter fills, each engine's gather
+keeps its record, and the next root that an engine reads is dropped until
+that record is taken. When the sink takes beats again, a buffer is free two
+cycles later and takes the engine's record, so the formatter holds six
+records (twelve beats) while the engine's next record is still nine cycles
+away. The port therefore does not wait for the scan after a stall, and
+back-pressure lengthens the end of frame by no more than the cycles it
+holds. The six buffers take about 2,800 cells after synthesis.
+
 The formats are in Baikal-CCL ports and registers, section Output records.
 
 Special cases

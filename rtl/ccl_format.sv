@@ -1,19 +1,20 @@
-// Output formatter. Region records from the fold wait in two record buffers,
-// filled and emptied in turn, and leave as two beats each through the output
-// register slice; the frame summary follows once the fold has sent its last
-// record. A buffer takes a record while the other one is being sent, so
-// records leave back to back. The port's tready drives only the slice's load
-// enable and the buffers' pop, so each beat leaves exactly once whatever
-// tready does.
+// Output formatter. Region records from the fold wait in a ring of six record
+// buffers and leave as two beats each through the output register slice; the
+// frame summary follows once the fold has sent its last record. Six buffers
+// hold enough beats to cover the crossbar round trip of an engine that
+// restarts its scan after a held sink.
+// The port's tready drives only the slice's load enable and the buffers' pop,
+// so each beat leaves exactly once whatever tready does.
 
-module ccl_format (
+module ccl_format #(
+  parameter int DEPTH = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        rec_valid,
   output logic        rec_ready,
-  output logic        rec_idle,
   input  logic [21:0] rec_area,
   input  logic [10:0] rec_xmin,
   input  logic [10:0] rec_xmax,
@@ -46,12 +47,14 @@ module ccl_format (
 
   logic        gated_clk;
   logic        clock_enable;
-  logic [1:0]  buffer_valid;
-  logic [1:0]  buffer_summary;
-  logic [63:0] buffer_word0 [2];
-  logic [63:0] buffer_word1 [2];
-  logic        fill_side;
-  logic        send_side;
+  localparam int POINTER_WIDTH = (DEPTH > 2) ? $clog2(DEPTH) : 1;
+
+  logic [DEPTH-1:0]         buffer_valid;
+  logic [DEPTH-1:0]         buffer_summary;
+  logic [63:0]              buffer_word0 [DEPTH];
+  logic [63:0]              buffer_word1 [DEPTH];
+  logic [POINTER_WIDTH-1:0] fill_side;
+  logic [POINTER_WIDTH-1:0] send_side;
   logic        send_beat;
   logic        summary_pending;
   logic        record_load;
@@ -76,19 +79,22 @@ module ccl_format (
   // The ready comes from flops alone, so that the fold sees no path from
   // m_axis_tready.
   assign rec_ready = ~buffer_valid[fill_side];
-  assign rec_idle = ~(|buffer_valid);
   assign record_load = rec_valid & rec_ready;
   assign summary_load = ~buffer_valid[fill_side] & summary_pending & ~records_done;
   assign slice_free = ~m_axis_tvalid | m_axis_tready;
   assign slice_load = slice_free & buffer_valid[send_side];
   assign summary_sent = m_axis_tvalid & m_axis_tready & m_axis_tuser & m_axis_tlast;
 
+  function automatic logic [POINTER_WIDTH-1:0] next_side(input logic [POINTER_WIDTH-1:0] side);
+    return (side == POINTER_WIDTH'(DEPTH - 1)) ? '0 : side + 1'b1;
+  endfunction
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_valid <= 2'b00;
-      buffer_summary <= 2'b00;
-      fill_side <= 1'b0;
-      send_side <= 1'b0;
+      buffer_valid <= '0;
+      buffer_summary <= '0;
+      fill_side <= '0;
+      send_side <= '0;
       send_beat <= 1'b0;
       summary_pending <= 1'b0;
     end else begin
@@ -100,7 +106,7 @@ module ccl_format (
       if (record_load | summary_load) begin
         buffer_valid[fill_side] <= 1'b1;
         buffer_summary[fill_side] <= summary_load;
-        fill_side <= ~fill_side;
+        fill_side <= next_side(fill_side);
       end
       if (summary_load) begin
         summary_pending <= 1'b0;
@@ -111,7 +117,7 @@ module ccl_format (
         send_beat <= ~send_beat;
         if (send_beat) begin
           buffer_valid[send_side] <= 1'b0;
-          send_side <= ~send_side;
+          send_side <= next_side(send_side);
         end
       end
     end

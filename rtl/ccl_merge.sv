@@ -33,7 +33,6 @@ module ccl_merge
   // region records
   output logic                         rec_valid,
   input  logic                         rec_ready,
-  input  logic                         rec_idle,
   output logic [21:0]                  rec_area,
   output logic [10:0]                  rec_xmin,
   output logic [10:0]                  rec_xmax,
@@ -69,8 +68,6 @@ module ccl_merge
   logic [3:0]                   other_valid;
   logic [3:0][XB_RSP_WIDTH-1:0] other_payload;
   logic [3:0]                   record_ready;
-  logic [3:0]                   record_parked;
-  logic [3:0]                   record_offer;
   logic [3:0]                   record_first;
   logic [3:0]                   record_take;
   folded_a_t                    record_a [4];
@@ -160,7 +157,6 @@ module ccl_merge
       .other_valid     (other_valid[e]),
       .other_response  (xb_response_t'(other_payload[e])),
       .record_ready    (record_ready[e]),
-      .record_parked   (record_parked[e]),
       .record_take     (record_take[e]),
       .record_a        (record_a[e]),
       .record_b        (record_b[e]),
@@ -171,25 +167,21 @@ module ccl_merge
 
   // Records to the formatter
   // The lowest engine with a record offers it and learns in the same cycle
-  // whether the formatter takes it. An engine whose scan has stopped behind
-  // its record offers it only while the formatter is empty, so that it never
-  // takes the place of an engine that sends a record every two cycles.
+  // whether the formatter takes it.
   folded_a_t offer_a;
   folded_b_t offer_b;
-
-  assign record_offer = record_ready & (~record_parked | {4{rec_idle}});
 
   always_comb begin
     record_first = '0;
     for (int e = 3; e >= 0; e--) begin
-      if (record_offer[e]) begin
+      if (record_ready[e]) begin
         record_first = 4'b0001 << e;
       end
     end
   end
 
   assign record_take = record_first & {4{rec_ready}};
-  assign rec_valid = |record_offer;
+  assign rec_valid = |record_ready;
 
   always_comb begin
     offer_a = '0;

@@ -50,7 +50,6 @@ module ccl_merge_engine
   input  xb_response_t    other_response,
 
   output logic            record_ready,
-  output logic            record_parked,
   input  logic            record_take,
   output folded_a_t       record_a,
   output folded_b_t       record_b,
@@ -262,7 +261,6 @@ module ccl_merge_engine
     end
   end
 
-  assign record_parked = report_parked;
   assign record_a = gather_a;
   assign record_b = gather_b;
 

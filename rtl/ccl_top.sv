@@ -328,7 +328,6 @@ module ccl_top
   // Merge unit and fold
   logic        rec_valid;
   logic        rec_ready;
-  logic        rec_idle;
   logic [21:0] rec_area;
   logic [10:0] rec_xmin;
   logic [10:0] rec_xmax;
@@ -362,7 +361,6 @@ module ccl_top
     .xb_rsp_payload   (xb_rsp_payload),
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
-    .rec_idle         (rec_idle),
     .rec_area         (rec_area),
     .rec_xmin         (rec_xmin),
     .rec_xmax         (rec_xmax),
@@ -392,7 +390,6 @@ module ccl_top
     .scan_en          (scan_en),
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
-    .rec_idle         (rec_idle),
     .rec_area         (rec_area),
     .rec_xmin         (rec_xmin),
     .rec_xmax         (rec_xmax),

@@ -104,3 +104,7 @@ says = "RESET RACE FAIL"
 [[fault]]
 patch = "tests/faults/report_in_turn.patch"
 fails = "bench:run/test=records"
+
+[[fault]]
+patch = "tests/faults/record_buffers.patch"
+fails = "bench:run/test=records"
