@@ -826,6 +826,14 @@ the row buffer pushed the row buffer's interface logic out of the band
 the formatter, register file and crossings in the east strip made global
 placement diverge (run r14).
 
+The formatter's six record buffers make it about 4,100 cells (88,000 um2).
+With them, global placement diverged at the default growth of its density
+penalty and ended at the iteration limit with an overflow of 0.998 (run
+r55), so the growth is limited to 3% an iteration (``-max_phi_coef 1.03``).
+A region for the formatter in the east strip also converged, but it pushed
+the register file's crossings west into the opening beside T1's east end,
+and global routing overflowed there by 83.
+
 The crossbar's arbiters (request selection, grants and the round-robin
 pointers: the cells that feed both the merge unit and a PE) have a region
 of their own inside the merge region, a box 120 um wide against the merge

@@ -9,7 +9,11 @@ set_routing_layers -signal $signal_layers
 # Wirelength-driven. The timing-driven mode's virtual buffering stopped the
 # placement of the frozen netlist at its first reweighting (RSZ-2008, wire step
 # options empty), with the fitted wire values and with the platform's alike.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# The density penalty grows by at most 3% an iteration (default 5%). With the
+# formatter's six record buffers the default diverged near iteration 400 and
+# ended at an overflow of 0.998 after 5,000 iterations; this converged to 0.100
+# in 785 (run r55).
+global_placement -density $place_density -pad_left 1 -pad_right 1 -max_phi_coef 1.03
 
 # Unit groups
 # The PE regions hold their units through global placement. The legalizer's
