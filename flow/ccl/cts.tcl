@@ -380,8 +380,24 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap"
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+# Rebuffer chains of the second full round
+# The second full round strings rebuffers that legalisation then spreads: in
+# run r55 the round read -0.980 ns, and once placed the worst path ran
+# through 32 buf_1 rebuffers in series at -2.684 ns. So chains come out
+# once more after the hold cells, with a sizing round after them.
+set placed_slack [sta::worst_slack_cmd max]
+if {$placed_slack < -0.2e-9} {
+  remove_rebuffer_chains
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "sizeup,swap"
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: %.3f ns once placed, %.3f ns after the chains came out" \
+    [sta::time_sta_ui $placed_slack] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+check_placement -verbose
 
 save_stage cts
 report_stage cts 1
