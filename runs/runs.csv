@@ -56,3 +56,7 @@ r50,b4f1011 (empty build folder; 12 threads),global route; detailed routing stop
 r50b,d0b6090 (r50's clock tree database; 12 threads),global route,-4.214 after the global route stage (-1.946 inside its repair session),-881.3 after the global route stage,-0.327 after the global route stage,0,not run,56888,1394805 after the global route stage,69.2,second load and sizing repair after the hold cells in the same incremental session; frame start paths through hold29828 unchanged; routed as r52
 r51,d6dd835 (r50's clock tree database; 12 threads),global route,-3.174 after the global route stage (-1.927 inside its second session),-1714.0 after the global route stage,-0.344 after the global route stage,0,not run,56888,1392596 after the global route stage,69.1,incremental session ended after the hold cells and a second repair session on the finished routes; worst on engine 1 write paths; reverted by 22d6908
 r52,22d6908 (r50b's global route database; 12 threads),"detailed routing, stopped in iteration 9",-4.214 after the global route stage (r50b),-881.3 after the global route stage (r50b),-0.327 after the global route stage (r50b),0,1572 after iteration 8 (r49: 546 after iteration 9),56888,1394805 after the global route stage,69.2,make signoff --record on r50b's database; stopped at 18:29 as it could not end with the ECO stage in the working period; violations over the word B macros of T1 and T2 on Metal4 and Metal5; no routed database
+r53,22d6908 (r50b's global route database; 8 threads),"detailed routing, stopped in iteration 7",-4.214 after the global route stage (r50b),-881.3 after the global route stage (r50b),-0.327 after the global route stage (r50b),0,2043 after iteration 6,56888,1394805 after the global route stage,69.2,r52 again at 8 threads: the same violation counts through iteration 6; stopped to free the cores
+r54,af7ef4a,RTL bench (no layout),not run,not run,not run,not run,not run,59655,not recorded,not recorded,formatter with six record buffers; every back-pressure replay within its bound; record r54
+r55a,8edbced with a formatter region in the east strip (6 threads),"global route, failed",-1.028 after placement,-168.0 after placement,not run,83 in the first global route,not run,59655,not recorded,not recorded,formatter region pushed the crossings into the opening beside T1's east end; region dropped
+r55,"d76565f (8 threads to the clock tree, 7 after it)","detailed routing, stopped in iteration 6","-1.574 after the global route stage (-0.344 after placement, -0.452 after the clock tree)",-435.7 after the global route stage,-0.453 after the global route stage,0,3124 after iteration 5,59655,1450176 after the global route stage,70.9,rebuffer chains out again after the hold cells; without it -5.911 ns after the global route stage (8edbced); no routed database

@@ -5,9 +5,9 @@ from a clean checkout of its design commit 7d8f396 by run r34, and `signoff run 
 gives SIGNOFF FAIL on it: setup (-1.583 ns at slow), the clock-pin slew and
 port register skew, and one SRAM read-data pin 0.32 fF over its load
 limit. Section Release 1.0 below has its figures; section Status has the
-latest work on main. Main's RTL (from commit b4f1011) mends four faults of
-the RTL that run r39 and release 1.0 were built from; no layout of the
-mended RTL has been routed or signed off yet.
+latest work on main. Main's RTL (commits b4f1011 and af7ef4a) mends five
+faults of the RTL that run r39 and release 1.0 were built from; no layout
+of the mended RTL has been routed or signed off yet.
 
 Baikal-CCL is the connected-component labelling engine of a line-scan
 inspection processor. It takes a 2,048-pixel line as 512 beats of a 32-bit
@@ -27,48 +27,68 @@ the middle stack, the merge unit in the east column.*
 
 ## Status
 
-Four RTL faults are mended on main, each with a test that failed on the
-RTL before its mend and passes after it (record
-`runs/r50_rtl_faults_and_new_layout.rst`):
+Five RTL faults are mended on main, each with a test that failed on the
+RTL before its mend and passes after it (records
+`runs/r50_rtl_faults_and_new_layout.rst` and `runs/r54_back_pressure.rst`):
 
 | Fault | Mend | Test |
 |---|---|---|
 | A one-beat frame kept the next frame's settings frozen until the frame after it had used them | `MIN_AREA` and `FRAME_LINES` are taken with each TUSER beat at its push, and the copy is frozen only while a TUSER beat waits behind a frame | bench run `one_beat` |
 | With `MERGE_QUEUE_DEPTH` 10 the labelling stalled at 8 merges a line and the stream at 9 | each queue holds four entries beyond the depth for the merges still in the PE, and stalls only above 10 | bench run `queue_depth` (N = 1 to 10 without a stall) |
-| The end of frame took about 20 cycles per reported region (14,961 cycles for 1,020) | pass 3 streams both words of every label in all four strips at once, and the formatter has two record buffers, so records leave back to back | bench run `records` (worst 3,768 cycles) |
+| The end of frame took about 20 cycles per reported region (14,961 cycles for 1,020) | pass 3 streams both words of every label in all four strips at once, so records leave back to back | bench run `records` (worst 3,750 cycles) |
+| Back-pressure on `m_axis` lengthened the end of frame by far more than the cycles it held (256 records, low 2 of every 8 cycles: 3,062 cycles against 2,222 plus 340 held) | an engine offers its record whenever it has one, and the formatter holds six records, which cover the nine-cycle round trip of an engine that restarts its scan | bench run `records`, case `back_pressure` (every replay within its frame's figure plus the cycles held) |
 | A reset could hand the other domain a held bus loaded while that reset was clearing it | each held bus loads on a registered flag that its reset clears | `tests/reset_race` (CI step `ci-reset-race`), a gate netlist of the crossings with skew between the reset's loads |
 
-Sign-off's faults check plants each of the four back into a copy of the
-project and expects its test to fail (`tests/faults/`, 4 of 4 caught in
-CI). The bench now has eleven runs: five case files play in one run, so
-the list stays within sign-off's limit of twelve. Run r50 (`make signoff
-NUM_THREADS=12 SIGNOFF_FLAGS=--record` in a clone of b4f1011, whose RTL and
-flow are main's) is the first layout of the mended RTL: 56,888 cells after
-synthesis (55,615 before), chains of 1,369 or 1,370 flops and 259,
-placement -0.703 ns, the clock tree stage -1.623 ns (a chain of 45
-rebuffers into engine 0's gather registers) and the global route stage
--4.163 ns, TNS -934.5 ns, with no overflow. The last came from a hold
-delay cell that the stage put at the driver of the sequencer's frame
-start, which fans out to all four PEs. A second repair after the hold
-cells in the same incremental session (run r50b, main's stage since commit
-d0b6090) ended at -4.214 ns, TNS -881.3 ns, and one in a session of its
-own (run r51) at -3.174 ns, TNS -1,714.0 ns, so r51's form was reverted.
-In both, a repair inside an incremental session reads far shorter wires
-for the nets it changes than the router gives them when the session ends.
-The long wires come from the floorplan: in r50b's first global route 790
-nets detour by more than 400 um beyond their pins' box, 631 of them
-through the east column, because the middle stack of rows T1 and T2 and
-the row buffer leaves only TopMetal1 to cross 1,600 um of the block's
-width (record `runs/r51_global_route_repair_and_detours.rst`, measured
-with `flow/detours.py` and `flow/gcell_use.tcl`). Detailed routing of
-r50b's database (run r52, from commit 22d6908) had 1,572 violations after
-iteration 8, over the word B macros of T1 and T2, against r49's 546 after
-iteration 9, and was stopped because it could not end together with the
-ECO stage within the working period. No routed database, ECO stage or
-sign-off of the mended RTL exists yet; that is the next step, and then the
-crossing resource of the middle stack. The sign-off figures in the rest
-of this section and in the table are still those of r39 and earlier runs,
-on the RTL before the mends.
+Sign-off's faults check plants each of the five back into a copy of the
+project and expects its test to fail (`tests/faults/`, 5 of 5 caught by
+`signoff run --only faults` on the tree of commit af7ef4a). The bench has
+eleven runs: five case files play in one run and the run `records` plays
+two, so the list stays within sign-off's limit of twelve. The ECO stage
+(`flow/ccl/eco.tcl`) belongs to the flow and is not tied to one layout;
+the tree holds no ECO script or metal patch made for a layout of the RTL
+before the mends.
+
+Runs r50 to r52 laid out the RTL of the first four mends (records
+`runs/r50_rtl_faults_and_new_layout.rst` and
+`runs/r51_global_route_repair_and_detours.rst`): placement -0.703 ns, the
+clock tree stage -1.623 ns (a chain of 45 rebuffers into engine 0's
+gather registers) and the global route stage -4.214 ns, TNS -881.3 ns
+(r50b), with no overflow. The last came from a hold delay cell at the
+driver of the sequencer's frame start, which fans out to all four PEs; a
+repair inside an incremental session reads far shorter wires for the nets
+it changes than the router gives them when the session ends. The long
+wires come from the floorplan: in r50b's first global route 790 nets
+detour by more than 400 um beyond their pins' box, 631 of them through
+the east column, because the middle stack of rows T1 and T2 and the row
+buffer leaves only TopMetal1 to cross 1,600 um of the block's width
+(measured with `flow/detours.py` and `flow/gcell_use.tcl`). Detailed
+routing of r50b's database had 1,572 violations after iteration 8 over
+the word B macros of T1 and T2 (run r52 at 12 threads, and run r53, the
+same database at 8 threads, which gave the same counts through iteration
+6: 61,148, 23,361, 21,706, 6,211, 3,835, 2,523 and 2,043), and both were
+stopped.
+
+Run r55 lays out main's RTL with all five mends (record
+`runs/r55_formatter_region.rst`): 59,655 cells after synthesis. Global
+placement diverged with the formatter's larger netlist until its density
+penalty's growth was capped (commit 8edbced); a region for the formatter
+was tried too and made global routing overflow by 83 beside T1's east
+end, so it was dropped. Placement ends at -0.344 ns, TNS -66.9 ns.
+The clock tree stage now takes the second repair round's rebuffer
+chains out again after the hold cells (commit d76565f): it ends at
+-0.452 ns (-1.687 ns without), and the global route stage at -1.574 ns,
+TNS -435.7 ns, hold -0.453 ns, with no overflow (-5.911 ns without, on
+the register file's read data). Detailed routing of that database ran to
+iteration 5 (64,789, 25,312, 23,110, 7,225, 4,241 and 3,124 violations,
+7 threads) and was stopped for the end of the working period.
+No detailed routing of the mended RTL has ended. It takes four to five
+hours, and it cannot be split across working periods: a
+second `detailed_route` on a routed database starts again from the guides
+(seen on the platform's gcd design: 54 violations after one iteration,
+83 after the first iteration of the second run). It needs a working
+period of its own, and the ECO stage and sign-off follow in the next. The
+sign-off figures in the rest of this section and in the table are still
+those of r39 and earlier runs, on the RTL before the mends.
 
 The block is **not signed off**; release 1.0 is described in its own
 section below. The latest sign-off of main's flow is run r39 (record
@@ -225,13 +245,14 @@ built from them.
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist of the RTL before the mends (r32); the mended RTL stitches chains of 1,369 or 1,370 and 259 (r50), not yet shifted on a final netlist | r32, r50 | open for the mended RTL |
 | No control output unknown after reset (four-state, Icarus) | RTL and final netlist | RTL, synthesized and final netlists pass | own check, r31, r32 | closed |
 | Final netlist against the RTL (`signoff rtl`) | proved or matched | every compare point passes on the final netlist (30 of 31,473 rest on 20,000 random cycles); the check failed only on its stale open row, now removed | r31, r32, signoff | closed |
-| Standard cells | about 31,000 (estimate, corrected) | 56,888 after synthesis of the mended RTL (r50), 55,615 before; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
+| Standard cells | about 31,000 (estimate, corrected) | 59,655 after synthesis of main's RTL (r55), 56,888 with four of the five mends (r50), 55,615 before them; 50,202 for r07's RTL, 73,111 in its final netlist | synthesis, r07 | estimate corrected |
 | Tie cells | shared where the kit allows | 8,514 in r07; 1,664 after sharing within 40 um (r11), 1,807 of 9,260 with the current RTL (r12) | r07, r11, r12 | closed |
 | Outline | 3:2, 56% starting utilization, frozen | 2,254.56 x 1,504.44 um (aspect 1.499); 55.9% at the freeze, 58.7% with the current RTL | r07, CI | frozen |
 | PE regions | each PE between one pair of macro rows, about 70% routed | every PE's flops between one pair of rows; PE0 61.0%, PE1 67.4%, PE2 63.8%, PE3 62.8%, merge 71.6% of their regions in the final layout | r32 | closed |
 | Line rate (bench workload, `line_cycles`) | 640 cycles at most | 640.00 | bench | closed |
 | End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,644 (3,396 before pass 3 read both words) | bench run whole | closed |
-| End of frame with reported regions | 6,144 cycles (plan) | 3,768 at most over the records run's 15 frames (1,017 records beside a region of four labels); 3,760 for 1,020 single-pixel records (14,961 before the mend) | bench run records | closed |
+| End of frame with reported regions | 6,144 cycles (plan) | 3,750 at most over the records case's 15 frames (1,017 records beside a region of four labels); 3,740 for 1,020 single-pixel records (14,961 before the mend) | bench run records | closed |
+| End of frame with back-pressure on `m_axis` | at most the cycles held longer than without (integration notes) | every replay of the case back_pressure within its bound (256 records, low 2 of every 8 cycles: 2,382 cycles against 2,212 plus 170 held; 3,062 against 2,222 plus 340 before the mend) | bench run records | closed |
 | Merges a line in one strip without a stall | `MERGE_QUEUE_DEPTH` = 10 | 10 in both variants, at 2, 3, 4 and 6 columns apart; the first stall at 13 | bench run queue_depth | closed |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,539 (7,365 before the gather) | fold budget test | closed |
 | Coverage | 90% of lines and branches | 99.46% lines, 99.36% branches | `signoff run --only coverage` on c3dcdd8 | closed |
@@ -294,7 +315,7 @@ load and fanout passed in runs r32 and r38; in r39 and in release 1.0 one
 SRAM read-data pin is a few tenths of a femtofarad over its limit.
 
 Open first: the routed layout, ECO stage and sign-off of the mended RTL
-(runs r50 to r52 reached detailed routing, section Status). The closed
+(run r55 reached iteration 5 of detailed routing, section Status). The closed
 items above are r39's, on the RTL before the mends.
 
 Open, each in `signoff/pending` with its figure and cause: setup (-1.430
