@@ -153,12 +153,12 @@ module ccl_tb;
                      record[94:64], record[124:95], record[125]);
   endfunction
 
+  // Two formats, because Verilator prints a concatenated format string as a number
   function automatic string summary_text(logic [127:0] record);
-    return $sformatf({"frame %0d lines %0d reported %0d dropped %0d labels %0d early_end %0d ",
-                      "unlabeled %0d short %0d long %0d discarded %0d upper %h/%h"},
-                     record[15:0], record[26:16], record[37:27], record[48:38], record[59:49],
-                     record[60], record[79:64], record[90:80], record[101:91], record[117:102],
-                     record[63:61], record[127:118]);
+    return {$sformatf("frame %0d lines %0d reported %0d dropped %0d labels %0d early_end %0d ", record[15:0],
+                      record[26:16], record[37:27], record[48:38], record[59:49], record[60]),
+            $sformatf("unlabeled %0d short %0d long %0d discarded %0d upper %h/%h", record[79:64], record[90:80],
+                      record[101:91], record[117:102], record[63:61], record[127:118])};
   endfunction
 
   // Pixel source
@@ -182,6 +182,8 @@ module ccl_tb;
   longint lines_in = 0;
   longint frames_in = 0;
   longint last_in_cycle = 0;
+  longint user_in_cycle = 0;
+  realtime user_in_time = 0.0;
   bit line_start_next = 1'b1;
   longint line_start_cycle = -1;
   longint line_cycle_total = 0;
@@ -206,7 +208,11 @@ module ccl_tb;
     line_start_next = source_last;
     beats_in = beats_in + 1;
     if (source_last) lines_in = lines_in + 1;
-    if (source_user) frames_in = frames_in + 1;
+    if (source_user) begin
+      frames_in = frames_in + 1;
+      user_in_cycle = cycle;
+      user_in_time = $realtime;
+    end
     last_in_cycle = cycle;
   endtask
 
@@ -266,10 +272,13 @@ module ccl_tb;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_NEVER, READY_SUMMARY_HELD, READY_PLANNED} ready_mode_t;
 
+  // An entry marked alternative is another allowed outcome of the frame before it.
   typedef struct {
     logic [127:0] summary;
     int first;
     int count;
+    bit alternative;
+    string label;
   } frame_expect_t;
 
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -283,6 +292,8 @@ module ccl_tb;
   frame_expect_t expected_frames[$];
   int unsigned region_pending[logic [127:0]];
   logic [127:0] received_summaries[$];
+  logic [127:0] head_regions[$];
+  int matched_alternatives[$];
   int frames_pushed = 0;
   int frames_received = 0;
   longint beats_out = 0;
@@ -310,15 +321,18 @@ module ccl_tb;
     end
   endtask
 
-  task automatic push_expected_frame(input logic [127:0] summary);
+  task automatic push_expected_frame(input logic [127:0] summary, input bit alternative = 1'b0,
+                                    input string label = "");
     frame_expect_t frame;
     frame.first = expected_regions.size();
     frame.count = staged_regions.size();
     foreach (staged_regions[index]) expected_regions.push_back(staged_regions[index]);
     staged_regions.delete();
+    if (!alternative) frames_pushed = frames_pushed + 1;
     frame.summary = summary;
-    frame.summary[15:0] = 16'(frames_pushed);
-    frames_pushed = frames_pushed + 1;
+    frame.summary[15:0] = 16'(frames_pushed - 1);
+    frame.alternative = alternative;
+    frame.label = label;
     expected_frames.push_back(frame);
     if (expected_frames.size() == 1) open_head_frame();
   endtask
@@ -327,6 +341,7 @@ module ccl_tb;
     expected_frames.delete();
     region_pending.delete();
     received_summaries.delete();
+    head_regions.delete();
     staged_regions.delete();
     frames_pushed = 0;
     frames_received = 0;
@@ -334,34 +349,88 @@ module ccl_tb;
     held = 1'b0;
   endtask
 
+  function automatic int head_choices();
+    int count;
+    count = 1;
+    while (count < expected_frames.size() && expected_frames[count].alternative) count++;
+    return count;
+  endfunction
+
+  function automatic bit outcome_matches(input int choice, input logic [127:0] summary);
+    int unsigned left[logic [127:0]];
+    logic [127:0] record;
+    if (summary != expected_frames[choice].summary || head_regions.size() != expected_frames[choice].count) return 1'b0;
+    for (int index = 0; index < expected_frames[choice].count; index++) begin
+      record = expected_regions[expected_frames[choice].first + index];
+      if (left.exists(record)) left[record] = left[record] + 1;
+      else left[record] = 1;
+    end
+    foreach (head_regions[index]) begin
+      if (!left.exists(head_regions[index]) || left[head_regions[index]] == 0) return 1'b0;
+      left[head_regions[index]] = left[head_regions[index]] - 1;
+    end
+    return 1'b1;
+  endfunction
+
+  // A frame with alternatives is judged whole at its summary.
+  task automatic check_alternatives(input logic [127:0] summary, input int choices);
+    int matched;
+    matched = -1;
+    for (int choice = choices - 1; choice >= 0; choice--) begin
+      if (outcome_matches(choice, summary)) matched = choice;
+    end
+    if (matched < 0) begin
+      for (int choice = 0; choice < choices; choice++) begin
+        $display("alternative %0d (%s): %s", choice, expected_frames[choice].label,
+                 summary_text(expected_frames[choice].summary));
+        for (int index = 0; index < expected_frames[choice].count; index++) begin
+          $display("  %s", region_text(expected_regions[expected_frames[choice].first + index]));
+        end
+      end
+      $display("received: %s", summary_text(summary));
+      foreach (head_regions[index]) $display("  %s", region_text(head_regions[index]));
+      fail($sformatf("frame %0d matches none of its %0d alternatives", frames_received, choices));
+    end
+    matched_alternatives.push_back(matched);
+    head_regions.delete();
+  endtask
+
   task automatic check_record(input logic [127:0] record, input logic user);
+    int choices;
     if (expected_frames.size() == 0) begin
       fail($sformatf("record with no frame outstanding (tuser %0d): %s", user,
                      user ? summary_text(record) : region_text(record)));
     end else if (!user) begin
-      if (region_pending.exists(record) && region_pending[record] > 0) begin
+      if (head_choices() > 1) begin
+        head_regions.push_back(record);
+      end else if (region_pending.exists(record) && region_pending[record] > 0) begin
         region_pending[record] = region_pending[record] - 1;
       end else begin
         fail($sformatf("frame %0d: unexpected or repeated region record: %s", frames_received,
                        region_text(record)));
       end
     end else begin
-      foreach (region_pending[key]) begin
-        if (region_pending[key] > 0) begin
-          fail($sformatf("frame %0d: summary arrived with region record missing: %s", frames_received,
-                         region_text(key)));
+      choices = head_choices();
+      if (choices > 1) begin
+        check_alternatives(record, choices);
+      end else begin
+        foreach (region_pending[key]) begin
+          if (region_pending[key] > 0) begin
+            fail($sformatf("frame %0d: summary arrived with region record missing: %s", frames_received,
+                           region_text(key)));
+          end
         end
-      end
-      if (record != expected_frames[0].summary) begin
-        $display("expected summary: %s", summary_text(expected_frames[0].summary));
-        $display("received summary: %s", summary_text(record));
-        fail($sformatf("frame %0d: summary record differs", frames_received));
+        if (record != expected_frames[0].summary) begin
+          $display("expected summary: %s", summary_text(expected_frames[0].summary));
+          $display("received summary: %s", summary_text(record));
+          fail($sformatf("frame %0d: summary record differs", frames_received));
+        end
       end
       if (cycle - last_in_cycle > fold_cycles_max) fold_cycles_max = cycle - last_in_cycle;
       summary_taken_at = $realtime;
       received_summaries.push_back(record);
       frames_received = frames_received + 1;
-      void'(expected_frames.pop_front());
+      repeat (choices) void'(expected_frames.pop_front());
       open_head_frame();
     end
   endtask
@@ -606,13 +675,13 @@ module ccl_tb;
     apb_result_time.delete(id);
   endtask
 
-  task automatic apb_read_timed(input int id, output logic [31:0] data, output realtime completed);
+  task automatic apb_wait_timed(input int id, output logic [31:0] data, output realtime completed);
     bit error;
     bit aborted;
     while (apb_done <= id) @(posedge apb_clk);
     completed = apb_result_time[id];
     apb_wait(id, data, error, aborted);
-    if (error || aborted) fail($sformatf("timed APB read %0d failed", id));
+    if (error || aborted) fail($sformatf("timed APB access %0d failed", id));
   endtask
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -1198,7 +1267,7 @@ module ccl_tb;
 
     tight = 1'b0;
     foreach (ids[index]) begin
-      apb_read_timed(ids[index], data, completed);
+      apb_wait_timed(ids[index], data, completed);
       spacing = completed - first_done - real'(index) * 3.0 * APB_PERIOD_NS;
       if (spacing > 0.1 || spacing < -0.1) begin
         fail($sformatf("FRAME_COUNT read %0d completed at %0.1f ns, not back to back", index, completed));
@@ -1884,6 +1953,227 @@ module ccl_tb;
     wait_until(start + 6000.0);
     offer_lined_frame(2, next, written);
     wait_stream_done();
+
+    run_waiting_beat_sweep();
+  endtask
+
+  // Settings copy against a waiting TUSER beat
+  // Frame A is ended early by the TUSER beat of frame B, so B waits through A's fold. GROW_THRESHOLD and
+  // then MIN_AREA are written around B's acceptance, one clk period later against B in each step, and
+  // frame C follows B. Strip 0 has 0x60 in columns 10 to 39 and a seed pixel at 40, so its region has 1
+  // or 31 pixels by the grow threshold. Strip 1 has a run of five seed pixels, which a MIN_AREA of 6 drops.
+  localparam settings_t SWEEP_NARROW = '{grow: 8'h80, seed: 8'hC0, min_area: 22'd1, frame_lines: 11'd1};
+  localparam settings_t SWEEP_WIDE = '{grow: 8'h40, seed: 8'hC0, min_area: 22'd6, frame_lines: 11'd1};
+  localparam int SWEEP_BEATS = 48;
+  localparam string SWEEP_STATES[3] = '{"old GROW, old MIN_AREA", "new GROW, old MIN_AREA", "new GROW, new MIN_AREA"};
+
+  // B is accepted from 180 ns before the MIN_AREA write completes (120 ns before the GROW write) to 550 ns
+  // after it, around the 0.5 us that a write may take to reach the core.
+  localparam real SWEEP_EARLY_NS = 180.0;
+  localparam real SWEEP_LATE_NS = 550.0;
+
+  // apb_clk cycles from the edge before the writes are posted to the MIN_AREA write's completion, which
+  // is two transfers of three cycles after the posting
+  localparam int SWEEP_WRITE_CYCLES = 7;
+  localparam int SWEEP_SHIFT_CYCLES = 4;
+
+  // apb_clk edges after the release that must keep their order against clk, past B's latest push
+  localparam int SWEEP_HORIZON_CYCLES = 125;
+
+  realtime clk_rise = 0.0;
+  real clk_step = 0.0;
+
+  always @(posedge clk) begin
+    clk_step = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  task automatic queue_sweep_line(input int gap, input bit last);
+    stream_item_t item;
+    if (gap > 0) begin
+      item = '0;
+      item.gap = 1'b1;
+      item.data = 32'(gap);
+      stream.push_back(item);
+    end
+    for (int column = 0; column < SWEEP_BEATS; column++) begin
+      item = '0;
+      item.user = column == 0;
+      item.last = last && column == SWEEP_BEATS - 1;
+      if (column >= 10 && column <= 39) item.data[7:0] = 8'h60;
+      if (column == 40) item.data[7:0] = 8'hE0;
+      if (column >= 10 && column <= 14) item.data[15:8] = 8'hE0;
+      stream.push_back(item);
+    end
+  endtask
+
+  task automatic stage_sweep_frame(input logic [7:0] grow, input logic [21:0] min_area, input bit early_end,
+                                   input bit alternative = 1'b0, input string label = "");
+    logic [127:0] summary;
+    int x_first;
+    int reported;
+    x_first = 8'h60 >= grow ? 10 : 40;
+    reported = 0;
+    if (41 - x_first >= int'(min_area)) begin
+      staged_regions.push_back(column_record(x_first, 40, 1));
+      reported = reported + 1;
+    end
+    if (5 >= int'(min_area)) begin
+      staged_regions.push_back(column_record(LINE_BEATS + 10, LINE_BEATS + 14, 1));
+      reported = reported + 1;
+    end
+    summary = '0;
+    summary[26:16] = 11'd1;
+    summary[37:27] = 11'(reported);
+    summary[48:38] = 11'(2 - reported);
+    summary[59:49] = 11'd2;
+    summary[60] = early_end;
+    summary[90:80] = 11'd1;
+    push_expected_frame(summary, alternative, label);
+  endtask
+
+  // One A, B and C
+  // Each step starts with a core reset, because the configuration handshake starts again when the core
+  // leaves reset. The reset is released on an apb_clk edge that leads the next clk edge by less than any
+  // later apb_clk edge within the horizon leads one, so every edge keeps its order against the other clock
+  // from step to step. The writes are then placed in apb_clk edges and B in clk edges from the release,
+  // and the copies land in the same clk cycles in every step.
+  task automatic sweep_step(input int step, input int write_edge, input real lead_limit, input settings_t current,
+                            input settings_t next, output int state);
+    realtime released;
+    realtime planned;
+    realtime grow_written;
+    realtime area_written;
+    realtime accepted;
+    real lead;
+    longint release_cycle;
+    longint release_apb_cycle;
+    longint a_edge;
+    longint b_edge;
+    logic [31:0] data;
+    int grow_id;
+    int area_id;
+    int states[$];
+    longint frames_before;
+
+    // Core reset
+    core_reset_assert();
+    #(2.0 * RESET_NS);
+    do begin
+      @(posedge apb_clk);
+      lead = clk_rise + clk_step - $realtime;
+    end while (lead < 0.01 || lead > lead_limit - 0.01);
+    core_reset_release();
+    released = $realtime;
+    release_cycle = cycle;
+    release_apb_cycle = apb_cycle;
+
+    // A from the first copy, then B after a gap
+    frames_before = frames_in;
+    stage_sweep_frame(current.grow, current.min_area, 1'b1);
+    queue_sweep_line(0, 1'b0);
+    wait_frames_in(frames_before + 1);
+    a_edge = user_in_cycle - release_cycle;
+    b_edge = longint'($ceil((APB_PERIOD_NS * real'(write_edge + SWEEP_WRITE_CYCLES) - SWEEP_EARLY_NS) / clk_step)) + step;
+    if (b_edge - a_edge < SWEEP_BEATS) fail($sformatf("sweep step %0d: B cannot follow A by clk edge %0d", step, b_edge));
+    queue_sweep_line(int'(b_edge - a_edge) - SWEEP_BEATS, 1'b1);
+
+    // Writes
+    while (apb_cycle < release_apb_cycle + write_edge) @(posedge apb_clk);
+    @(negedge apb_clk);
+    grow_id = apb_post(1'b1, ADDRESS_GROW, 32'(next.grow));
+    area_id = apb_post(1'b1, ADDRESS_MIN_AREA, 32'(next.min_area));
+    wait_frames_in(frames_before + 2);
+    accepted = user_in_time;
+    if (user_in_cycle - release_cycle != b_edge) begin
+      fail($sformatf("sweep step %0d: B accepted at clk edge %0d, not %0d", step, user_in_cycle - release_cycle, b_edge));
+    end
+    apb_wait_timed(grow_id, data, grow_written);
+    apb_wait_timed(area_id, data, area_written);
+    planned = released + APB_PERIOD_NS * real'(write_edge + SWEEP_WRITE_CYCLES);
+    if (area_written - planned > 0.01 || area_written - planned < -0.01) begin
+      fail($sformatf("sweep step %0d: MIN_AREA write completed %0.1f ns after the release, not %0.1f ns", step,
+                     area_written - released, planned - released));
+    end
+
+    // Outcomes of B, each a register state that existed
+    if (accepted - grow_written < 500.0) begin
+      stage_sweep_frame(current.grow, current.min_area, 1'b0, states.size() > 0, SWEEP_STATES[0]);
+      states.push_back(0);
+    end
+    if (accepted > grow_written && accepted - area_written < 500.0) begin
+      stage_sweep_frame(next.grow, current.min_area, 1'b0, states.size() > 0, SWEEP_STATES[1]);
+      states.push_back(1);
+    end
+    if (accepted > area_written) begin
+      stage_sweep_frame(next.grow, next.min_area, 1'b0, states.size() > 0, SWEEP_STATES[2]);
+      states.push_back(2);
+    end
+
+    // C after B's summary
+    while (frames_received < 2) @(posedge clk);
+    state = states[matched_alternatives.pop_front()];
+    stage_sweep_frame(next.grow, next.min_area, 1'b0);
+    queue_sweep_line(0, 1'b1);
+    wait_frames_in(frames_before + 3);
+    if ($realtime - area_written < 500.0) begin
+      fail($sformatf("sweep step %0d: C accepted %0.1f ns after the MIN_AREA write, the test needs 500 ns", step,
+                     $realtime - area_written));
+    end
+    wait_stream_done();
+    $display("sweep step %0d: B %0d cycles after A and %0.1f ns from the MIN_AREA write, %s", step, b_edge - a_edge,
+             accepted - area_written, SWEEP_STATES[state]);
+  endtask
+
+  // A sweep whose two writes reach the core in separate copies cannot show a mixed copy. It stops at the
+  // first step that shows the state between the writes, and the sweep is made again with the writes 80 ns
+  // later, past the 60 ns between them and short of the next handshake round.
+  task automatic run_waiting_beat_sweep();
+    settings_t current;
+    settings_t next;
+    real lead;
+    real lead_limit;
+    int write_edge;
+    int steps;
+    int state;
+    int previous;
+    bit straight;
+
+    current = SWEEP_NARROW;
+    ready_mode = READY_ALWAYS;
+    program_settings(current);
+    #(CROSSING_SETTLE_NS);
+
+    // Plan from the clock periods
+    // The release lead must stay below the smallest lead of a later apb_clk edge over a clk edge.
+    lead_limit = clk_step;
+    for (int edge_index = 1; edge_index <= SWEEP_HORIZON_CYCLES; edge_index++) begin
+      lead = APB_PERIOD_NS * real'(edge_index) - clk_step * $floor(APB_PERIOD_NS * real'(edge_index) / clk_step);
+      if (lead > 0.001 && lead < clk_step - 0.001 && lead < lead_limit) lead_limit = lead;
+    end
+    write_edge = int'($ceil((COPY_AFTER_RESET_NS + real'(SWEEP_BEATS + 1) * clk_step + SWEEP_EARLY_NS) / APB_PERIOD_NS))
+                 - SWEEP_WRITE_CYCLES;
+    steps = int'($floor((SWEEP_EARLY_NS + SWEEP_LATE_NS) / clk_step)) + 1;
+    $display("sweep: %0d steps, release lead below %0.3f ns, writes after apb_clk edge %0d", steps, lead_limit,
+             write_edge);
+
+    straight = 1'b0;
+    for (int sweep = 0; sweep < 2 && !straight; sweep++) begin
+      previous = -1;
+      for (int step = 0; step < steps && previous != 1; step++) begin
+        next = current == SWEEP_NARROW ? SWEEP_WIDE : SWEEP_NARROW;
+        sweep_step(step, write_edge + sweep * SWEEP_SHIFT_CYCLES, lead_limit, current, next, state);
+
+        // A copy with both writes landed in B's push cycle of the step before
+        if (previous == 0 && state == 2) straight = 1'b1;
+        previous = state;
+        current = next;
+      end
+      if (previous == 1) $display("sweep: the writes reached the core in two copies");
+    end
+    if (!straight) begin
+      fail("no sweep step took B from the old copy straight to the new one, so no copy with both writes met B's push");
+    end
   endtask
 
   // End of frame of every frame
