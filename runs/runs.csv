@@ -60,3 +60,4 @@ r53,22d6908 (r50b's global route database; 8 threads),"detailed routing, stopped
 r54,af7ef4a,RTL bench (no layout),not run,not run,not run,not run,not run,59655,not recorded,not recorded,formatter with six record buffers; every back-pressure replay within its bound; record r54
 r55a,8edbced with a formatter region in the east strip (6 threads),"global route, failed",-1.028 after placement,-168.0 after placement,not run,83 in the first global route,not run,59655,not recorded,not recorded,formatter region pushed the crossings into the opening beside T1's east end; region dropped
 r55,"d76565f (8 threads to the clock tree, 7 after it)","detailed routing, stopped in iteration 6","-1.574 after the global route stage (-0.344 after placement, -0.452 after the clock tree)",-435.7 after the global route stage,-0.453 after the global route stage,0,3124 after iteration 5,59655,1450176 after the global route stage,70.9,rebuffer chains out again after the hold cells; without it -5.911 ns after the global route stage (8edbced); no routed database
+r56,d76565f (r55's global route database; 12 threads),"detailed routing, stopped in iteration 14",-1.574 after the global route stage (r55),-435.7 after the global route stage (r55),-0.453 after the global route stage (r55),0,441 after iteration 13,59655,1450176 after the global route stage,70.9,r55's database routed again; 5 h 08 min to iteration 13; no routed database

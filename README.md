@@ -33,7 +33,7 @@ RTL before its mend and passes after it (records
 
 | Fault | Mend | Test |
 |---|---|---|
-| A one-beat frame kept the next frame's settings frozen until the frame after it had used them | `MIN_AREA` and `FRAME_LINES` are taken with each TUSER beat at its push, and the copy is frozen only while a TUSER beat waits behind a frame | bench run `one_beat` |
+| A one-beat frame kept the next frame's settings frozen until the frame after it had used them | `MIN_AREA` and `FRAME_LINES` are taken with each TUSER beat at its push, and the copy is frozen only while a TUSER beat waits behind a frame | bench run `one_beat`, which also sweeps a settings copy across the push cycle of a TUSER beat that waits behind a frame |
 | With `MERGE_QUEUE_DEPTH` 10 the labelling stalled at 8 merges a line and the stream at 9 | each queue holds four entries beyond the depth for the merges still in the PE, and stalls only above 10 | bench run `queue_depth` (N = 1 to 10 without a stall) |
 | The end of frame took about 20 cycles per reported region (14,961 cycles for 1,020) | pass 3 streams both words of every label in all four strips at once, so records leave back to back | bench run `records` (worst 3,750 cycles) |
 | Back-pressure on `m_axis` lengthened the end of frame by far more than the cycles it held (256 records, low 2 of every 8 cycles: 3,062 cycles against 2,222 plus 340 held) | an engine offers its record whenever it has one, and the formatter holds six records, which cover the nine-cycle round trip of an engine that restarts its scan | bench run `records`, case `back_pressure` (every replay within its frame's figure plus the cycles held) |
@@ -81,6 +81,10 @@ TNS -435.7 ns, hold -0.453 ns, with no overflow (-5.911 ns without, on
 the register file's read data). Detailed routing of that database ran to
 iteration 5 (64,789, 25,312, 23,110, 7,225, 4,241 and 3,124 violations,
 7 threads) and was stopped for the end of the working period.
+Run r56 (record `runs/r56_detailed_routing.rst`) routed the same
+database again at 12 threads: 441 violations after iteration 13, 5 h 08
+min after its start, mostly over row T2's word B macros and along the
+merge region's west edge. It was stopped, with no database saved.
 No detailed routing of the mended RTL has ended. It takes four to five
 hours, and it cannot be split across working periods: a
 second `detailed_route` on a routed database starts again from the guides
