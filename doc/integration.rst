@@ -284,11 +284,13 @@ summary has left. A camera must leave at least 6,144 cycles (53.4 us at
 115 MHz) after a frame's last line before the next frame's first beat, with
 ``m_axis_tready`` held high. That is under ten line times.
 
-The longest frame we know, 1,017 reported regions beside one region of four
-labels, ends in 3,750 cycles (32.6 us), and 1,020 reported single pixels in
-3,740 cycles (Baikal-CCL block specification, End of frame). A shorter gap
-loses nothing, because the next frame's first beat waits at the port.
-Back-pressure on ``m_axis`` lengthens the fold by the cycles it holds.
+The longest frame we know, 765 reported single pixels in strips 0 to 2
+beside 127 regions of two labels in strip 3, ends in 3,922 cycles (34.1 us),
+and 1,020 reported single pixels in 3,740 cycles (Baikal-CCL block
+specification, End of frame). A shorter gap loses nothing, because the next
+frame's first beat waits at the port. Back-pressure on ``m_axis`` lengthens
+the fold by the cycles it holds and, in the frames we know, by at most 391
+cycles more.
 
 Open items
 ==========

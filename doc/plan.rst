@@ -343,11 +343,11 @@ one region of 4 labels beside 1,016 single pixels      1,017    3,750
 1,020 single pixels below the seed threshold           0        2,211
 =====================================================  =======  ======
 
-The worst case we know is the frame of 1,017 records beside a region of
-four labels, which ends in 3,750 cycles. The planned budget is 6,144 cycles
-(53.4 us), under ten line times. It is the frame blanking a camera must
-leave after a frame's last line so that the next frame's first beat does
-not wait.
+The worst case we know is the frame of 765 single pixels in strips 0 to 2
+beside 127 regions of two labels in strip 3, which ends in 3,922 cycles. The
+planned budget is 6,144 cycles (53.4 us), under ten line times. It is the
+frame blanking a camera must leave after a frame's last line so that the
+next frame's first beat does not wait.
 
 Output
 ======
@@ -363,9 +363,10 @@ keeps its record, and the next root that an engine reads is dropped until
 that record is taken. When the sink takes beats again, a buffer is free two
 cycles later and takes the engine's record, so the formatter holds six
 records (twelve beats) while the engine's next record is still nine cycles
-away. The port therefore does not wait for the scan after a stall, and
-back-pressure lengthens the end of frame by no more than the cycles it
-holds. The six buffers take about 2,800 cells after synthesis.
+away. The lowest engine with a record is served first, so after a stall
+the port can wait for the scan of one strip, and back-pressure lengthens the
+end of frame by the cycles it holds and, in the frames we know, by at most
+391 cycles more. The six buffers take about 2,800 cells after synthesis.
 
 The formats are in Baikal-CCL ports and registers, section Output records.
 

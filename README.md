@@ -256,7 +256,7 @@ built from them.
 | Line rate (bench workload, `line_cycles`) | 640 cycles at most | 640.00 | bench | closed |
 | End of frame, one region of 1,020 labels | 6,144 cycles (plan) | 3,644 (3,396 before pass 3 read both words) | bench run whole | closed |
 | End of frame with reported regions | 6,144 cycles (plan) | 3,750 at most over the records case's 15 frames (1,017 records beside a region of four labels); 3,740 for 1,020 single-pixel records (14,961 before the mend) | bench run records | closed |
-| End of frame with back-pressure on `m_axis` | at most the cycles held longer than without (integration notes) | every replay of the case back_pressure within its bound (256 records, low 2 of every 8 cycles: 2,382 cycles against 2,212 plus 170 held; 3,062 against 2,222 plus 340 before the mend) | bench run records | closed |
+| End of frame with back-pressure on `m_axis` | longer than without by the cycles held and at most 391 more (integration notes) | every replay of the case back_pressure ends within its frame's figure plus the cycles held, none beyond them (256 records, low 2 of every 8 cycles: 2,382 cycles against 2,212 plus 170 held; 3,062 against 2,222 plus 340 before the mend); the frames of the block specification, Output, that run up to 391 cycles beyond are not in the case | bench run records | closed |
 | Merges a line in one strip without a stall | `MERGE_QUEUE_DEPTH` = 10 | 10 in both variants, at 2, 3, 4 and 6 columns apart; the first stall at 13 | bench run queue_depth | closed |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,539 (7,365 before the gather) | fold budget test | closed |
 | Coverage | 90% of lines and branches | 99.46% lines, 99.36% branches | `signoff run --only coverage` on c3dcdd8 | closed |
