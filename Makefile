@@ -24,7 +24,7 @@ floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png $(BUILD)/reports/floorplan_check.txt
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
-route: $(BUILD)/detail_route.odb
+route: $(BUILD)/route_end.odb
 cleanup: $(BUILD)/cleanup.odb
 eco: $(BUILD)/eco.odb
 gds: $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/congestion.png
@@ -50,8 +50,10 @@ $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
-$(BUILD)/cleanup.inputs: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/violations.tcl flow/ccl/reroute.tcl flow/ccl/cleanup.tcl $< $(BUILD)/reports/detail_route.drc.rpt
+$(BUILD)/route_end.inputs: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/route_end.tcl $<
+$(BUILD)/cleanup.inputs: $(BUILD)/route_end.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/violations.tcl flow/ccl/reroute.tcl flow/ccl/cleanup.tcl $< $(BUILD)/reports/route_end.drc.rpt
 $(BUILD)/eco.inputs: $(BUILD)/cleanup.odb FORCE
 	@$(STAMP) $@ $(COMMON) constraints/ccl_shift.sdc flow/ccl/violations.tcl flow/ccl/reroute.tcl flow/ccl/eco.tcl $< $(BUILD)/reports/cleanup.violations.rpt
 $(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE

@@ -16,12 +16,12 @@ source flow/ccl/reroute.tcl
 set ::clock_tree_built 1
 set_thread_count $threads
 read_platform
-read_db $build/detail_route.odb
+read_db $build/route_end.odb
 set_routing_layers -signal $signal_layers
 set route_options [list -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1]
 array set reach_um {1 10 2 25}
 
-set input_report $build/reports/detail_route.drc.rpt
+set input_report $build/reports/route_end.drc.rpt
 set input [read_violations $input_report]
 set summary [list "routed input: [llength $input] router violations"]
 set left $input
@@ -39,17 +39,17 @@ foreach attempt {1 2} {
 }
 
 if {![llength $input]} {
-  file copy -force $build/detail_route.odb $build/cleanup.odb
+  file copy -force $build/route_end.odb $build/cleanup.odb
   file copy -force $input_report $build/reports/cleanup.violations.rpt
-  lappend summary "nothing to clean: cleanup.odb is detail_route.odb"
+  lappend summary "nothing to clean: cleanup.odb is route_end.odb"
 } elseif {[llength $left] < [llength $input]} {
   save_stage cleanup
   file copy -force $last_report $build/reports/cleanup.violations.rpt
   lappend summary "kept: cleanup.odb has [llength $left] router violations"
 } else {
-  file copy -force $build/detail_route.odb $build/cleanup.odb
+  file copy -force $build/route_end.odb $build/cleanup.odb
   file copy -force $input_report $build/reports/cleanup.violations.rpt
-  lappend summary "not kept: cleanup.odb is detail_route.odb unchanged, with its [llength $input] violations"
+  lappend summary "not kept: cleanup.odb is route_end.odb unchanged, with its [llength $input] violations"
 }
 set file [open $build/reports/cleanup.rpt w]
 puts $file [join $summary "\n"]
