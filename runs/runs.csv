@@ -61,3 +61,8 @@ r54,af7ef4a,RTL bench (no layout),not run,not run,not run,not run,not run,59655,
 r55a,8edbced with a formatter region in the east strip (6 threads),"global route, failed",-1.028 after placement,-168.0 after placement,not run,83 in the first global route,not run,59655,not recorded,not recorded,formatter region pushed the crossings into the opening beside T1's east end; region dropped
 r55,"d76565f (8 threads to the clock tree, 7 after it)","detailed routing, stopped in iteration 6","-1.574 after the global route stage (-0.344 after placement, -0.452 after the clock tree)",-435.7 after the global route stage,-0.453 after the global route stage,0,3124 after iteration 5,59655,1450176 after the global route stage,70.9,rebuffer chains out again after the hold cells; without it -5.911 ns after the global route stage (8edbced); no routed database
 r56,d76565f (r55's global route database; 12 threads),"detailed routing, stopped in iteration 14",-1.574 after the global route stage (r55),-435.7 after the global route stage (r55),-0.453 after the global route stage (r55),0,441 after iteration 13,59655,1450176 after the global route stage,70.9,r55's database routed again; 5 h 08 min to iteration 13; no routed database
+r57a,28b30a5 with TopMetal1 adjustment 0.33 over each macro (7 threads),"global route, stopped",not run,not run,not run,not read: 190 GRT-0114 underflows inflated TopMetal1 capacity,not run,59655,not recorded,not recorded,region adjustment underflowed under the supply stripes; stopped
+r57b,28b30a5 with TopMetal1 layer adjustment 0.33 (7 threads),"global route, failed",not run,not run,not run,162 after 50 iterations,not run,59655,not recorded,not recorded,TopMetal1 at two tracks a gcell; nets that no longer fit over the rows overflowed round them
+r57c,"28b30a5 with Metal3 0.5, Metal4 0.15, Metal5 0.15, TopMetal1 0.33 (7 threads)","global route, failed",not run,not run,not run,3663 after 50 iterations,not run,59655,not recorded,not recorded,Metal3 reserve leaves the channels too few tracks
+r57d,28b30a5 with TopMetal1 layer adjustment 0.15 (7 threads),"global route, failed",not run,not run,not run,35 after 50 iterations,not run,59655,not recorded,not recorded,TopMetal1 at two or three tracks a gcell
+r57e,28b30a5 with -droute_end_iter 8 (r55's global route database; 12 threads),"detailed routing to iteration 8, saved; route_end started",-1.574 after the global route stage (r55),-435.7 after the global route stage (r55),-0.453 after the global route stage (r55),0,1762 after iteration 8; 1765 after a second run's iteration 0,59655,1450176 after the global route stage,70.9,saved first routing stage; a second detailed_route goes on from its wires

@@ -85,14 +85,22 @@ Run r56 (record `runs/r56_detailed_routing.rst`) routed the same
 database again at 12 threads: 441 violations after iteration 13, 5 h 08
 min after its start, mostly over row T2's word B macros and along the
 merge region's west edge. It was stopped, with no database saved.
-No detailed routing of the mended RTL has ended. It takes four to five
-hours, and it cannot be split across working periods: a
-second `detailed_route` on a routed database starts again from the guides
-(seen on the platform's gcd design: 54 violations after one iteration,
-83 after the first iteration of the second run). It needs a working
-period of its own, and the ECO stage and sign-off follow in the next. The
-sign-off figures in the rest of this section and in the table are still
-those of r39 and earlier runs, on the RTL before the mends.
+Run r57 (record `runs/r57_topmetal1_capacity.rst`) finds the cause of
+that tail: TopMetal1's track pitch (2.28 um) is less than its width plus
+spacing (3.28 um), so only about half the tracks that global routing
+counts can carry wires side by side, and over T2's word B it filled them
+(200 nets on 344 counted tracks). With TopMetal1 held to two or to two or
+three tracks a gcell, global routing overflowed (by 162 and by 35), so
+the crossing of the middle stack needs more than TopMetal1 can carry, and
+the flow's adjustments stay as they are. r57 also showed that a second
+`detailed_route` on a saved, routed database goes on from its wires
+(1,762 violations saved after iteration 8, 1,765 after the second run's
+first iteration, in 1 min 9 s), so `make route` now runs detailed routing
+as two stages, `detail_route` to iteration 8 and `route_end` on to the
+end, each able to end in a working period of its own. No detailed routing
+of the mended RTL has ended yet; r57's first stage is saved and its second
+stage has not been run to the end. The sign-off figures in the rest of
+this section and in the table are still those of r39 and earlier runs, on the RTL before the mends.
 
 The block is **not signed off**; release 1.0 is described in its own
 section below. The latest sign-off of main's flow is run r39 (record
@@ -404,7 +412,7 @@ read where they lie.
 | `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
 | `make release` | `signoff run signoff/ccl.toml --release` on the database that `make signoff` left, after a `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` (signoff takes the two flags only in runs of their own) |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `cleanup`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `cleanup`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes; `route` is detailed routing in two stages, `detail_route` (to iteration 8) and `route_end` (on to the end) |
 | `make sky130` | the sky130 reference netlist, its unplaced database and its post-synthesis timing |
 | `make synth-timing`, `make unit-sizes` | the IHP netlist's post-synthesis slack, and its cells and area per unit |
 | `make power-sources` | regenerates `signoff/ccl_power.toml`, the IR drop feed points, from the power grid |
