@@ -110,7 +110,9 @@ iteration 8 and saves, and ``route_end`` (``flow/ccl/route_end.tcl``),
 which routes on from that database to the end; the cleanup stage reads
 ``route_end``. In r57e's clone with main's flow, ``make route`` kept the
 saved first stage, since its inputs had not changed, and started
-``route_end``: 1,765 violations after its iteration 0 in 1 min 1 s. That
-run ends with the working period and saves nothing.
+``route_end``: 1,765, 1,765, 1,766, 1,581, 1,519, 1,408 and 1,293
+violations after its iterations 0 to 6, about 50 min after its start (r56
+had 1,594 after its iteration 9 and 911 after its iteration 10). That run
+ends with the working period and saves nothing.
 
 Not run: the routing to the end, the cleanup and ECO stages, sign-off.
