@@ -50,8 +50,10 @@ $(BUILD)/global_route.inputs: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/global_route.tcl $<
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/detail_route.tcl $<
-$(BUILD)/route_end.inputs: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/ccl/route_end.tcl $<
+$(BUILD)/route_more.inputs: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/continue_route.tcl flow/ccl/route_more.tcl $<
+$(BUILD)/route_end.inputs: $(BUILD)/route_more.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/ccl/continue_route.tcl flow/ccl/route_end.tcl $<
 $(BUILD)/cleanup.inputs: $(BUILD)/route_end.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/ccl/violations.tcl flow/ccl/reroute.tcl flow/ccl/cleanup.tcl $< $(BUILD)/reports/route_end.drc.rpt
 $(BUILD)/eco.inputs: $(BUILD)/cleanup.odb FORCE

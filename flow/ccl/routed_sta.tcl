@@ -1,17 +1,17 @@
 # Setup and hold of the routed database on the flow's own extraction, read as
 # the ECO stage reads it (slow and fast corners scaled by 1.12 and 0.88). Run
 # from the repository after `ECO_PASS=start openroad flow/ccl/eco.tcl`, which
-# writes build/ccl/detail_route.spef:
+# writes build/ccl/cleanup.spef:
 #   openroad -no_init -no_splash -exit flow/ccl/routed_sta.tcl
 source flow/ccl/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
 set_thread_count $threads
 read_platform
-read_db $build/detail_route.odb
+read_db $build/cleanup.odb
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::build/detail_route.spef > $::build/detail_route_$corner.spef
-  read_spef -corner $corner $::build/detail_route_$corner.spef
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::build/cleanup.spef > $::build/cleanup_$corner.spef
+  read_spef -corner $corner $::build/cleanup_$corner.spef
 }
 # After the parasitics, as in the ECO stage, so that the port budgets' reference
 # register is picked on the extracted wires

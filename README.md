@@ -96,8 +96,9 @@ the flow's adjustments stay as they are. r57 also showed that a second
 `detailed_route` on a saved, routed database goes on from its wires
 (1,762 violations saved after iteration 8, 1,765 after the second run's
 first iteration, in 1 min 9 s), so `make route` now runs detailed routing
-as two stages, `detail_route` to iteration 8 and `route_end` on to the
-end, each able to end in a working period of its own. No detailed routing
+as three stages, `detail_route` to iteration 8, `route_more` on to its own
+iteration 13 and `route_end` on to the end, each able to end in a working
+period of its own. No detailed routing
 of the mended RTL has ended yet; r57's first stage is saved and its second
 stage has not been run to the end. The sign-off figures in the rest of
 this section and in the table are still those of r39 and earlier runs, on the RTL before the mends.
@@ -412,7 +413,7 @@ read where they lie.
 | `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
 | `make release` | `signoff run signoff/ccl.toml --release` on the database that `make signoff` left, after a `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` (signoff takes the two flags only in runs of their own) |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `cleanup`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes; `route` is detailed routing in two stages, `detail_route` (to iteration 8) and `route_end` (on to the end) |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `cleanup`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes; `route` is detailed routing in three stages, `detail_route` (to iteration 8), `route_more` (on to its own iteration 13) and `route_end` (on to the end), each a new `detailed_route` on the last one's wires |
 | `make sky130` | the sky130 reference netlist, its unplaced database and its post-synthesis timing |
 | `make synth-timing`, `make unit-sizes` | the IHP netlist's post-synthesis slack, and its cells and area per unit |
 | `make power-sources` | regenerates `signoff/ccl_power.toml`, the IR drop feed points, from the power grid |
