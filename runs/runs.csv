@@ -66,3 +66,5 @@ r57b,28b30a5 with TopMetal1 layer adjustment 0.33 (7 threads),"global route, fai
 r57c,"28b30a5 with Metal3 0.5, Metal4 0.15, Metal5 0.15, TopMetal1 0.33 (7 threads)","global route, failed",not run,not run,not run,3663 after 50 iterations,not run,59655,not recorded,not recorded,Metal3 reserve leaves the channels too few tracks
 r57d,28b30a5 with TopMetal1 layer adjustment 0.15 (7 threads),"global route, failed",not run,not run,not run,35 after 50 iterations,not run,59655,not recorded,not recorded,TopMetal1 at two or three tracks a gcell
 r57e,28b30a5 with -droute_end_iter 8 (r55's global route database; 12 threads),"detailed routing to iteration 8, saved; route_end started",-1.574 after the global route stage (r55),-435.7 after the global route stage (r55),-0.453 after the global route stage (r55),0,1762 after iteration 8; 1765 after a second run's iteration 0,59655,1450176 after the global route stage,70.9,saved first routing stage; a second detailed_route goes on from its wires
+r58,d8448cf (r57e's saved first stage of r55's database; 8 threads),"route_more stage (iterations 0 to 13), saved",not timed,not timed,not timed,0,443 after iteration 13,59655,not recorded,not recorded,second routing stage in 3 h 49 min; 312 violations over T2's word B
+r58a,"d8448cf (r57e's saved first stage, 1,762 router violations; flow's extraction; 8 and 4 threads)",extraction and timing of the first routing stage,-1.722,-677.7,-0.321 at fast,0,1762,59655,not recorded,not recorded,"before any ECO; 1,730 setup and 262 hold endpoints (68 on SCD pins); worst engine 2 to engine 0"

@@ -96,12 +96,21 @@ the flow's adjustments stay as they are. r57 also showed that a second
 `detailed_route` on a saved, routed database goes on from its wires
 (1,762 violations saved after iteration 8, 1,765 after the second run's
 first iteration, in 1 min 9 s), so `make route` now runs detailed routing
-as three stages, `detail_route` to iteration 8, `route_more` on to its own
-iteration 13 and `route_end` on to the end, each able to end in a working
-period of its own. No detailed routing
-of the mended RTL has ended yet; r57's first stage is saved and its second
-stage has not been run to the end. The sign-off figures in the rest of
-this section and in the table are still those of r39 and earlier runs, on the RTL before the mends.
+as three stages that each save their database: `detail_route` to
+iteration 8, then `route_more` and `route_end`, each a new
+`detailed_route` of iterations 0 to 13 on the last stage's wires, each
+able to end in a working period of its own. Run r58 (record
+`runs/r58_second_routing_stage.rst`, flow of commit d8448cf, 8 threads)
+ran `route_more` on r57's saved first stage: 443 violations after its
+iteration 13, in 3 h 49 min, 312 of them over T2's word B and 64 over
+T1's word B, the same place as r56's tail. Its database is saved in the
+build folder of that run; `route_end`, the cleanup and ECO stages and
+sign-off have not been run on it. Timed on the flow's own extraction
+(r58a), r57's first stage (1,762 router violations, before any ECO) reads
+-1.722 ns setup at slow, TNS -677.7 ns, 1,730 endpoints, and -0.321 ns
+hold at fast (262 endpoints, 68 on scan data pins). The sign-off figures
+in the rest of this section and in the table are still those of r39 and
+earlier runs, on the RTL before the mends.
 
 The block is **not signed off**; release 1.0 is described in its own
 section below. The latest sign-off of main's flow is run r39 (record
@@ -252,7 +261,7 @@ built from them.
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns. With the port register branches of 9509aa6, 0.286 ns at slow after the global route stage (estimate on placement wires; r40 control 0.405 ns) | r39; r42 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended; r49 (the same flow from an empty build folder on a new machine): 546 after iteration 9 (r46: 462), stopped in iteration 10 | r23, r30, r34, r35, r42, r45, r46, r48, r49 | closed for r23's database; open for the current flow |
+| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended; r49 (the same flow from an empty build folder on a new machine): 546 after iteration 9 (r46: 462), stopped in iteration 10; main's RTL with the mends, r55's database: r56 441 after iteration 13, stopped; r57e's saved first stage 1,762 and r58's saved second stage 443 | r23, r30, r34, r35, r42, r45, r46, r48, r49, r56, r57, r58 | closed for r23's database; open for the current flow |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist of the RTL before the mends (r32); the mended RTL stitches chains of 1,369 or 1,370 and 259 (r50), not yet shifted on a final netlist | r32, r50 | open for the mended RTL |
@@ -413,7 +422,7 @@ read where they lie.
 | `make signoff` | the IHP level from synthesis to GDS, the post-synthesis slack, `signoff run` at the IHP level and on the sky130 reference's function and logic, the project's own checks of the final layout (scan shift, four-state on the final netlist, clock skew at the port registers, floorplan, regions, chains and TopMetal2) and the fold budget test |
 | `make release` | `signoff run signoff/ccl.toml --release` on the database that `make signoff` left, after a `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` (signoff takes the two flags only in runs of their own) |
 | `make views` | the hand-off views from the final database into `build/ccl/views/` (GDS, LEF, Liberty per corner and mode, netlists, SPEF per corner, SDC per mode), with their check |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `cleanup`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes; `route` is detailed routing in three stages, `detail_route` (to iteration 8), `route_more` (on to its own iteration 13) and `route_end` (on to the end), each a new `detailed_route` on the last one's wires |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `cleanup`, `eco`, `gds` | IHP stages, each saved as a database under `build/ccl/`; a stage is redone only when the content of its inputs changes; `route` is detailed routing in three stages, `detail_route` (to iteration 8), then `route_more` and `route_end` (each iterations 0 to 13 of a new `detailed_route` on the last stage's wires); the cleanup stage routes the nets near any violation left once more |
 | `make sky130` | the sky130 reference netlist, its unplaced database and its post-synthesis timing |
 | `make synth-timing`, `make unit-sizes` | the IHP netlist's post-synthesis slack, and its cells and area per unit |
 | `make power-sources` | regenerates `signoff/ccl_power.toml`, the IR drop feed points, from the power grid |
