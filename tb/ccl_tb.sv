@@ -1716,6 +1716,11 @@ module ccl_tb;
         fail($sformatf("%0d merges a line: STALL_CYCLES rose by %0d while QUEUE_HIGH_WATER went from %0d to %0d",
                        merges[frame], stalled, high_water_before[5:0], high_water[5:0]));
       end
+      // Lines come 128 cycles apart, so only a stall of the labelling can fill the input FIFO.
+      if (depth_refused != 0 && stalled == 0) begin
+        fail($sformatf("%0d merges a line: %0d offered beats were held back and STALL_CYCLES did not rise",
+                       merges[frame], depth_refused));
+      end
       stall_before = stall_after;
       high_water_before = high_water;
     end

@@ -383,7 +383,11 @@ output in every `clk` and `apb_clk` cycle, valid or not. From an all-zero,
 an all-one and a random start state, all 231 signatures equal the unmutated
 design's, while probes of the mutated signals show that each mutant except
 the saturation changed its own signal in those runs. The same signature
-did change in two runs when `STALL_CYCLES` was made to saturate at 5.
+did change in two runs when `STALL_CYCLES` was made to saturate at 5, and
+the bench still passed, because it checked only that the count rose in the
+frame where a queue first held more than 10 merges. Bench run queue_depth
+now also fails when offered beats are held back in a frame and
+`STALL_CYCLES` does not rise, and it fails on that counter.
 
 ### Size
 
