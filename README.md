@@ -278,7 +278,7 @@ built from them.
 | Merges a line in one strip without a stall | `MERGE_QUEUE_DEPTH` = 10 | 10 in both variants, at 2, 3, 4 and 6 columns apart; the first stall at 13 | bench run queue_depth | closed |
 | End of frame, four regions rooted in one table | 6,144 cycles (plan) | 3,539 (7,365 before the gather) | fold budget test | closed |
 | Coverage | 90% of lines and branches | 99.46% lines, 99.36% branches | `signoff run --only coverage` on c3dcdd8 | closed |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 control; the seven survivors change no specified output (section What is closed and what is open) | `signoff run --only mutants` on 39eab64 | closed |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 control; for the seven survivors no bench test has been found (section What is closed and what is open) | `signoff run --only mutants` on 39eab64 | closed |
 | sky130 reference | passes the bench; size and slack recorded | bench, gate-level simulation, rtl and mutants pass; post-synthesis WNS +2.860 ns at ss_100C_1v60 (estimate, typical-only SRAM models) | own runs | closed (function and logic) |
 
 ## Release 1.0
@@ -363,9 +363,11 @@ to r45 in `runs/` give the figures and next steps.
 
 Seven mutants survive on the mended RTL (`signoff run --only mutants` on
 39eab64): four of the 30 drawn over all modules and three of the 20 in
-control logic, within both bars. None of them can change an output that the
-interface specification defines, so no test can catch them. The table gives
-each one by its place in the RTL, with the reason.
+control logic, within both bars. For none of them have we found an input
+sequence under which an output that the interface specification defines
+changes in function mode, so no bench test catches them. The reasons in the
+table are our reading of the RTL, not a proof, and the clock gate's mutant
+would show in scan shift, which the bench does not run.
 
 | Mutant | Why no specified output changes |
 |---|---|
