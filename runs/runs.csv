@@ -68,3 +68,10 @@ r57d,28b30a5 with TopMetal1 layer adjustment 0.15 (7 threads),"global route, fai
 r57e,28b30a5 with -droute_end_iter 8 (r55's global route database; 12 threads),"detailed routing to iteration 8, saved; route_end started",-1.574 after the global route stage (r55),-435.7 after the global route stage (r55),-0.453 after the global route stage (r55),0,1762 after iteration 8; 1765 after a second run's iteration 0,59655,1450176 after the global route stage,70.9,saved first routing stage; a second detailed_route goes on from its wires
 r58,d8448cf (r57e's saved first stage of r55's database; 8 threads),"route_more stage (iterations 0 to 13), saved",not timed,not timed,not timed,0,443 after iteration 13,59655,not recorded,not recorded,second routing stage in 3 h 49 min; 312 violations over T2's word B
 r58a,"d8448cf (r57e's saved first stage, 1,762 router violations; flow's extraction; 8 and 4 threads)",extraction and timing of the first routing stage,-1.722,-677.7,-0.321 at fast,0,1762,59655,not recorded,not recorded,"before any ECO; 1,730 setup and 262 hold endpoints (68 on SCD pins); worst engine 2 to engine 0"
+r59,"39eab64 (empty build folder on a new machine; 8 threads to the clock tree, 7 for global route, 8 for detailed routing)","detail_route stage (iterations 0 to 8), saved; route_more started, stopped with the working period","-2.301 after the global route stage (-0.344 after placement, -0.452 after the clock tree)",-638.3 after the global route stage,-0.040 after the global route stage,0,1742 after iteration 8,59655,1459224 after the global route stage,71.1,r58's saved stages lost with the machine; global route stage does not repeat r55's -1.574; 804 nets detour over 400 um
+r59a,39eab64 with macro_gap 70 and TopMetal1 adjustment 0.33 (3 threads),"global route, failed",-0.839 after the clock tree (-2.241 after placement),-93.8 after the clock tree,not run,37,not run,59655,not recorded,not recorded,overflow where the gap opens above T2 under the row buffer and along T1's back east of it
+r59b,39eab64 with macro_gap 110 and TopMetal1 adjustment 0.33 (3 threads),"global route, failed",-2.760 after the clock tree,-1052.0 after the clock tree,not run,55080,not run,59655,not recorded,not recorded,east column of 515 um too narrow for the merge unit
+r59c,r59a with the row buffer at the rows' east end (4 threads),"placement, stopped",not reached,not reached,not reached,not reached,not run,59655,not recorded,not recorded,placement repair inserted 67275 buffers in 12055 nets; stopped after an hour in that stage
+r59d,r59a with the row buffer at the rows' west end (3 threads),"global route, failed",-0.993 after the clock tree (-1.275 after placement),-191.0 after the clock tree,not run,116,not run,59655,not recorded,not recorded,overflow at the rows' east end and beside the west edge
+r59e,39eab64 with macro_gap 70 and TopMetal1 adjustment 0.15 (r59a's clock tree database; 6 threads),"global route, failed",-0.839 after the clock tree (r59a),-93.8 after the clock tree (r59a),not run,24,not run,59655,not recorded,not recorded,same two places as r59a; the placer fills the gap with cells
+r59f,r59e with a placement blockage over the gap of each row (6 threads),"global placement, failed",not reached,not reached,not reached,not reached,not run,59655,not recorded,not recorded,GPL-0305: global placement diverged in the crossbar's region group
