@@ -83,9 +83,9 @@ Stripe                     Value
 =========================  ================================================
 layer and direction        TopMetal1, vertical
 width                      5.0 um
-pitch, each net            75.6 um
-VDD stripe centres         x = 67.88 + 75.6 k um (k = 0 to 28)
-VSS stripe centres         x = 30.08 + 75.6 k um (k = 0 to 29)
+pitch, each net            226.8 um
+VDD stripe centres         x = 143.48 + 226.8 k um (k = 0 to 9)
+VSS stripe centres         x = 30.08 + 226.8 k um (k = 0 to 9)
 =========================  ================================================
 
 Short pieces of the macro grid take feed points too: ``VDD`` at x = 17.42 um
@@ -99,8 +99,8 @@ block assumes horizontal straps, one ``VDD`` and one ``VSS`` strap in every
 * ``VDD`` at y = 36.34 + 100 k um, for k = 0 to 14,
 * ``VSS`` at y = 86.34 + 100 k um, for k = 0 to 14.
 
-Each strap feeds every stripe of its net that it crosses, which gives 445
-feed points on ``VDD`` and 457 on ``VSS``. ``make power-sources`` writes
+Each strap feeds every stripe of its net that it crosses, which gives 160
+feed points on ``VDD`` and 157 on ``VSS``. ``make power-sources`` writes
 them into ``signoff/ccl_power.toml`` from the power grid, and the strap
 pitch and offsets stand at the head of ``flow/power_sources.tcl``. A chip
 with other straps needs the feed points written again and the drop read
@@ -129,8 +129,14 @@ VSS    0.148% (1.77 mV)    3%
 =====  ==================  ========
 
 The drop was read at the typical corner with the power of the bench's
-workload run, 35.3 mW in all (sign-off of r38's final
-database, with the feed points above; the same as on r31's and r32's). If the chip holds each rail within 3%
+workload run, 35.3 mW in all (sign-off of r38's final database; the same
+as on r31's and r32's). Those layouts had a stripe of either net every
+37.8 um. The present grid, with a stripe every
+113.4 um, has no sign-off figure yet: OpenROAD's own analysis at
+placement (``analyze_power_grid -source_type STRAPS``, slow corner,
+activity 0.2 at the inputs; an estimate) reads 0.39% on ``VDD`` and 0.54% on
+``VSS``, against 0.13% on both for the former grid on the same placement
+(run r61). If the chip holds each rail within 3%
 from its bumps to the cells, its own grid may use up to 2.85% down to the
 feed points.
 

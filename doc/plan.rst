@@ -878,7 +878,7 @@ it. With the wire buffers that the placement stage's repair puts on those
 nets it stood at 86 to 101% cell density, global routing left it at its
 Metal4 capacity, and detailed routing, short of room there, took 18 nets
 into the Metal4 gaps of PE1's word B macro beside it and stalled (runs r42
-and r43). The power grid's two stripes over the opening pass it without
+and r43). The power grid's stripes over the opening pass it without
 via stacks (section Power grid), which frees about 20 tracks each on
 Metal2 and Metal4 there (run r45). Padding the cells in the opening and a
 larger Metal4 reserve in global routing both overflowed global routing
@@ -914,11 +914,14 @@ TopMetal1  vertical    stripes over the whole core, the block's supply pins
 TopMetal2              none, it belongs to chip power
 =========  ==========  =====================================================
 
-The TopMetal1 stripes reach the Metal1 rails through via stacks in the cell
+A TopMetal1 stripe of either net stands every 113.4 um, so that the
+stripes leave TopMetal1 over the macro rows, and their stacks Metal2 and
+Metal4 in the cell rows, to the signal routes (run r61; a stripe every
+37.8 um before it). The TopMetal1 stripes reach the Metal1 rails through via stacks in the cell
 areas, except in the opening east of rows T1 and T2, where each stack would
 close about ten Metal2 and ten Metal4 tracks that the signal routes need;
 the rails there take their supply from the stacks east of the opening, up
-to about 150 um away, and at the middle band's height from those west of
+to about 300 um away, and at the middle band's height from those west of
 it too. The stripes reach the macros through the Metal5 stripes, which pass over the
 macros because their obstructions stop at Metal4. The macros' VDDARRAY! pins
 join VDD. With no TopMetal2 shape in the block, the kit's spacing rule for

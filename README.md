@@ -211,8 +211,8 @@ nets into the Metal4 gaps between the macro's supply stripes, where 83
 shorts stayed. A Metal4 blockage over the macros (r43) did not keep the
 router out and was taken out again; padding the cells in the opening and
 a larger Metal4 reserve there (r44) overflowed global routing and were
-taken out too. Main's power grid now leaves out the via stacks under the
-two stripes over the opening, which frees about 20 tracks each on Metal2
+taken out too. Main's power grid leaves out the via stacks under its
+stripes over the opening, which frees about 20 tracks each on Metal2
 and Metal4 there (commit a9a0025, run r45): global routing has no
 overflow, and detailed routing had 462 violations after iteration 9
 against r42's 686 (133 Metal4 violations in T1's macros against 146).
@@ -286,7 +286,7 @@ built from them.
 | Slew, load, fanout | Liberty and SDC limits | one pin over: the row buffer's `B_DOUT[2]` at 64.8 fF against 64 fF at slow (release 1.0: a table word's `A_DOUT[23]`, 64.32 fF); none in r32 and r38; r41 with a 5% margin on macro outputs: a logic cell's output at 300.3 fF against 300; the ECO stage now keeps every output 5% under its limit | r39, r41, signoff | open |
 | Clock-pin slew at typical | 150 ps | 168.7 ps on 5 of 9,617 pins, one leaf net of the register file's gated tree (r38 with the old tree: 823.8 ps on 13); leaf nets over 150 um are split from 9509aa6 (470 buffers on 155 nets in r42), not yet routed | r39, signoff; r42 | open |
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns. With the port register branches of 9509aa6, 0.286 ns at slow after the global route stage (estimate on placement wires; r40 control 0.405 ns) | r39; r42 | open |
-| Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, with the feed points generated from the current grid | r32 (and r31), `signoff run --only ir` | closed |
+| Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, on r32's grid (a TopMetal1 stripe every 37.8 um). Main's grid, a stripe every 113.4 um with 317 feed points, has no sign-off figure: OpenROAD's estimate at placement reads 0.54% on VSS and 0.39% on VDD (0.13% for r32's grid on the same placement) | r32 (and r31), `signoff run --only ir`; r61, estimate | closed for r32's grid; open for main's |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
 | Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended; r49 (the same flow from an empty build folder on a new machine): 546 after iteration 9 (r46: 462), stopped in iteration 10; main's RTL with the mends, r55's database: r56 441 after iteration 13, stopped; r57e's saved first stage 1,762 and r58's saved second stage 443, both lost with the machine; r59 (the same flow from an empty build folder): 1,742 after iteration 8, saved; `route_more` not finished | r23, r30, r34, r35, r42, r45, r46, r48, r49, r56, r57, r58, r59 | closed for r23's database; open for the current flow |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
