@@ -75,3 +75,9 @@ r59c,r59a with the row buffer at the rows' east end (4 threads),"placement, stop
 r59d,r59a with the row buffer at the rows' west end (3 threads),"global route, failed",-0.993 after the clock tree (-1.275 after placement),-191.0 after the clock tree,not run,116,not run,59655,not recorded,not recorded,overflow at the rows' east end and beside the west edge
 r59e,39eab64 with macro_gap 70 and TopMetal1 adjustment 0.15 (r59a's clock tree database; 6 threads),"global route, failed",-0.839 after the clock tree (r59a),-93.8 after the clock tree (r59a),not run,24,not run,59655,not recorded,not recorded,same two places as r59a; the placer fills the gap with cells
 r59f,r59e with a placement blockage over the gap of each row (6 threads),"global placement, failed",not reached,not reached,not reached,not reached,not run,59655,not recorded,not recorded,GPL-0305: global placement diverged in the crossbar's region group
+r60,"89dd48c (empty build folder on a new machine; 8 threads to the clock tree, 7 for global route, 5 for detailed routing)","detail_route stage, stopped in iteration 4 (control)","-1.485 after the global route stage (-0.344 after placement, -0.452 after the clock tree)",-396.4 after the global route stage,-0.017 after the global route stage,0,6783 after iteration 3,59655,1453643,71.0,same clock tree database as r59 but the global route stage ends 0.8 ns better; 808 nets detour over 400 um
+r60a,"89dd48c with macro_gap 70, the gap's row pieces removed and TopMetal1 adjustment 0.15 (8 threads, 7 for global route)","global route, failed",-1.177 after the clock tree (-0.485 after placement),-223.7 after the clock tree,not run,32,not run,59655,not recorded,not recorded,gap stays empty; overflow where the gap opens above T2 under the row buffer and along T1's back
+r60b,r60a with TopMetal1 adjustment 0.0 (r60a's clock tree database; 7 threads),"global route, stopped in its repair",-1.177 after the clock tree (r60a),-223.7 after the clock tree (r60a),not run,0,not run,59655,not recorded,not recorded,905 nets detour over 400 um (231 between the macros); 171 nets over T2 on TopMetal1
+r61a,89dd48c with the TopMetal1 stripe pitch 151.2 um for each net (7 threads),global route stage,-1.503 after the global route stage (-0.452 after the clock tree),-192.8 after the global route stage,-0.078 after the global route stage,0,not run,59655,1445389,70.7,589 nets detour over 400 um; static drop estimate 0.27% at placement
+r61,"89dd48c with the TopMetal1 stripe pitch 226.8 um for each net, as committed in eacc9aa (7 threads, 10 for detailed routing)","detail_route stage (iterations 0 to 8), saved",-0.961 after the global route stage (-0.452 after the clock tree),-83.7 after the global route stage,+0.003 after the global route stage,0,1762 after iteration 8,59655,1441818,70.6,"540 nets detour over 400 um; violations over the word B macros halved (548 against 1058 in r59), east column 1206 against 655; static drop estimate 0.54% at placement"
+r62,"eacc9aa with TopMetal1 adjustment 0.15 (r61's clock tree database; 5 threads, 10 for detailed routing)","detail_route stage, started; ended by the working period",-2.202 after the global route stage,-583.6 after the global route stage,-0.201 after the global route stage,0,not reached,59655,1460313,71.2,73 nets over T2 on TopMetal1 (r61: 176); 863 nets detour over 400 um; 218 antenna diodes

@@ -27,8 +27,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # r58, r59). With three times that pitch the global router has 10% more
 # Metal2, 9% more Metal4 and 16% more TopMetal1, 540 nets instead of 808
 # detour by more than 400 um, and the global route stage ends at -0.961 ns
-# instead of -1.485 ns (runs r60 and r61). The rails carry their current
-# at most 113 um to a stack, and the static drop estimated at placement
+# instead of -1.485 ns (runs r60 and r61). Detailed routing's first stage
+# still ends with as many violations (1,762 after iteration 8, run r61):
+# half as many over the word B macros, twice as many in the east column
+# along the merge region's west edge. Outside the opening the rails carry
+# their current at most 113 um to a stack, and the static drop estimated at placement
 # rises from 0.13% to 0.54% of the supply (limit 3%); signoff ir judges it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins

@@ -8,7 +8,7 @@ limit. Section Release 1.0 below has its figures; section Status has the
 latest work on main. Main's RTL (commits b4f1011 and af7ef4a) mends five
 faults of the RTL that run r39 and release 1.0 were built from; no layout
 of the mended RTL has been routed or signed off yet, and the newest one
-(run r59) stopped in detailed routing.
+(run r61) stopped after its first detailed routing stage.
 
 Baikal-CCL is the connected-component labelling engine of a line-scan
 inspection processor. It takes a 2,048-pixel line as 512 beats of a 32-bit
@@ -112,32 +112,43 @@ hold at fast (262 endpoints, 68 on scan data pins). The sign-off figures
 in the rest of this section and in the table are still those of r39 and
 earlier runs, on the RTL before the mends.
 
-Run r59 (record `runs/r59_rebuild_and_macro_gap.rst`) rebuilt the layout
-from main's committed files (the flow of commit 39eab64) in an empty build
-folder on a new machine. Placement and the clock tree give r55's setup figures,
-but the global route stage ends at -2.301 ns, TNS -638.3 ns, hold -0.040
-ns, with no overflow (r55: -1.574 ns), on a path from engine 0's
-`record_ready` to the formatter, and 804 nets still detour by more than
-400 um. Detailed routing saved its first stage with 1,742 violations
-after iteration 8 (r56: 1,762), 766 of them over T2's word B and 292 over
-T1's, in 2 h 47 min at 8 threads; `route_more` was started on it and the
-end of the working period stops it. On the flow's own extraction of that
-first stage, before any ECO, setup reads -2.570 ns at slow, TNS -737.7
-ns, and hold -0.039 ns at fast.
-**The mended RTL has no finished layout.** The new one stopped in
-detailed routing, in the `route_more` stage, and no cleanup, ECO, GDS,
-`make signoff` or `make views` has run on it. The last finished layout is
-run r39's (the flow of commit a8bc90c on the RTL before the mends), and
-release 1.0 was built from commit 7d8f396. Six probes towards the global
-route stage (r59a to r59f, not committed) opened a gap of 70 or 110 um between
-the word A and word B macros and held TopMetal1 to about two tracks a
-gcell. The best, a 70 um gap, overflowed by 24, where the gap opens above
-T2 under the row buffer and along T1's back east of it; 110 um left the
-merge unit too narrow a column, and moving the row buffer off the gap, to
-either end of the rows, made placement or global routing worse. The
-placer also fills the gap with cells, and a placement blockage over it
-made global placement diverge (r59f), so rows cut out of the gap are the
-next change to judge.
+Runs r59 to r62 (records `runs/r59_rebuild_and_macro_gap.rst` and
+`runs/r61_power_grid_pitch.rst`) rebuilt the layout from main's
+committed files in empty build folders on new machines. The global route
+stage does not repeat from run to run on the same clock tree database:
+r59 ended it at -2.301 ns and r60 (commit 89dd48c) at -1.485 ns (TNS -396.4 ns). Detailed
+routing of that flow leaves about 1,750 violations after iteration 8
+(r59: 1,742 in 2 h 47 min at 8 threads), over the word B macros of T2
+and T1 and in the east column, and the stages after it need several
+hours more. A 70 um gap between the word macros with its rows taken out
+did not help: the gap opens under the row buffer, and global routing
+overflowed there by 32 (r60a) or sent more nets round (r60b). Main's
+power grid now has a TopMetal1 stripe every 113.4 um instead of every
+37.8 um (commit eacc9aa, run r61), which gives the global router 10% more
+Metal2, 9% more Metal4 and 16% more TopMetal1: 540 nets detour by more
+than 400 um against r60's 808, and the global route stage ends at -0.961
+ns, TNS -83.7 ns, hold +0.003 ns, with no overflow. Its first detailed
+routing stage saved 1,762 violations after iteration 8 in 1 h 55 min at
+10 threads: 548 over the word B macros against r59's 1,058, but 1,206 in
+the east column against 655, along the merge region's west edge at the
+middle band's height. On the flow's own extraction of that stage, before
+any ECO, setup reads -0.893 ns at slow, TNS -96.5 ns (r59's: -2.570 ns),
+and hold -0.098 ns at fast. The new grid's static drop has no sign-off figure
+(OpenROAD's estimate at placement: 0.54% on VSS). With TopMetal1 held to
+its real capacity (adjustment 0.15), the new grid routes globally without
+overflow, where the former one overflowed by 35 (r57d): only 73 nets
+cross T2 on TopMetal1 against 176, but 863 detour by more than 400 um and
+the global route stage ends at -2.202 ns, TNS -583.6 ns (r62, not
+committed); its detailed routing had not ended when the working period
+did.
+**The mended RTL has no finished layout.** The newest one (r61) stopped
+after the `detail_route` stage, and no `route_more`, `route_end`,
+cleanup, ECO, GDS, `make signoff` or `make views` has run on it. The last
+finished layout is run r39's (the flow of commit a8bc90c on the RTL
+before the mends), and release 1.0 was built from commit 7d8f396. The
+whole chain takes longer than a working period, and the build folder was
+lost with the machine at the start of each of the last two working
+periods.
 
 The block is **not signed off**; release 1.0 is described in its own
 section below. The latest sign-off of main's flow is run r39 (record
@@ -281,14 +292,14 @@ built from them.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.430 ns, 623 of 20,411 endpoints (-250.3 ns in all); worst a table's response tag into a merge engine; +2.462 ns at typical (r38: -1.539 ns; release 1.0: -1.583 ns). Main's mended RTL has no finished layout: -1.722 ns, TNS -677.7 ns on a first routing stage before any ECO (r58a, the flow's own extraction), and -2.570 ns, TNS -737.7 ns on r59's first routing stage by the same measure (-2.301 ns after its global route stage) | r39, signoff; r58a, r59 | open |
+| Core clock, setup at slow_1p08V_125C, func | 115 MHz (8.695 ns), 0.26 ns uncertainty, 5% derate | WNS -1.430 ns, 623 of 20,411 endpoints (-250.3 ns in all); worst a table's response tag into a merge engine; +2.462 ns at typical (r38: -1.539 ns; release 1.0: -1.583 ns). Main's mended RTL has no finished layout: -1.722 ns, TNS -677.7 ns on a first routing stage before any ECO (r58a, the flow's own extraction), and -2.570 ns, TNS -737.7 ns on r59's first routing stage by the same measure (-2.301 ns after its global route stage). With the grid of commit eacc9aa: -0.893 ns, TNS -96.5 ns on r61's first routing stage (1,762 router violations left, the flow's own extraction, before any ECO; -0.961 ns after its global route stage), hold -0.098 ns at fast | r39, signoff; r58a, r59, r61 | open |
 | Hold at slow and fast, func and shift | met, 0.05 ns uncertainty | met: +0.158 ns at slow, +0.092 ns at typical, +0.031 ns at fast, the same in shift (r32: one endpoint, -0.248 ns) | r39, signoff | closed |
 | Slew, load, fanout | Liberty and SDC limits | one pin over: the row buffer's `B_DOUT[2]` at 64.8 fF against 64 fF at slow (release 1.0: a table word's `A_DOUT[23]`, 64.32 fF); none in r32 and r38; r41 with a 5% margin on macro outputs: a logic cell's output at 300.3 fF against 300; the ECO stage now keeps every output 5% under its limit | r39, r41, signoff | open |
 | Clock-pin slew at typical | 150 ps | 168.7 ps on 5 of 9,617 pins, one leaf net of the register file's gated tree (r38 with the old tree: 823.8 ps on 13); leaf nets over 150 um are split from 9509aa6 (470 buffers on 155 nets in r42), not yet routed | r39, signoff; r42 | open |
 | Port registers near the mean clock arrival | 2% of the period or 300 ps (sign-off's limit 0.5 ns) | clk: 0.501 ns in signoff (tap_valid's register early; r38: 0.566 ns, s_axis_tready late); 0.759 ns above the port registers' mean at slow in the own script; apb_clk 0.162 ns. With the port register branches of 9509aa6, 0.286 ns at slow after the global route stage (estimate on placement wires; r40 control 0.405 ns) | r39; r42 | open |
 | Static IR drop from the assumed TopMetal2 feed points | 3% per rail | 0.148% (1.77 mV) on VSS, 0.105% on VDD, at 35.3 mW of workload power, on r32's grid (a TopMetal1 stripe every 37.8 um). Main's grid, a stripe every 113.4 um with 317 feed points, has no sign-off figure: OpenROAD's estimate at placement reads 0.54% on VSS and 0.39% on VDD (0.13% for r32's grid on the same placement) | r32 (and r31), `signoff run --only ir`; r61, estimate | closed for r32's grid; open for main's |
 | Routing, antennas, LVS, DRC (kit deck) | no violation | all pass after the ECO (density not checked by the deck) | r32, signoff | closed |
-| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended; r49 (the same flow from an empty build folder on a new machine): 546 after iteration 9 (r46: 462), stopped in iteration 10; main's RTL with the mends, r55's database: r56 441 after iteration 13, stopped; r57e's saved first stage 1,762 and r58's saved second stage 443, both lost with the machine; r59 (the same flow from an empty build folder): 1,742 after iteration 8, saved; `route_more` not finished | r23, r30, r34, r35, r42, r45, r46, r48, r49, r56, r57, r58, r59 | closed for r23's database; open for the current flow |
+| Routing of the new floorplan | no overflow, no router violation | r23: global routing 0 overflow, 462 nets detouring over 300 um; detailed routing 0 violations after iteration 42; the ECO's rerouting 0 after 17 iterations (r30, r38). Clean run r34 (12 threads): 0 overflow; 1 violation after 59 iterations and 2 after its antenna round, left to the ECO stage. r35a (new clock tree, 6 threads): 0 after iteration 48. r42 (crossbar region, split clock leaves): 121 after iteration 14, stopped in iteration 15; r45 (no via stacks in the opening east of the rows): 0 overflow, 462 after iteration 9 (r42: 686), stopped unfinished; r46 (the same flow on): 2 after iteration 62 (4 h 48 min), stopped in its first antenna round; r48 (routing stage that saves its database): the same 2 in 4 h 03 min, the cleanup stage on it 1 from about its iteration 8 to 52, lost with the machine before it ended; r49 (the same flow from an empty build folder on a new machine): 546 after iteration 9 (r46: 462), stopped in iteration 10; main's RTL with the mends, r55's database: r56 441 after iteration 13, stopped; r57e's saved first stage 1,762 and r58's saved second stage 443, both lost with the machine; r59 (the same flow from an empty build folder): 1,742 after iteration 8, saved; `route_more` not finished; r61 (a TopMetal1 stripe every 113.4 um, commit eacc9aa): 0 overflow, 1,762 after iteration 8 (548 over the word B macros, 1,206 in the east column), saved, not routed further | r23, r30, r34, r35, r42, r45, r46, r48, r49, r56, r57, r58, r59, r61 | closed for r23's database; open for the current flow |
 | Hold cells | 2,000 budget | 1,291 in the final netlist (r32: 1,289) | r38 | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape (own check) | r32 | closed |
 | Scan | 8 chains, 0 to 6 on clk, 7 on apb_clk | chains of 1,337 (x7) and 258 pass shift on the final netlist of the RTL before the mends (r32); the mended RTL stitches chains of 1,369 or 1,370 and 259 (r50), not yet shifted on a final netlist | r32, r50 | open for the mended RTL |
